@@ -31,6 +31,9 @@ libs = $(foreach vt,$(2),$(addprefix $(LIB_DIR)/asap7sc7p5t_,\
 	SIMPLE_$(vt)VT_$(1)_nldm_211120.lib SEQ_$(vt)VT_$(1)_nldm_220123.lib))
 SYNTH_LIBS := $(call libs,SS,$(SYNTH_VT))
 SEQ_LIB := $(filter %SEQ_$(SYNTH_VT)VT_SS_nldm_220123.lib,$(SYNTH_LIBS))
+# The clock gate wrapper instantiates the kit's RVT gate, so synthesis reads that library whatever flavour
+# it maps the logic to.
+GATE_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 SLOW_LIBS := $(call libs,SS,R $(VT_REPAIR))
 FAST_LIBS := $(call libs,FF,R $(VT_REPAIR))
 
@@ -43,7 +46,7 @@ $(LIB_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib
 	cp $< $@
 
 export DESIGN OUT SDC RTL_FILES TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS MAKE_TRACKS SET_RC
-export SYNTH_LIBS SEQ_LIB SLOW_LIBS FAST_LIBS MACROS ABC_SCRIPT
+export SYNTH_LIBS SEQ_LIB GATE_LIB SLOW_LIBS FAST_LIBS MACROS ABC_SCRIPT
 export CLOCK_PERIOD_PS DONT_USE ABC_DRIVER ABC_LOAD_FF TIEHI TIELO
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_UM SITE PIN_LAYERS PIN_LENGTH_UM
 export MACRO_HALO_UM MACRO_EDGE_MIN_UM LINE_BUFFER_EDGE_UM LINE_BUFFER_CHANNEL_UM BASE_TABLE_CHANNEL_UM FILTER_CHANNEL_UM
@@ -76,7 +79,7 @@ scan_chains: $(OUT)/3_2_scan_chains.odb
 place: $(OUT)/3_place.odb
 
 # SYNTHESIS
-$(OUT)/1_synth.digest: $(RTL_FILES) flow/synth.tcl $(SYNTH_LIBS) $(MACRO_LIBS) $(ABC_SCRIPT) FORCE
+$(OUT)/1_synth.digest: $(RTL_FILES) flow/synth.tcl $(SYNTH_LIBS) $(GATE_LIB) $(MACRO_LIBS) $(ABC_SCRIPT) FORCE
 	$(call digest,$(CLOCK_PERIOD_PS) $(SYNTH_VT) $(DONT_USE) $(ABC_DRIVER) $(ABC_LOAD_FF) $(TIEHI) $(TIELO))
 
 $(OUT)/synth.v: $(OUT)/1_synth.digest
@@ -182,7 +185,7 @@ layout-image: $(OUT)/3_place.odb
 	$(OPENROAD_PYTHON) flow/layout_image.py $< runs/layout.png
 
 # CLOCK TRUNK, TREE AND REPAIR
-export CLOCK_TRUNK_BUFFER CLOCK_TAP_BUFFER CLOCK_TAPS_PER_BRANCH CLOCK_TAP_MIN_SINKS CLOCK_GATE_CELL CTS_ARGS CTS_BUFFER CTS_BALANCE_STEPS_PS CTS_SETUP_TNS_PCT CTS_HOLD_MARGIN_PS CTS_REPAIR ROUTE_REPAIR
+export CLOCK_TRUNK_BUFFER CLOCK_TAP_BUFFER CLOCK_TAPS_PER_BRANCH CLOCK_TAP_MIN_SINKS CLOCK_GATE_CELL CTS_ARGS CTS_BUFFER CTS_BALANCE_STEPS_PS CTS_SETUP_TNS_PCT CTS_HOLD_MARGIN_PS CTS_REPAIR ROUTE_REPAIR HOLD_CELL HOLD_CELL_DELAYS_PS
 
 .PHONY: trunk tree cts
 trunk: $(OUT)/4_1_trunk.odb
@@ -205,8 +208,8 @@ $(OUT)/4_2_tree.odb: $(OUT)/4_2_tree.digest
 	cat $(OUT)/4_cts_balance.txt | grep -v '^ '
 
 # TIMING REPAIR ON THE BUILT TREE
-$(OUT)/4_cts.digest: $(OUT)/4_2_tree.odb flow/cts_repair.tcl flow/clock_load.tcl flow/clock_layers.tcl $(SDC) $(SLOW_LIBS) $(FAST_LIBS) FORCE
-	$(call digest,$(CTS_REPAIR) $(CTS_SETUP_TNS_PCT) $(CTS_HOLD_MARGIN_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE))
+$(OUT)/4_cts.digest: $(OUT)/4_2_tree.odb flow/cts_repair.tcl flow/hold_fix.tcl flow/clock_load.tcl flow/clock_layers.tcl $(SDC) $(SLOW_LIBS) $(FAST_LIBS) FORCE
+	$(call digest,$(CTS_REPAIR) $(CTS_SETUP_TNS_PCT) $(CTS_HOLD_MARGIN_PS) $(HOLD_CELL) $(HOLD_CELL_DELAYS_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE))
 
 $(OUT)/4_cts.odb: $(OUT)/4_cts.digest
 	$(OPENROAD) -log $(LOGS)/4_cts.log flow/cts_repair.tcl > /dev/null

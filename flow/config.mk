@@ -5,12 +5,12 @@ NUM_THREADS = 6
 
 # SYNTHESIS
 CLOCK_PERIOD_PS = 1111
-SYNTH_VT = R
+SYNTH_VT = L
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-ABC_DRIVER = BUFx2_ASAP7_75t_R
+ABC_DRIVER = BUFx2_ASAP7_75t_$(SYNTH_VT)
 ABC_LOAD_FF = 3.898
-TIEHI = TIEHIx1_ASAP7_75t_R H
-TIELO = TIELOx1_ASAP7_75t_R L
+TIEHI = TIEHIx1_ASAP7_75t_$(SYNTH_VT) H
+TIELO = TIELOx1_ASAP7_75t_$(SYNTH_VT) L
 
 # FLOORPLAN
 CORE_UTILIZATION = 0.53
@@ -43,20 +43,21 @@ VT_REPAIR = L SL
 CLOCK_SKEW_MARGIN_PS = 25
 
 # CLOCK TREE
-CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_R
-CLOCK_TAP_BUFFER = BUFx12f_ASAP7_75t_R
+CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+CLOCK_TAP_BUFFER = BUFx12f_ASAP7_75t_L
 CLOCK_TAPS_PER_BRANCH = 6
 CLOCK_TAP_MIN_SINKS = 40
-CLOCK_GATE_CELL = ICGx4_ASAP7_75t_R
-CTS_ARGS = -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx12_ASAP7_75t_R -sink_clustering_enable \
-	-sink_clustering_size 20 -sink_clustering_max_diameter 40 -repair_clock_nets
-CTS_BUFFER = BUFx12_ASAP7_75t_R
-CTS_BALANCE_STEPS_PS = 40 30
-# Timing repair on the built tree and after global route. On 190,000 cells, setup repair of the worst
-# paths took about 30 minutes and hold repair of 8,800 endpoints over 30 more without finishing, so the
-# first full run takes the layout to GDS without them, and timing is repaired on the routed database.
-CTS_REPAIR =
+CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable \
+	-sink_clustering_size 12 -sink_clustering_max_diameter 25 -repair_clock_nets
+CTS_BUFFER = BUFx12_ASAP7_75t_L
+CTS_BALANCE_STEPS_PS = 25 20
+# Timing repair on the built tree and after global route. Hold is repaired by flow/hold_fix.tcl with
+# chains of the slow delay cell, whose delays at the two corners (slow, fast) size the chains.
+CTS_REPAIR = setup hold
 ROUTE_REPAIR =
+HOLD_CELL = HB4xp67_ASAP7_75t_R
+HOLD_CELL_DELAYS_PS = 75 38
 CTS_SETUP_TNS_PCT = 0
 CTS_HOLD_MARGIN_PS = 15
 

@@ -174,10 +174,18 @@ proc balance_latency {step report} {
         set dbu [$block getDbUnitsPerMicron]
         set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         puts $report [format "  %s %d registers mean_ps %.1f buffers %d" [$root getName] $count $group_mean $added]
+        # A gated group is delayed ahead of its gate, so that the gate's enable gets the time too.
+        set gate [$driver getInst]
+        set gated [string match ICG* [[$gate getMaster] getName]]
         for {set index 0} {$index < $added} {incr index} {
             incr ::delay_buffers
-            insert_buffer -buffer_cell $::env(CTS_BUFFER) -net [[$driver getNet] getName] -location $location \
-                -buffer_name clock_delay_$::delay_buffers -net_name clock_delay_$::delay_buffers
+            if {$gated} {
+                insert_buffer -buffer_cell $::env(CTS_BUFFER) -load_pins [list [sta::find_pin [$gate getName]/CLK]] \
+                    -location $location -buffer_name clock_delay_$::delay_buffers -net_name clock_delay_$::delay_buffers
+            } else {
+                insert_buffer -buffer_cell $::env(CTS_BUFFER) -net [[$driver getNet] getName] -location $location \
+                    -buffer_name clock_delay_$::delay_buffers -net_name clock_delay_$::delay_buffers
+            }
             incr inserted
         }
     }

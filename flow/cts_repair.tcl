@@ -17,10 +17,12 @@ if {"setup" in $::env(CTS_REPAIR)} {
     repair_timing -setup -repair_tns $::env(CTS_SETUP_TNS_PCT) -max_utilization 85
 }
 
-# Setup is still far from met, and checking every hold buffer against setup slack kept this step running
-# for over 35 minutes on 8,800 endpoints, so hold is repaired without that check.
 if {"hold" in $::env(CTS_REPAIR)} {
-    repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN_PS) -allow_setup_violations -max_utilization 85
+    source flow/hold_fix.tcl
+    set hold_cells 0
+    set report [open $out/4_cts_hold_fix.txt w]
+    fix_hold $::env(HOLD_CELL) $::env(CTS_HOLD_MARGIN_PS) 20 $::env(HOLD_CELL_DELAYS_PS) 3 -placement $report
+    close $report
 }
 detailed_placement
 check_placement -verbose

@@ -4,7 +4,7 @@ set top $::env(DESIGN)
 set out $::env(OUT)
 
 # LIBRARIES
-foreach lib [concat $::env(SYNTH_LIBS) $::env(MACRO_LIBS)] {
+foreach lib [concat $::env(GATE_LIB) $::env(SYNTH_LIBS) $::env(MACRO_LIBS)] {
     read_liberty -lib -overwrite $lib
 }
 set dont_use {}
@@ -55,7 +55,7 @@ hilomap -hicell {*}$::env(TIEHI) -locell {*}$::env(TIELO)
 tee -o $out/synth_check.txt check -mapped
 check -assert -mapped
 set area_args {}
-foreach lib [concat $::env(SYNTH_LIBS) $::env(MACRO_LIBS)] {
+foreach lib [lsort -unique [concat $::env(GATE_LIB) $::env(SYNTH_LIBS) $::env(MACRO_LIBS)]] {
     lappend area_args -liberty $lib
 }
 tee -o $out/synth_stat.txt stat {*}$area_args

@@ -1,0 +1,64 @@
+# HOLD REPAIR BY DELAY CELLS
+# The resizer's hold repair checks setup slack for every buffer it adds, which did not finish within
+# 35 minutes on 8,800 endpoints. Here each failing endpoint gets a chain of delay cells at its own pin,
+# sized from its hold slack at both corners and capped by its setup slack, and the timer is updated
+# once a round. Outputs are left to the port budgets.
+proc endpoint_slacks {corner margin} {
+    set slacks {}
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 \
+                          -endpoint_path_count 1 -slack_max $margin] {
+        set pin [get_property $path_end endpoint]
+        if {[$pin is_top_level_port]} {
+            continue
+        }
+        dict set slacks $pin [sta::time_sta_ui [get_property $path_end slack]]
+    }
+    return $slacks
+}
+
+proc fix_hold {cell margin setup_margin delays rounds parasitics report} {
+    global block
+    lassign $delays slow_delay fast_delay
+    set dbu [$block getDbUnitsPerMicron]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set slow [endpoint_slacks slow $margin]
+        set fast [endpoint_slacks fast $margin]
+        set pins [lsort -unique [concat [dict keys $slow] [dict keys $fast]]]
+        # Every chain is sized before any cell goes in, so that the timer is updated once a round.
+        set plan {}
+        set capped 0
+        foreach pin $pins {
+            set need_slow [expr {[dict exists $slow $pin] ? $margin - [dict get $slow $pin] : 0}]
+            set need_fast [expr {[dict exists $fast $pin] ? $margin - [dict get $fast $pin] : 0}]
+            set count [expr {max(int(ceil($need_slow / (0.95 * $slow_delay))), int(ceil($need_fast / (0.95 * $fast_delay))))}]
+            set setup [sta::time_sta_ui [get_property $pin slack_max]]
+            set allowed [expr {int(floor(($setup - $setup_margin) / (1.1025 * $slow_delay)))}]
+            if {$count > $allowed} {
+                set count [expr {max($allowed, 0)}]
+                incr capped
+            }
+            if {$count > 0} {
+                lappend plan $pin $count
+            }
+        }
+        set inserted 0
+        foreach {pin count} $plan {
+            set iterm [sta::sta_to_db_pin $pin]
+            lassign [$iterm getAvgXY] found x y
+            set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+            for {set index 0} {$index < $count} {incr index} {
+                incr ::hold_cells
+                insert_buffer -buffer_cell $cell -load_pins [list $pin] -location $location \
+                    -buffer_name hold_$::hold_cells -net_name hold_net_$::hold_cells
+                incr inserted
+            }
+        }
+        puts $report [format "round %d endpoints %d inserted %d capped_by_setup %d" $round [llength $pins] $inserted $capped]
+        flush $report
+        if {$inserted == 0} {
+            break
+        }
+        detailed_placement
+        estimate_parasitics $parasitics
+    }
+}
