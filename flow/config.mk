@@ -52,18 +52,16 @@ CTS_ARGS = -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx12_ASAP7_75t_R -sink_clust
 	-sink_clustering_size 20 -sink_clustering_max_diameter 40 -repair_clock_nets
 CTS_BUFFER = BUFx12_ASAP7_75t_R
 CTS_BALANCE_STEPS_PS = 40 30
-# Timing repair on the built tree and after global route. On 190,000 cells, setup repair of the worst
-# paths took about 30 minutes and hold repair of 8,800 endpoints over 30 more without finishing, so the
-# first full run takes the layout to GDS without them, and timing is repaired on the routed database.
+# Timing repair on the built tree. On 190,000 cells, setup repair of the worst paths took about 30
+# minutes and hold repair of 8,800 endpoints over 30 more without finishing, so the first full run takes
+# the layout to GDS without them.
 CTS_REPAIR =
-ROUTE_REPAIR =
 CTS_SETUP_TNS_PCT = 0
 CTS_HOLD_MARGIN_PS = 15
 
 # ROUTING
 ROUTE_ADJUSTMENT = 0.25
 GRT_CONGESTION_ITERATIONS = 15
-HOLD_MARGIN_PS = 15
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 SUPPLY_LAYERS = M8 M9

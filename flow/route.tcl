@@ -21,22 +21,9 @@ report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
-# REPAIR ON GLOBAL-ROUTE PARASITICS
-# Slew is repaired here, and hold when ROUTE_REPAIR names it. Setup is left to the tree stage.
-repair_design
-if {"hold" in $::env(ROUTE_REPAIR)} {
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations -max_buffer_percent 20 -max_utilization 85
-}
-detailed_placement
-check_placement -verbose
-
-# Moved and new cells get their routes again.
-global_route -start_incremental
-global_route -end_incremental \
-    -allow_congestion \
-    -guide_file $::env(OUT)/5_route.guide \
-    -congestion_report_file $::env(OUT)/5_2_congestion.rpt
-estimate_parasitics -global_routing
+# Slew is repaired on the tree stage's estimates and not here. On global-route parasitics every repeater
+# that repair_design adds reroutes the design's dirty nets and recounts the overflow, and in run 10 that
+# repair had not finished after 50 minutes.
 
 set out $::env(OUT)
 report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout capacitance slew} -digits 1 > $out/5_1_grt_setup_paths.txt
