@@ -5,13 +5,13 @@
 # once a round. Outputs are left to the port budgets.
 proc endpoint_slacks {corner margin} {
     set slacks {}
-    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 \
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
                           -endpoint_path_count 1 -slack_max $margin] {
         set pin [get_property $path_end endpoint]
         if {[$pin is_top_level_port]} {
             continue
         }
-        dict set slacks $pin [sta::time_sta_ui [get_property $path_end slack]]
+        dict set slacks $pin [get_property $path_end slack]
     }
     return $slacks
 }
@@ -19,11 +19,17 @@ proc endpoint_slacks {corner margin} {
 proc fix_hold {cell margin setup_margin delays rounds parasitics report} {
     global block
     lassign $delays slow_delay fast_delay
-    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $cell]
+    set input_pin A
+    # No endpoint gets more than this many cells a round, whatever its slack reads.
+    set max_chain 6
+    set output_pin Y
     for {set round 1} {$round <= $rounds} {incr round} {
         set slow [endpoint_slacks slow $margin]
         set fast [endpoint_slacks fast $margin]
         set pins [lsort -unique [concat [dict keys $slow] [dict keys $fast]]]
+        puts $report [format "round %d endpoints %d (slow %d, fast %d)" $round [llength $pins] [dict size $slow] [dict size $fast]]
+        flush $report
         # Every chain is sized before any cell goes in, so that the timer is updated once a round.
         set plan {}
         set capped 0
@@ -31,29 +37,39 @@ proc fix_hold {cell margin setup_margin delays rounds parasitics report} {
             set need_slow [expr {[dict exists $slow $pin] ? $margin - [dict get $slow $pin] : 0}]
             set need_fast [expr {[dict exists $fast $pin] ? $margin - [dict get $fast $pin] : 0}]
             set count [expr {max(int(ceil($need_slow / (0.95 * $slow_delay))), int(ceil($need_fast / (0.95 * $fast_delay))))}]
-            set setup [sta::time_sta_ui [get_property $pin slack_max]]
+            set setup [get_property $pin slack_max]
             set allowed [expr {int(floor(($setup - $setup_margin) / (1.1025 * $slow_delay)))}]
             if {$count > $allowed} {
                 set count [expr {max($allowed, 0)}]
                 incr capped
             }
+            set count [expr {min($count, $max_chain)}]
             if {$count > 0} {
                 lappend plan $pin $count
             }
         }
+        # The chains are built in the database. The resizer's insert_buffer refreshes the parasitics of the
+        # design after each cell, which took over 20 minutes for the first 10,000.
         set inserted 0
         foreach {pin count} $plan {
             set iterm [sta::sta_to_db_pin $pin]
             lassign [$iterm getAvgXY] found x y
-            set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
             for {set index 0} {$index < $count} {incr index} {
                 incr ::hold_cells
-                insert_buffer -buffer_cell $cell -load_pins [list $pin] -location $location \
-                    -buffer_name hold_$::hold_cells -net_name hold_net_$::hold_cells
+                set net [$iterm getNet]
+                set buffer [odb::dbInst_create $block $master hold_$::hold_cells]
+                set output [odb::dbNet_create $block hold_net_$::hold_cells]
+                $iterm disconnect
+                $iterm connect $output
+                [$buffer findITerm $input_pin] connect $net
+                [$buffer findITerm $output_pin] connect $output
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
                 incr inserted
             }
         }
-        puts $report [format "round %d endpoints %d inserted %d capped_by_setup %d" $round [llength $pins] $inserted $capped]
+        global_connect
+        puts $report [format "round %d inserted %d capped_by_setup %d" $round $inserted $capped]
         flush $report
         if {$inserted == 0} {
             break
