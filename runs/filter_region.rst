@@ -1,0 +1,31 @@
+Filter registers held near their banks
+======================================
+
+After run 11's placement (LVT logic, see ``runs/lvt_and_hold.rst``) the 200 worst setup endpoints all lay
+in the filter, and every one of the 40 worst paths started at the lanes' ``s5_line`` register:
+
+::
+
+    slack_ps logic buffers length_um startpoint endpoint
+    -231.3 9 28 589 u_extract.s5_line[126]_reg/CLK u_filter.gen_bank[1].u_sram.u_macro/addr_in[0]
+    -231.2 13 26 504 u_extract.s5_line[126]_reg/CLK u_filter.gen_bank[1].row_valid[187]_reg/D
+
+The filter's registers sat at x = 103 to 167 um and y = 167 to 268 um (10th to 90th percentile), beside
+the request stage, while its banks stand at y = 58 um below the descriptor table and the lanes at y = 8 to
+94 um. So each lane-to-filter path climbs about 150 um to the valid bits and comes back down to the bank's
+address pins, with 26 to 28 buffers on the way.
+
+Run 12 repeated run 11's placement with the filter's 2,769 registers added to an OpenDB region over the
+lower right of the core (x = 96 to 172 um, y = 20 to 150 um), made with ``odb::dbRegion_create`` and
+``addInst`` but without a group. The result was identical to run 11 to the last digit (WNS -231.3 ps, TNS
+-522,601.5 ps, 4,094 failing endpoints), and the placer's log initialises only the top-level region:
+
+::
+
+    [INFO GPL-0032] ---- Initialize Region: Top-level
+
+so the global placer reads a region only through a group (``dbGroup``), and the change was not kept. With a
+group the placer treats the region as a fence that keeps every other cell out, and the filter's
+combinational logic, which synthesis flattened without names, would be pushed outside it. Not tried yet: a
+group that also holds the logic cones of the filter's registers, or a register stage between the lanes and
+the filter in the RTL, which would take one of the two spare cycles of the fill-to-prefetch bound.

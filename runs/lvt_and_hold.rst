@@ -1,0 +1,112 @@
+LVT logic and clock, and hold repair by delay chains
+===================================================
+
+Run 10 missed setup by 315 ps after placement, and on its built tree the registers arrived at about
+580 ps at the slow corner. The aged slow corner derates late cells by 1.1025 and early ones by 0.95, so
+below the point where two registers' clock paths part, every 100 ps of shared latency costs 15 ps of hold.
+Its worst hold paths show it:
+
+::
+
+    Startpoint: u_context.gen_context[5].number_q[5]_reg   (clock gate tap 4_2, arrives 466 ps)
+    Endpoint:   u_context.gen_context[4].number_q[5]_reg   (clock gate tap 1_0, arrives 669 ps)
+    -16.7  659.7   clock reconvergence pessimism
+           -123.8  slack (VIOLATED)
+
+Run 11 keeps the frozen RTL and changes three things in the flow (commits ``d4e1ae0`` and ``2abed78``):
+
+- Logic, flops, ties and every clock cell map to LVT, with SLVT still kept for repair. The clock gate
+  wrapper still names the RVT gate, and the trunk script sizes every gate to ``ICGx4`` in LVT.
+- The latency balance puts a gated group's buffers ahead of its clock gate rather than after it, so that
+  the gate is clocked later with its registers, and the leaf clusters are smaller (12 sinks within 25 um
+  in place of 20 within 40).
+- Hold is repaired by ``flow/hold_fix.tcl``. It reads every endpoint's hold slack at both corners, sizes a
+  chain of ``HB4xp67`` delay cells for each (75 ps slow, 38 ps fast a cell, with the derates), caps the
+  chain by the endpoint's setup slack, puts the cells in the database beside the endpoint's pin, and
+  legalises once a round. The resizer's hold repair had run over 35 minutes on run 10 without finishing.
+  Its first version used ``insert_buffer``, which refreshed the parasitics after every cell, and had not
+  placed 10,000 cells after 20 minutes; it also read path slacks as seconds, asked for about 10^14 cells and
+  was stopped by the kernel at 40 GB.
+
+Tried on run 10's built tree first (4_cts.odb, no other repair), two rounds took 270 s and 21,246 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - hold WNS, slow / fast
+     - -133.7 / -108.0 ps
+     - -14.8 / -18.1 ps
+   * - hold violations
+     - 8,749
+     - 89, each capped by its setup slack
+   * - setup WNS
+     - -601.4 ps
+     - -605.5 ps
+
+Run 11 stage by stage
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 10 (RVT)
+     - run 11 (LVT)
+   * - cells after synthesis
+     - 129,784
+     - 129,751
+   * - core
+     - 168.9 x 270.3 um, 53.12%
+     - 169.8 x 271.6 um, 52.88%
+   * - setup after placement and repair
+     - -315.0 ps, -933 ns, 6,044 endpoints
+     - -231.3 ps, -523 ns, 4,094 endpoints
+   * - register mean arrival after the balance, slow corner
+     - about 600 ps
+     - 450 ps (target), 414.9 ps measured after repair
+   * - setup on the tree before repair
+     - -601.4 ps
+     - -437.0 ps, -749 ns
+   * - setup after repair of the worst endpoint
+     - not run
+     - -285.5 ps, -253 ns, 3,476 endpoints
+   * - hold after repair, slow / fast
+     - -133.7 / -108.0 ps (no repair)
+     - -4.1 / -13.4 ps, 10 endpoints
+   * - port registers from the mean, slow corner
+     - -12.3 to +28.0 ps
+     - -13.1 to +14.8 ps (limit 55.5 ps)
+   * - worst clock pin transition
+     - 129.7 ps
+     - 135.7 ps
+   * - cells on the tree
+     - 172,711
+     - 189,584 (24,298 hold cells)
+   * - Vt mix on the tree (R / L / SL)
+     - 81.3 / 14.1 / 4.5%
+     - 19.1 / 76.9 / 4.0%
+
+Hold repair in the run took three rounds: 22,193 endpoints within 15 ps of a hold miss (12,175 at the slow
+corner, 22,193 at the fast), 24,262 cells, then 35 and 1 more; 377 endpoints were left where setup capped
+the chain. Setup repair was still ``repair_timing -setup -repair_tns 0``, which works only on the worst
+endpoint (``Repairing 1 out of 4319``) and took about 55 minutes.
+
+What the run showed
+-------------------
+
+- The setup misses moved from the lanes' deep logic to the lanes' long paths into the filter and to the
+  clock gates of the filter's window (``u_request.gen_port[1].f1_line[39]_reg`` to
+  ``u_filter.gen_bank[1].gen_window[*].u_gate.u_icg/ENA``, -285.5 ps). See ``runs/filter_region.rst``.
+- The tree has 2,507 transition violations after repair, against 136 in run 10. The worst are the D pins
+  of the filter window's registers (``gen_window[*].line_q[39]`` at 211 to 381 ps) and the SE pins of
+  clock gates that the setup repair cloned (up to 236 ps), whose cause was not read yet. Many others are
+  the hold cells' own outputs at about 163 ps: in its Liberty table ``HB4xp67`` crosses 100 ps at about
+  4 fF of load, so the hold cell or the placement of its chains has to change.
+- The clock pin transition did not improve with smaller clusters. The worst pin (135.7 ps) hangs on a leaf
+  buffer of the filter window's gated clock whose other pins see 45 to 99 ps, so it is one far register
+  of a group that the placer spread out, not the cluster size.
+- The detector's SRAM clocks arrive 330 ps after the earliest clock gate (``report_clock_skew``), since
+  their buffers hang at the ends of leaf nets.
