@@ -174,3 +174,55 @@ A head group whose first two leaves on a port are window repeats, with nothing s
 port, reaches the output register at edge 11. The bench does not time this case yet, because it leaves
 out fills whose leaves other requests also produce. A ranged head group's further walk lines carry no
 guard from the history either.
+
+Vt plan change
+--------------
+
+The Vt plan changed from RVT first to LVT first, with hold repaired by chains of a delay cell (run 11,
+``runs/lvt_and_hold.rst``). The change was reviewed against the requirements and the plan in the same way,
+with run 11's tree-stage reports and the kit's Liberty tables as evidence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A hold cell at an SRAM input breaks the 100 ps data transition limit at SS with no wire at all. Every
+       SRAM input pin is 5 fF, and ``HB4xp67`` reaches 100 ps at 3.9 fF (121.6 ps at 5 fF). Run 11 has
+       2,507 transition violations after repair, 1,033 of them on hold cells (up to 163.3 ps) and 1,016 on
+       SRAM inputs.
+     - serious
+     - The hold cell is ``BUFx2`` (RVT), which reaches 100 ps only at 13.4 fF.
+     - transition count of the next run's tree stage; sign-off ``electrical``
+   * - V2
+     - ``HB4xp67`` falls much slower than it rises at SS (102.1 against 78.3 ps at 0.72 fF), so a chain costs
+       112 to 123 ps of aged setup a cell, while the chain sizing allowed 82.7 ps. An endpoint given three
+       cells can end about 90 ps short of setup.
+     - serious
+     - As V1. The chain sizing takes 36 ps (slow) and 15 ps (fast) a ``BUFx2``, rounded against the repair
+       (more setup cost, less hold gain).
+     - setup on the next run's tree stage after hold repair
+   * - V3
+     - ``HB4xp67`` costs about 2.9 ps of aged setup for each ps of fast hold it fixes, against 2.2 for
+       ``BUFx2``. Run 11 left 377 endpoints capped by setup and hold at -13.4 ps (fast) and -4.1 ps (slow).
+     - serious
+     - As V1.
+     - hold and the capped count on the next run's tree stage
+   * - V4
+     - LVT flops have less clock-to-Q (32.6 against 41.1 ps at FF) and more hold time (5.6 against 1.3 ps),
+       so a direct scan hop keeps 16.3 ps before skew against 23.2 ps in RVT, and more short paths need a
+       hold cell. No case was found that repair cannot mend.
+     - minor
+     - None. The count of hold endpoints is recorded with each run.
+     - the hold repair report of each run
+
+Leakage was checked and found harmless: LVT leaks about 9.6 times RVT at TT, which adds about 0.24 mW to
+the block, about 1% of the SRAM estimates alone, so static drop grows by at most about 0.15 mV against the
+14 mV limit. The SLVT share (4.0%), the port registers' spread (-13.1 to +14.8 ps) and the derates were
+also checked and gave no case. Not checked: the absolute IR figure, hold in the shift mode, and routed
+parasitics.

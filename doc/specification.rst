@@ -561,9 +561,15 @@ The long-life grade is for a part that runs ten years continuously at up to 100 
      - fast
      - hold
 
-Flops, clock buffers, ties and fill are RVT. LVT and SLVT serve for timing repair, and SLVT must stay at or
-below 32% of the cells, as counted by our own script. If the count is high after routing, a swap back to
-RVT on paths with slack follows.
+Logic, flops, ties and every clock buffer and clock gate are LVT, and fill takes its neighbours' flavour.
+SLVT serves for timing repair, and must stay at or below 32% of the cells, as counted by our own script. If
+the count is high after routing, a swap back to LVT or RVT on paths with slack follows. Hold is repaired
+with chains of RVT ``BUFx2`` buffers, whose output stays within the 100 ps limit into an SRAM pin.
+
+The first plan had RVT first. On the frozen RTL that missed setup by 315 ps after placement and put the
+registers' clock at about 580 ps at the aged slow corner, where the 15% spread between late and early
+derates made hold fail by up to 134 ps. LVT first gave -231 ps after placement and about 415 ps of clock
+latency (run 11, ``runs/lvt_and_hold.rst``).
 
 Power
 -----

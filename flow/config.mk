@@ -52,11 +52,11 @@ CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -sink_clust
 	-sink_clustering_size 12 -sink_clustering_max_diameter 25 -repair_clock_nets
 CTS_BUFFER = BUFx12_ASAP7_75t_L
 CTS_BALANCE_STEPS_PS = 25 20
-# Timing repair on the built tree. Hold is repaired by flow/hold_fix.tcl with
-# chains of the slow delay cell, whose delays at the two corners (slow, fast) size the chains.
+# Timing repair on the built tree. Hold is repaired by flow/hold_fix.tcl with chains of HOLD_CELL,
+# whose delays at the two corners (slow, fast) size the chains.
 CTS_REPAIR = setup hold
-HOLD_CELL = HB4xp67_ASAP7_75t_R
-HOLD_CELL_DELAYS_PS = 75 38
+HOLD_CELL = BUFx2_ASAP7_75t_R
+HOLD_CELL_DELAYS_PS = 36 15
 CTS_SETUP_TNS_PCT = 0
 CTS_HOLD_MARGIN_PS = 15
 

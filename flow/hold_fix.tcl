@@ -1,6 +1,6 @@
-# HOLD REPAIR BY DELAY CELLS
+# HOLD REPAIR BY BUFFER CHAINS
 # The resizer's hold repair checks setup slack for every buffer it adds, which did not finish within
-# 35 minutes on 8,800 endpoints. Here each failing endpoint gets a chain of delay cells at its own pin,
+# 35 minutes on 8,800 endpoints. Here each failing endpoint gets a chain of buffers at its own pin,
 # sized from its hold slack at both corners and capped by its setup slack, and the timer is updated
 # once a round. Outputs are left to the port budgets.
 proc endpoint_slacks {corner margin} {

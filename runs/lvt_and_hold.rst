@@ -110,3 +110,12 @@ What the run showed
   of a group that the placer spread out, not the cluster size.
 - The detector's SRAM clocks arrive 330 ps after the earliest clock gate (``report_clock_skew``), since
   their buffers hang at the ends of leaf nets.
+
+After the run
+-------------
+
+A review of the Vt change (``doc/design_review.rst``, rows V1 to V4) showed that ``HB4xp67`` cannot drive an
+SRAM input (5 fF) within the 100 ps data transition limit even without wire, that its slow falling edge
+made the chain sizing undercount the setup cost by 30 to 40 ps a cell, and that it costs more setup for
+each ps of hold than a plain buffer. The hold cell is now ``BUFx2`` in RVT, sized at 36 ps (slow) and 15 ps
+(fast) a cell.
