@@ -119,3 +119,42 @@ SRAM input (5 fF) within the 100 ps data transition limit even without wire, tha
 made the chain sizing undercount the setup cost by 30 to 40 ps a cell, and that it costs more setup for
 each ps of hold than a plain buffer. The hold cell is now ``BUFx2`` in RVT, sized at 36 ps (slow) and 15 ps
 (fast) a cell.
+
+The new cell was tried on run 11's repaired tree: the 24,298 ``HB4xp67`` cells were taken out of
+``4_cts.odb`` and ``flow/hold_fix.tcl`` ran again with ``BUFx2`` (a scratch session, estimated wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``HB4xp67`` chains (run 11)
+     - no hold cells
+     - ``BUFx2`` chains
+   * - hold WNS, slow / fast
+     - -4.1 / -13.4 ps
+     - -141.8 / -114.3 ps
+     - +0.5 / -13.2 ps
+   * - hold violations
+     - 10
+     - 12,149
+     - 7
+   * - hold cells
+     - 24,298
+     - 0
+     - 43,568 in three rounds (41,607, 1,882 and 79)
+   * - endpoints left where setup capped the chain
+     - 377
+     -
+     - 126
+   * - setup WNS
+     - -285.5 ps
+     - -285.4 ps
+     - -285.5 ps
+   * - transition violations
+     - 2,507
+     - 352
+     - 561
+
+The remaining transition misses are mostly the filter window's data and clock gate pins, which were
+there without hold cells too (134 of the 561 on ``u_filter.gen_bank`` pins, up to 381 ps). ``BUFx2`` costs
+about 19,000 more cells than ``HB4xp67``.
