@@ -2,14 +2,6 @@ set database $::env(OUT)/5_1_grt.odb
 set ::clock_tree_built 1
 source flow/clock_load.tcl
 
-# FILL
-# Fillers and decaps go in before detailed routing, so the router sees their shapes. Each threshold flavour
-# has its own implant layer, so a gap takes the filler of its neighbours' flavour.
-filler_placement {DECAP*_ASAP7_75t_R FILLER*_ASAP7_75t_R DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_L \
-    DECAP*_ASAP7_75t_SL FILLER*_ASAP7_75t_SL}
-check_placement -verbose
-global_connect
-
 # DETAILED ROUTE
 # The global routes are kept in the database, so the router needs no guide file.
 if {![grt::have_routes]} {
@@ -20,6 +12,14 @@ detailed_route \
     -output_maze $out/5_route_maze.log \
     -drc_report_iter_step 5 \
     -verbose 1
+# FILL
+# Fillers and decaps go in after detailed routing. Placed before it, their 140,000 instances took the
+# router's memory past the machine's 47 GB in run 10. Each threshold flavour has its own implant layer, so
+# a gap takes the filler of its neighbours' flavour.
+filler_placement {DECAP*_ASAP7_75t_R FILLER*_ASAP7_75t_R DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_L \
+    DECAP*_ASAP7_75t_SL FILLER*_ASAP7_75t_SL}
+check_placement -verbose
+global_connect
 write_db $out/5_route.odb
 
 # REPORTS
