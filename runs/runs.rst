@@ -144,3 +144,25 @@ the tree's figures where the clock stage ran, with estimated wires.
      - not measured
      - 29,632 after placement repair (64%), 172,711 cells on the tree
      - full_run.rst, context_copy.rst
+   * - 11
+     - 78c355a (frozen), flow 2abed78 (LVT first, own hold repair)
+     - clock tree with setup and hold repair; global route stopped to free memory for run 10's router
+     - 129,751
+     - -231.3 placed; -437.0 on the tree, -285.5 after repair of the worst endpoint
+     - -523 placed; -749 on the tree, -253 after repair
+     - -4.1 ps slow, -13.4 ps fast, 10 endpoints, after hold repair (estimated wires)
+     - not measured
+     - not measured
+     - 189,584 cells on the tree, 24,298 of them hold cells
+     - lvt_and_hold.rst
+   * - 12
+     - 78c355a (frozen), flow 2abed78 with a region for the filter's registers
+     - placement and repair
+     - 129,751
+     - -231.3
+     - -523
+     - not measured
+     - not measured
+     - not measured
+     - 159,476 cells after placement
+     - filter_region.rst
