@@ -29,3 +29,16 @@ group the placer treats the region as a fence that keeps every other cell out, a
 combinational logic, which synthesis flattened without names, would be pushed outside it. Not tried yet: a
 group that also holds the logic cones of the filter's registers, or a register stage between the lanes and
 the filter in the RTL, which would take one of the two spare cycles of the fill-to-prefetch bound.
+
+Run 14 tried the group. The filter's 2,769 registers went into ``dbGroup`` ``filter_group`` on a region of
+38 x 76 um (x = 100 to 138 um, y = 36 to 112 um) beside the filter banks and the lanes, and the placer
+initialised it as its own region:
+
+::
+
+    [INFO GPL-0032] ---- Initialize Region: filter_group
+    [INFO GPL-0015] Region area:                  2888.000 um^2
+
+After global placement, before any buffering or repair, setup was twice as far off as without the group
+(WNS -1,614 ps and TNS -2,417 ns, against -801 ps and -1,242 ns for run 11 at the same point). The run was
+stopped there to free memory for run 10's detailed routing, so its repaired figure is not known.
