@@ -12,8 +12,9 @@ in the filter, and every one of the 40 worst paths started at the lanes' ``s5_li
 
 The filter's registers sat at x = 103 to 167 um and y = 167 to 268 um (10th to 90th percentile), beside
 the request stage, while its banks stand at y = 58 um below the descriptor table and the lanes at y = 8 to
-94 um. So each lane-to-filter path climbs about 150 um to the valid bits and comes back down to the bank's
-address pins, with 26 to 28 buffers on the way.
+94 um. The lane-to-filter paths measure 490 to 590 um from cell to cell, with 26 to 28 buffers, although the
+lanes' registers and the filter banks are less than 100 um apart. The route of a single path across the
+core was not drawn.
 
 Run 12 repeated run 11's placement with the filter's 2,769 registers added to an OpenDB region over the
 lower right of the core (x = 96 to 172 um, y = 20 to 150 um), made with ``odb::dbRegion_create`` and
