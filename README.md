@@ -12,44 +12,45 @@ macros. It is **not signed off**: see the targets below and `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, aged, OCV | no violation at 1.111 ns | -315.0 ps after placement (ideal clock, estimated wires); -601.4 ps on the built tree with no timing repair. Not yet measured with extracted parasitics | runs/runs.rst, run 10; runs/full_run.rst |
-| hold, FF fresh and SS aged | met | -133.7 ps (SS aged) and -108.0 ps (FF) on the built tree with no hold repair, estimated wires | runs/full_run.rst |
-| SLVT share | at most 32% of cells | 4.55% on run 10's built tree | `make vt-share` |
-| starting utilization | 53% | 53.12% (cells and SRAMs over the core) | `make utilization` on run 10's floorplan |
-| static IR drop | within 2% per rail | not measured: the routed database of run 10 is not finished | runs/full_run.rst |
+| setup, SS 0.63 V 100 C, aged, OCV | no violation at 1.111 ns | -231.3 ps after placement (ideal clock, estimated wires); -285.5 ps on the built tree after repair of the worst endpoint. Not yet measured with extracted parasitics | run 11, runs/lvt_and_hold.rst |
+| hold, FF fresh and SS aged | met | -13.2 ps (FF) and +0.5 ps (SS aged), 7 endpoints, after hold repair with `BUFx2` chains on run 11's tree (estimated wires, scratch session) | runs/lvt_and_hold.rst |
+| SLVT share | at most 32% of cells | 4.0% on run 11's tree | `make vt-share` |
+| starting utilization | 53% | 52.88% (cells and SRAMs over the core) | run 11's floorplan, `make check-floorplan` in CI |
+| static IR drop | within 2% per rail | not measured: no run has finished detailed routing | runs/full_run.rst |
 | clock wire above the leaf level | M6 and M7 only | not measured on routed wires; 94.6% of the guide length above the leaf buffers on M6 and M7 in a global route of run 8's tree | runs/clock_tree.rst |
-| throughput (`FIGURE requests_per_kcycle`) | at least 1,800 | 1,897 | bench `+test=workload`, CI on a6117b7 |
-| fill to first prefetch (`FIGURE fill_to_prefetch_cycles`) | at most 10 cycles | 8 cycles | bench, largest over all runs, CI on a6117b7 |
-| size | about 50,000 cells (estimate) | 129,784 cells after synthesis at `LANES` = 4; the sign-off size check passes against the planned 100,000 (at most 1.5 times) | runs/runs.rst, run 10 |
+| throughput (`FIGURE requests_per_kcycle`) | at least 1,800 | 1,897 | bench `+test=workload`, CI on eb1c8a7 |
+| fill to first prefetch (`FIGURE fill_to_prefetch_cycles`) | at most 10 cycles | 8 cycles | bench, largest over all runs, CI on eb1c8a7 |
+| size | about 50,000 cells (estimate) | 129,751 cells after synthesis at `LANES` = 4; the sign-off size check passes against the planned 100,000 (at most 1.5 times) | runs/runs.rst, runs 10 and 11 |
 
-Figures come from run 10 (RTL of commit `78c355a`, frozen) unless the row says otherwise. Open items
-with their figures are listed in `signoff/pending`.
+Figures come from the frozen RTL (commit `78c355a`) with the flow of run 11 unless the row says otherwise.
+Open items with their figures are listed in `signoff/pending`.
 
 ## What is closed and open
 
 - RTL freeze: the RTL is frozen at commit `78c355a`. A later RTL change needs a reason from a report, a
   review or a failing test, and is recorded in the run table.
 - Closed: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the review
-  table with both reviews (`doc/design_review.rst`), the reference model, the RTL at `LANES` = 4, the
-  self-checking bench with its twelve runs, the constraints for both modes, and the flow from synthesis
-  through global routing with its own checks. The detailed-route, final-view, GDS and hand-off stages are
-  written and have not yet completed a run.
-- CI (`make ci`) on clean checkouts of `a6117b7` and `d61ec06` passed in 38 and 35 minutes: the bench passes all twelve runs
+  table with both reviews and the review of the Vt change (`doc/design_review.rst`), the reference model,
+  the RTL at `LANES` = 4, the self-checking bench with its twelve runs, the constraints for both modes, and
+  the flow from synthesis through global routing with its own checks. The detailed-route, final-view, GDS
+  and hand-off stages are written and have not yet completed a run.
+- CI (`make ci`) on a clean checkout of `eb1c8a7` passed in 39 minutes: the bench passes all twelve runs
   (1,897 requests per kcycle, fill to first prefetch 8 cycles), coverage reaches 99.7% of lines and 99.1%
   of branches with no exclusion, the mutant check catches 27 of 30 over all modules and 19 of 20 in
   control logic (bars 26 and 14), and the early sign-off passes on the globally placed database.
-- Run 10 took the frozen RTL through synthesis, placement, the designed clock trunk and tree, and global
-  routing (runs/full_run.rst). Timing repair after placement was left out because it did not finish on
-  172,000 cells, and detailed routing, GDS and the full sign-off run did not finish within the session.
-  Sign-off's netlist checks on the tree stage's database passed for equivalence, crossings and gate-level
-  simulation (24 of 24 runs), and structure passed once the observe ports' unused byte-offset bits were
-  listed. The scan shift simulation passed on the tree stage's netlist (eight chains of 3,177 and 3,178
-  flops, no wrong bit), and its failure case (a cut and a swapped chain) was seen to fail on run 8's
-  placed netlist.
-- Open: setup and hold timing (the lanes' deep logic, the clock-gate enable paths, and no repair after
-  the tree yet), clock pin transition, the clock-layer figure on routed wires, detailed routing, GDS, IR,
-  DRC, LVS, the full sign-off run and `make signoff`, and the head-group timing case listed in the review
-  table. Each stands in `signoff/pending` with its figure.
+- The flow maps logic, flops and the clock to LVT since run 11 (the plan had RVT first): placed setup went
+  from -315.0 to -231.3 ps and the clock latency from about 580 to 415 ps. Hold is repaired by our own
+  script (`flow/hold_fix.tcl`) with chains of `BUFx2`, because the resizer's hold repair did not finish on
+  this size.
+- Run 10 (the RVT flow) reached detailed routing. Its first try was stopped by the kernel at 42 GB with
+  fillers in the router's view, so fill now goes in after routing. The router still needs about 36 GB at
+  this size, more than the machine's 47 GB leaves beside other jobs, so a swap file was added to the
+  machine (it is not part of the repository). Sign-off's netlist checks passed on run 10's tree-stage
+  database (equivalence, crossings, gate-level simulation 24 of 24, structure, size).
+- Open: setup (the lanes' long paths into the filter and the filter window's clock gate enables), hold at
+  the fast corner where setup caps the chain, data and clock pin transition, the clock-layer figure on
+  routed wires, detailed routing, GDS, IR, DRC, LVS, the full sign-off run and `make signoff`, and the
+  head-group timing case listed in the review table. Each stands in `signoff/pending` with its figure.
 - The design is **not signed off**.
 
 ## Running it
@@ -63,7 +64,7 @@ on the placed database, and runs the four-state reset check. `.ci/run` calls it.
 | `make ci` | everything that continuous integration runs |
 | `make place` | synthesis, floorplan, pins, SRAM placement, taps, power grid, scan, placement and repair |
 | `make cts` | the clock trunk, the tree below its taps and clock gates, the latency balance and the tree's reports |
-| `make route` | global route, fillers and detailed route |
+| `make route` | global route, detailed route, then fillers and decaps |
 | `make final` | net names, extracted parasitics, DEF, netlists, abstract LEF and the GDS |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, netlist, SPEF, SDC, aged and fresh Liberty, pin order, clock-layer report |
 | `make cases` | rewrites the bench cases in `tests/cases/` from the reference model |
@@ -81,7 +82,8 @@ passes only when the script fails.
 
 Tools needed: the machine's `signoff` command (the project's sign-off: only `SIGNOFF PASS` signs the
 block off), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3, with the
-ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Build output goes to `build/`.
+ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Build output goes to `build/`. Detailed
+routing holds about 36 GB (run 10), so the machine needs more than that free, or swap.
 
 ## Layout of the repository
 
