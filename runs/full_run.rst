@@ -28,10 +28,14 @@ Stages
        port registers -12.3 to +28.0 ps from the mean arrival (limit 55.5 ps); worst clock pin transition
        129.7 ps against 60 ps
    * - global route
-     - 51 gcells of horizontal overflow left after 15 extra iterations, 30 of them in two columns at
-       x = 56 to 62 um, beside the right-hand column of line-buffer banks (``5_1_congestion.rpt``)
+     - first day: 51 gcells of horizontal overflow left after 15 extra iterations, 30 of them in two
+       columns at x = 56 to 62 um, beside the right-hand column of line-buffer banks. Second day, without
+       the slew repair after it: total overflow 272 (141 on M6, 124 on M7, 7 on M4, at most 4 in a
+       gcell), 1,585,294 um of wire, setup -637.9 ps and hold -141.2 ps on global-route parasitics, 44
+       minutes
    * - detailed route
-     - started after global route, and not finished within the session
+     - first try stopped by the kernel at 42 GB with the fillers placed; second try, fill after routing,
+       holds about 36 GB (see below)
    * - GDS
      - not reached
 
@@ -48,8 +52,8 @@ check that hold repair makes for every buffer:
     #4  rsz::RepairHold::repairEndHold(...)  in  sta::Sta::worstSlack(sta::MinMax const*)
 
 Hold repair without that check (``-allow_setup_violations``) sat in the same call. The tree and route
-stages now name their repairs in ``CTS_REPAIR`` and ``ROUTE_REPAIR``, both empty for this run, and the
-misses are judged by sign-off below.
+stage now names its repairs in ``CTS_REPAIR``, empty for this run, and the misses are judged by
+sign-off below. Hold repair by our own script came with run 11 (``runs/lvt_and_hold.rst``).
 
 Global route
 ------------
@@ -58,6 +62,35 @@ The first global route of the tree stage's database was still removing overflow 
 than 17 extra iterations, against 11 for a trial of the run-8 netlist with the stock tree builder. The
 router now stops after 15 extra iterations (``GRT_CONGESTION_ITERATIONS``) and leaves the rest to the
 detailed router.
+
+The route stage then repaired slew on global-route parasitics, as the stock flow does, and had not
+finished after 50 minutes. A stack sample showed every repeater that ``repair_design`` added rerouting the
+dirty nets and recounting the overflow:
+
+::
+
+    grt::FastRouteCore::getOverflow2Dmaze(int*, int*)
+    grt::GlobalRouter::updateDirtyRoutes(bool)
+    est::EstimateParasitics::ensureWireParasitic(sta::Pin const*, sta::Net const*)
+    rsz::RepairDesign::makeRepeater(...)
+
+Slew is now repaired only at the tree stage, and ``flow/route.tcl`` writes the database straight after
+global routing (commit ``79053ef``). ``ROUTE_REPAIR`` went with it.
+
+Detailed route
+--------------
+
+The first detailed route ran with the fillers and decaps already placed (332,028 instances) and was
+stopped by the kernel while routing:
+
+::
+
+    Out of memory: Killed process 12563 (openroad.bin) total-vm:43458624kB, anon-rss:42433928kB
+
+Fill now goes in after the router (commit ``2860499``), as the stock flow does it. The second try has
+about 190,000 instances. Its pin access took about 23 minutes at eight threads and 3.3 GB, and the memory
+then rose by about 2 GB a minute through track assignment and the first routing pass before it levelled
+at about 36 GB. The machine has 47 GB, so a 40 GB swap file was added to it for this run.
 
 Sign-off checks on the tree stage's database
 --------------------------------------------
