@@ -158,3 +158,16 @@ The new cell was tried on run 11's repaired tree: the 24,298 ``HB4xp67`` cells w
 The remaining transition misses are mostly the filter window's data and clock gate pins, which were
 there without hold cells too (134 of the 561 on ``u_filter.gen_bank`` pins, up to 381 ps). ``BUFx2`` costs
 about 19,000 more cells than ``HB4xp67``.
+
+Run 13 repeated run 11's repair stage on the same tree with the committed ``BUFx2`` setting
+(``make cts`` of commit ``fb49134``; placement and tree are run 11's):
+
+::
+
+    setup_slow_wns_ps -285.1      setup_slow_tns_ps -256772
+    hold_slow_wns_ps 0.3          hold_fast_wns_ps -13.4     hold_violations 6
+    max_slew_violations 502       cells 209368               cells_SLvt_pct 3.6
+
+Hold repair took three rounds (42,324, 1,705 and 53 cells) and left 114 endpoints where setup capped the
+chain, 6 of them still failing at the fast corner. The port registers stayed at -13.1 to +14.8 ps (slow)
+and -9.0 to +11.4 ps (fast) from the mean, and the worst clock pin at 135.7 ps.

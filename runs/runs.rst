@@ -166,3 +166,25 @@ the tree's figures where the clock stage ran, with estimated wires.
      - not measured
      - 159,476 cells after placement
      - filter_region.rst
+   * - 13
+     - 78c355a (frozen), flow fb49134 (BUFx2 hold chains), run 11's placement and tree
+     - clock tree with setup and hold repair, then global route
+     - 129,751
+     - -285.1 after repair of the worst endpoint
+     - -257 after repair
+     - +0.3 ps slow, -13.4 ps fast, 6 endpoints (estimated wires)
+     - see lvt_and_hold.rst
+     - not measured
+     - 209,368 cells on the tree, 44,082 of them hold cells
+     - lvt_and_hold.rst
+   * - 14
+     - 78c355a (frozen), flow fb49134 with the filter's registers in a placement group
+     - global placement (stopped before repair)
+     - 129,751
+     - -1,614 before any buffering (run 11: -801 at the same point)
+     - -2,417 before any buffering
+     - not measured
+     - not measured
+     - not measured
+     -
+     - filter_region.rst
