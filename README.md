@@ -12,9 +12,9 @@ macros. It is **not signed off**: see the targets below and `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, aged, OCV | no violation at 1.111 ns | -231.3 ps after placement (ideal clock, estimated wires); -285.5 ps on the built tree after repair of the worst endpoint. Not yet measured with extracted parasitics | run 11, runs/lvt_and_hold.rst |
-| hold, FF fresh and SS aged | met | -13.2 ps (FF) and +0.5 ps (SS aged), 7 endpoints, after hold repair with `BUFx2` chains on run 11's tree (estimated wires, scratch session) | runs/lvt_and_hold.rst |
-| SLVT share | at most 32% of cells | 4.0% on run 11's tree | `make vt-share` |
+| setup, SS 0.63 V 100 C, aged, OCV | no violation at 1.111 ns | -231.3 ps after placement (ideal clock, estimated wires); -285.1 ps on the built tree after repair of the worst endpoint (run 13). Not yet measured with extracted parasitics | runs 11 and 13, runs/lvt_and_hold.rst |
+| hold, FF fresh and SS aged | met | -13.4 ps (FF) and +0.3 ps (SS aged), 6 endpoints where setup capped the repair, after hold repair with `BUFx2` chains on run 11's tree (estimated wires) | run 13, runs/lvt_and_hold.rst |
+| SLVT share | at most 32% of cells | 3.6% on run 13's tree | `make vt-share` |
 | starting utilization | 53% | 52.88% (cells and SRAMs over the core) | run 11's floorplan, `make check-floorplan` in CI |
 | static IR drop | within 2% per rail | not measured: no run has finished detailed routing | runs/full_run.rst |
 | clock wire above the leaf level | M6 and M7 only | not measured on routed wires; 94.6% of the guide length above the leaf buffers on M6 and M7 in a global route of run 8's tree | runs/clock_tree.rst |
