@@ -134,13 +134,13 @@ the tree's figures where the clock stage ran, with estimated wires.
      - 29,509 after repair (65%), 167,671 cells
      - context_copy.rst
    * - 10
-     - 78c355a (frozen), flow e9aa9d2
-     - global route (detailed routing did not finish in the session)
+     - 78c355a (frozen), flow e9aa9d2, route stage 2860499
+     - detailed route (running at the stop of the second day)
      - 129,784
-     - -315.0 placed; -601.4 on the tree, no repair
-     - -933 placed; -1,335 on the tree
-     - -133.7 ps slow, -108.0 ps fast, on the tree, no repair
-     - 51 gcells (horizontal) after 15 extra iterations
+     - -315.0 placed; -601.4 on the tree, no repair; -637.9 at global route
+     - -933 placed; -1,335 on the tree; -1,588 at global route
+     - -133.7 ps slow, -108.0 ps fast, on the tree, no repair; -141.2 ps at global route
+     - 272 (at most 4 a gcell) after 15 extra iterations
      - not measured
      - 29,632 after placement repair (64%), 172,711 cells on the tree
      - full_run.rst, context_copy.rst
