@@ -181,7 +181,8 @@ early: $(PLACED)
 # LAYOUT PICTURE
 # runs/layout.png is drawn from the latest placed database and committed with its generator.
 .PHONY: layout-image
-layout-image: $(OUT)/3_place.odb
+LAYOUT_DATABASE ?= $(OUT)/3_place.odb
+layout-image: $(LAYOUT_DATABASE)
 	$(OPENROAD_PYTHON) flow/layout_image.py $< runs/layout.png
 
 # CLOCK TRUNK, TREE AND REPAIR

@@ -8,6 +8,9 @@ macros. It is **not signed off**: see the targets below and `signoff/pending`.
 
 ![placed layout](runs/layout.png)
 
+Run 13 after the clock tree and repair (`make layout-image LAYOUT_DATABASE=build/flow/bulkhead_ipf/4_cts.odb`): registers coloured by unit,
+the SRAMs in blue-grey, the pins on the left edge.
+
 ## Targets
 
 | target | specification | measured | run |
