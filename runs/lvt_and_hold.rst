@@ -171,3 +171,9 @@ Run 13 repeated run 11's repair stage on the same tree with the committed ``BUFx
 Hold repair took three rounds (42,324, 1,705 and 53 cells) and left 114 endpoints where setup capped the
 chain, 6 of them still failing at the fast corner. The port registers stayed at -13.1 to +14.8 ps (slow)
 and -9.0 to +11.4 ps (fast) from the mean, and the worst clock pin at 135.7 ps.
+
+Run 13's global route (``flow/route.tcl``, 15 extra iterations, 40 minutes) left a total overflow of 485,
+at most 6 in a gcell, 220 of it on M6 and 238 on M7, where the nets above the leaf buffers are held.
+On global-route parasitics setup read -350.5 ps (TNS -381 ns) and hold -25.2 ps (TNS -1.8 ns), against
+-285.1 and -13.4 ps on the tree stage's estimates. Detailed routing was not started, because run 10's
+router held the machine's memory.

@@ -170,10 +170,10 @@ the tree's figures where the clock stage ran, with estimated wires.
      - 78c355a (frozen), flow fb49134 (BUFx2 hold chains), run 11's placement and tree
      - clock tree with setup and hold repair, then global route
      - 129,751
-     - -285.1 after repair of the worst endpoint
-     - -257 after repair
-     - +0.3 ps slow, -13.4 ps fast, 6 endpoints (estimated wires)
-     - see lvt_and_hold.rst
+     - -285.1 after repair of the worst endpoint; -350.5 at global route
+     - -257 after repair; -381 at global route
+     - +0.3 ps slow, -13.4 ps fast, 6 endpoints (estimated wires); -25.2 ps at global route
+     - 485 (at most 6 a gcell, 458 of it on M6 and M7)
      - not measured
      - 209,368 cells on the tree, 44,082 of them hold cells
      - lvt_and_hold.rst
