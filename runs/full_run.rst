@@ -92,6 +92,13 @@ about 190,000 instances. Its pin access took about 23 minutes at eight threads a
 then rose by about 2 GB a minute through track assignment and the first routing pass before it levelled
 at about 36 GB. The machine has 47 GB, so a 40 GB swap file was added to it for this run.
 
+The second try had not finished when the session ended, after about 2 h 50 min. Its log is written in
+4 kB blocks, and the last block, written at 16:36, ends in the guide setup, so the router had written
+less than one block in more than two hours of routing passes. Its memory stood at 41 to 43 GB, with up to
+6 GB in swap. So run 10 still has no routed database, GDS, extracted timing or sign-off run beyond the
+function checks, which passed on the frozen RTL (lock, design, bench, coverage, mutants; figures in
+``runs/signoff.csv``).
+
 Sign-off checks on the tree stage's database
 --------------------------------------------
 

@@ -46,10 +46,13 @@ Open items with their figures are listed in `signoff/pending`.
   script (`flow/hold_fix.tcl`) with chains of `BUFx2`, because the resizer's hold repair did not finish on
   this size.
 - Run 10 (the RVT flow) reached detailed routing. Its first try was stopped by the kernel at 42 GB with
-  fillers in the router's view, so fill now goes in after routing. The router still needs about 36 GB at
-  this size, more than the machine's 47 GB leaves beside other jobs, so a swap file was added to the
-  machine (it is not part of the repository). Sign-off's netlist checks passed on run 10's tree-stage
-  database (equivalence, crossings, gate-level simulation 24 of 24, structure, size).
+  fillers in the router's view, so fill now goes in after routing. The second try still held 41 to 43 GB
+  and had not finished after nearly three hours, so a swap file was added to the machine (it is not part
+  of the repository). No run has a routed database yet. Sign-off's function checks pass on the frozen
+  RTL (figures in `runs/signoff.csv`), and its netlist checks passed on run 10's tree-stage database
+  (equivalence, crossings, gate-level simulation 24 of 24, structure, size).
+- Run 13 (the current flow on run 11's placement and tree) reached global route: setup -350.5 ps and hold
+  -25.2 ps on its parasitics, with 485 gcells of overflow, most of it on M6 and M7.
 - Open: setup (the lanes' long paths into the filter and the filter window's clock gate enables), hold at
   the fast corner where setup caps the chain, data and clock pin transition, the clock-layer figure on
   routed wires, detailed routing, GDS, IR, DRC, LVS, the full sign-off run and `make signoff`, and the
@@ -86,7 +89,7 @@ passes only when the script fails.
 Tools needed: the machine's `signoff` command (the project's sign-off: only `SIGNOFF PASS` signs the
 block off), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3, with the
 ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Build output goes to `build/`. Detailed
-routing holds about 36 GB (run 10), so the machine needs more than that free, or swap.
+routing held 41 to 43 GB in run 10 without finishing, so the machine needs more than that, or swap.
 
 ## Layout of the repository
 
