@@ -3,7 +3,7 @@ LVT logic and clock, and hold repair by delay chains
 
 Run 10 missed setup by 315 ps after placement, and on its built tree the registers arrived at about
 580 ps at the slow corner. The aged slow corner derates late cells by 1.1025 and early ones by 0.95, so
-below the point where two registers' clock paths part, every 100 ps of shared latency costs 15 ps of hold.
+below the point where two registers' clock paths part, every 100 ps of latency costs about 15 ps of hold.
 Its worst hold paths show it:
 
 ::
@@ -25,8 +25,8 @@ Run 11 keeps the frozen RTL and changes three things in the flow (commits ``d4e1
   chain by the endpoint's setup slack, puts the cells in the database beside the endpoint's pin, and
   legalises once a round. The resizer's hold repair had run over 35 minutes on run 10 without finishing.
   Its first version used ``insert_buffer``, which refreshed the parasitics after every cell, and had not
-  placed 10,000 cells after 20 minutes; it also read path slacks as seconds, asked for about 10^14 cells and
-  was stopped by the kernel at 40 GB.
+  finished its first round of about 21,000 cells after 30 minutes. A second version scaled slacks that were
+  already in ps by 10^12, asked for about 10^14 cells and was stopped by the kernel at 40 GB.
 
 Tried on run 10's built tree first (4_cts.odb, no other repair), two rounds took 270 s and 21,246 cells:
 
@@ -41,7 +41,7 @@ Tried on run 10's built tree first (4_cts.odb, no other repair), two rounds took
      - -14.8 / -18.1 ps
    * - hold violations
      - 8,749
-     - 89, each capped by its setup slack
+     - 89 (504 endpoints had their chain capped by setup slack in the second round)
    * - setup WNS
      - -601.4 ps
      - -605.5 ps
@@ -106,10 +106,10 @@ What the run showed
   the hold cells' own outputs at about 163 ps: in its Liberty table ``HB4xp67`` crosses 100 ps at about
   4 fF of load, so the hold cell or the placement of its chains has to change.
 - The clock pin transition did not improve with smaller clusters. The worst pin (135.7 ps) hangs on a leaf
-  buffer of the filter window's gated clock whose other pins see 45 to 99 ps, so it is one far register
-  of a group that the placer spread out, not the cluster size.
-- The detector's SRAM clocks arrive 330 ps after the earliest clock gate (``report_clock_skew``), since
-  their buffers hang at the ends of leaf nets.
+  buffer of the filter window's gated clock whose other pins see 45 to 99 ps, which points to one far
+  register of a group that the placer spread out rather than to the cluster size.
+- The detector's SRAM clocks arrive 330 ps after the earliest clock gate (``report_clock_skew``). Their
+  buffers hang at the ends of leaf nets (``4_cts_sram_clocks.txt``), which is the likely cause.
 
 After the run
 -------------
