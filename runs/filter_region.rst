@@ -1,7 +1,7 @@
 Filter registers held near their banks
 ======================================
 
-After run 11's placement (LVT logic, see ``runs/lvt_and_hold.rst``) the 200 worst setup endpoints all lay
+After run 11's placement (LVT logic, see ``runs/lvt_and_hold.rst``) 197 of the 200 worst setup endpoints lay
 in the filter, and every one of the 40 worst paths started at the lanes' ``s5_line`` register:
 
 ::
@@ -26,10 +26,11 @@ lower right of the core (x = 96 to 172 um, y = 20 to 150 um), made with ``odb::d
     [INFO GPL-0032] ---- Initialize Region: Top-level
 
 so the global placer reads a region only through a group (``dbGroup``), and the change was not kept. With a
-group the placer treats the region as a fence that keeps every other cell out, and the filter's
-combinational logic, which synthesis flattened without names, would be pushed outside it. Not tried yet: a
+group the placer places the group's cells inside the region on their own, and the filter's combinational
+logic, which synthesis flattened without names, stays outside the group. Not tried yet: a
 group that also holds the logic cones of the filter's registers, or a register stage between the lanes and
-the filter in the RTL, which would take one of the two spare cycles of the fill-to-prefetch bound.
+the filter in the RTL, which adds a cycle to the fill-to-prefetch latency (8 cycles measured against the
+bound of 10, and the open edge-11 case of the review table would reach 12).
 
 Run 14 tried the group. The filter's 2,769 registers went into ``dbGroup`` ``filter_group`` on a region of
 38 x 76 um (x = 100 to 138 um, y = 36 to 112 um) beside the filter banks and the lanes, and the placer
