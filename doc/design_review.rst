@@ -198,7 +198,8 @@ with run 11's tree-stage reports and the kit's Liberty tables as evidence.
        SRAM inputs.
      - serious
      - The hold cell is ``BUFx2`` (RVT), which reaches 100 ps only at 13.4 fF.
-     - transition count of the next run's tree stage; sign-off ``electrical``
+     - run 13's tree stage: 502 transition violations against 2,507 (``runs/lvt_and_hold.rst``); sign-off
+       ``electrical`` once routed
    * - V2
      - ``HB4xp67`` falls much slower than it rises at SS (102.1 against 78.3 ps at 0.72 fF), so a chain costs
        112 to 123 ps of aged setup a cell, while the chain sizing allowed 82.7 ps. An endpoint given three
@@ -206,13 +207,13 @@ with run 11's tree-stage reports and the kit's Liberty tables as evidence.
      - serious
      - As V1. The chain sizing takes 36 ps (slow) and 15 ps (fast) a ``BUFx2``, rounded against the repair
        (more setup cost, less hold gain).
-     - setup on the next run's tree stage after hold repair
+     - run 13's tree stage: setup -285.1 ps after hold repair, against -285.5 ps with the old chains
    * - V3
      - ``HB4xp67`` costs about 2.9 ps of aged setup for each ps of fast hold it fixes, against 2.2 for
        ``BUFx2``. Run 11 left 377 endpoints capped by setup and hold at -13.4 ps (fast) and -4.1 ps (slow).
      - serious
      - As V1.
-     - hold and the capped count on the next run's tree stage
+     - run 13's tree stage: 114 capped endpoints against 377, hold -13.4 ps fast on 6 endpoints
    * - V4
      - LVT flops have less clock-to-Q (32.6 against 41.1 ps at FF) and more hold time (5.6 against 1.3 ps),
        so a direct scan hop keeps 16.3 ps before skew against 23.2 ps in RVT, and more short paths need a
