@@ -8,8 +8,9 @@ macros. It is **not signed off**: see the targets below and `signoff/pending`.
 
 ![placed layout](runs/layout.png)
 
-Run 13 after the clock tree and repair (`make layout-image LAYOUT_DATABASE=build/flow/bulkhead_ipf/4_cts.odb`): registers coloured by unit,
-the SRAMs in blue-grey, the pins on the left edge.
+Run 13 after the clock tree and repair, drawn by
+`make layout-image LAYOUT_DATABASE=build/flow/bulkhead_ipf/4_cts.odb`: registers coloured by unit, the
+SRAMs in blue-grey, the pins on the left edge.
 
 ## Targets
 
@@ -17,7 +18,7 @@ the SRAMs in blue-grey, the pins on the left edge.
 |---|---|---|---|
 | setup, SS 0.63 V 100 C, aged, OCV | no violation at 1.111 ns | -231.3 ps after placement (ideal clock, estimated wires); -285.1 ps on the built tree after repair of the worst endpoint (run 13). Not yet measured with extracted parasitics | runs 11 and 13, runs/lvt_and_hold.rst |
 | hold, FF fresh and SS aged | met | -13.4 ps (FF) and +0.3 ps (SS aged), 6 endpoints where setup capped the repair, after hold repair with `BUFx2` chains on run 11's tree (estimated wires) | run 13, runs/lvt_and_hold.rst |
-| SLVT share | at most 32% of cells | 3.6% on run 13's tree | `make vt-share` |
+| SLVT share | at most 32% of cells | 3.64% on run 13's tree | run 13, `scripts/vt_share.py` on `4_cts.odb` (as `make vt-share VT_DATABASE=...`) |
 | starting utilization | 53% | 52.88% (cells and SRAMs over the core) | run 11's floorplan, `make check-floorplan` in CI |
 | static IR drop | within 2% per rail | not measured: no run has finished detailed routing | runs/full_run.rst |
 | clock wire above the leaf level | M6 and M7 only | not measured on routed wires; 94.6% of the guide length above the leaf buffers on M6 and M7 in a global route of run 8's tree | runs/clock_tree.rst |
@@ -25,7 +26,8 @@ the SRAMs in blue-grey, the pins on the left edge.
 | fill to first prefetch (`FIGURE fill_to_prefetch_cycles`) | at most 10 cycles | 8 cycles | bench, largest over all runs, CI on eb1c8a7 |
 | size | about 50,000 cells (estimate) | 129,751 cells after synthesis at `LANES` = 4; the sign-off size check passes against the planned 100,000 (at most 1.5 times) | runs/runs.rst, runs 10 and 11 |
 
-Figures come from the frozen RTL (commit `78c355a`) with the flow of run 11 unless the row says otherwise.
+Figures come from the frozen RTL (commit `78c355a`) with the flow of runs 11 and 13 unless the row says
+otherwise.
 Open items with their figures are listed in `signoff/pending`.
 
 ## What is closed and open
