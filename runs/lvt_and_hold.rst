@@ -177,3 +177,7 @@ at most 6 in a gcell, 220 of it on M6 and 238 on M7, where the nets above the le
 On global-route parasitics setup read -350.5 ps (TNS -381 ns) and hold -25.2 ps (TNS -1.8 ns), against
 -285.1 and -13.4 ps on the tree stage's estimates. Detailed routing was not started, because run 10's
 router held the machine's memory.
+
+The scan shift simulation passed on run 13's tree with its hold chains (``make scan-shift`` on a copy of
+``4_cts.odb`` whose nets were renamed apart from the trunk's instances as ``flow/final.tcl`` does): eight
+chains of 3,177 and 3,178 flops, no wrong bit at ``scan_out`` or in any flop.
