@@ -22,8 +22,8 @@ SRAMs in blue-grey, the pins on the left edge.
 | starting utilization | 53% | 52.88% (cells and SRAMs over the core) | run 11's floorplan, `make check-floorplan` in CI |
 | static IR drop | within 2% per rail | not measured: no run has finished detailed routing | runs/full_run.rst |
 | clock wire above the leaf level | M6 and M7 only | not measured on routed wires; 94.6% of the guide length above the leaf buffers on M6 and M7 in a global route of run 8's tree | runs/clock_tree.rst |
-| throughput (`FIGURE requests_per_kcycle`) | at least 1,800 | 1,897 | bench `+test=workload`, CI on eb1c8a7 |
-| fill to first prefetch (`FIGURE fill_to_prefetch_cycles`) | at most 10 cycles | 8 cycles | bench, largest over all runs, CI on eb1c8a7 |
+| throughput (`FIGURE requests_per_kcycle`) | at least 1,800 | 1,897 | bench `+test=workload`, CI on 556e4b5; sign-off function checks (`runs/signoff.csv`) |
+| fill to first prefetch (`FIGURE fill_to_prefetch_cycles`) | at most 10 cycles | 8 cycles | bench, largest over all runs, CI on 556e4b5 |
 | size | about 50,000 cells (estimate) | 129,751 cells after synthesis at `LANES` = 4; the sign-off size check passes against the planned 100,000 (at most 1.5 times) | runs/runs.rst, runs 10 and 11 |
 
 Figures come from the frozen RTL (commit `78c355a`) with the flow of runs 11 and 13 unless the row says
@@ -39,7 +39,7 @@ Open items with their figures are listed in `signoff/pending`.
   the RTL at `LANES` = 4, the self-checking bench with its twelve runs, the constraints for both modes, and
   the flow from synthesis through global routing with its own checks. The detailed-route, final-view, GDS
   and hand-off stages are written and have not yet completed a run.
-- CI (`make ci`) on a clean checkout of `eb1c8a7` passed in 39 minutes: the bench passes all twelve runs
+- CI (`make ci`) on clean checkouts of `eb1c8a7` and `556e4b5` passed in 39 minutes each: the bench passes all twelve runs
   (1,897 requests per kcycle, fill to first prefetch 8 cycles), coverage reaches 99.7% of lines and 99.1%
   of branches with no exclusion, the mutant check catches 27 of 30 over all modules and 19 of 20 in
   control logic (bars 26 and 14), and the early sign-off passes on the globally placed database.
