@@ -186,6 +186,7 @@ layout-image: $(LAYOUT_DATABASE)
 	$(OPENROAD_PYTHON) flow/layout_image.py $< runs/layout.png
 
 # CLOCK TRUNK, TREE AND REPAIR
+export ROUTE_THREADS DRT_END_ITER
 export CLOCK_TRUNK_BUFFER CLOCK_TAP_BUFFER CLOCK_TAPS_PER_BRANCH CLOCK_TAP_MIN_SINKS CLOCK_GATE_CELL CTS_ARGS CTS_BUFFER CTS_BALANCE_STEPS_PS CTS_SETUP_TNS_PCT CTS_HOLD_MARGIN_PS CTS_REPAIR HOLD_CELL HOLD_CELL_DELAYS_PS
 
 .PHONY: trunk tree cts
@@ -208,9 +209,17 @@ $(OUT)/4_2_tree.odb: $(OUT)/4_2_tree.digest
 	$(OPENROAD) -log $(LOGS)/4_2_tree.log flow/cts.tcl > /dev/null
 	cat $(OUT)/4_cts_balance.txt | grep -v '^ '
 
-# TIMING REPAIR ON THE BUILT TREE
-$(OUT)/4_cts.digest: $(OUT)/4_2_tree.odb flow/cts_repair.tcl flow/hold_fix.tcl flow/clock_load.tcl flow/clock_layers.tcl $(SDC) $(SLOW_LIBS) $(FAST_LIBS) FORCE
-	$(call digest,$(CTS_REPAIR) $(CTS_SETUP_TNS_PCT) $(CTS_HOLD_MARGIN_PS) $(HOLD_CELL) $(HOLD_CELL_DELAYS_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE))
+# SLEW AND SETUP REPAIR ON THE BUILT TREE
+$(OUT)/4_3_setup.digest: $(OUT)/4_2_tree.odb flow/cts_setup.tcl flow/clock_load.tcl flow/clock_layers.tcl $(SDC) $(SLOW_LIBS) $(FAST_LIBS) FORCE
+	$(call digest,$(CTS_REPAIR) $(CTS_SETUP_TNS_PCT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE))
+
+$(OUT)/4_3_setup.odb: $(OUT)/4_3_setup.digest
+	$(OPENROAD) -log $(LOGS)/4_3_setup.log flow/cts_setup.tcl > /dev/null
+	cat $(OUT)/4_3_setup.txt
+
+# HOLD REPAIR AND THE TREE STAGE'S REPORTS
+$(OUT)/4_cts.digest: $(OUT)/4_3_setup.odb flow/cts_repair.tcl flow/hold_fix.tcl flow/clock_load.tcl flow/clock_layers.tcl $(SDC) $(SLOW_LIBS) $(FAST_LIBS) FORCE
+	$(call digest,$(CTS_REPAIR) $(CTS_HOLD_MARGIN_PS) $(HOLD_CELL) $(HOLD_CELL_DELAYS_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE))
 
 $(OUT)/4_cts.odb: $(OUT)/4_cts.digest
 	$(OPENROAD) -log $(LOGS)/4_cts.log flow/cts_repair.tcl > /dev/null
@@ -225,12 +234,14 @@ $(OUT)/5_1_grt.odb: $(OUT)/5_1_grt.digest
 	cat $(OUT)/5_1_grt_timing.txt
 
 # FILL AND DETAILED ROUTE
+# The router's log goes to standard output, which the logger flushes line by line, so that its progress
+# and memory can be read while it runs; a -log file is written in 4 kB blocks.
 $(OUT)/5_route.digest: $(OUT)/5_1_grt.odb flow/detail_route.tcl flow/clock_load.tcl flow/clock_layers.tcl FORCE
-	$(call digest,)
+	$(call digest,$(ROUTE_THREADS) $(DRT_END_ITER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(OUT)/5_route.odb: $(OUT)/5_route.digest
-	$(OPENROAD) -log $(LOGS)/5_route.log flow/detail_route.tcl > /dev/null
-	cat $(OUT)/5_route_timing.txt
+	openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl > $(LOGS)/5_route.log 2>&1
+	cat $(OUT)/5_route_summary.txt
 
 # FINAL VIEWS
 $(OUT)/final.digest: $(OUT)/5_route.odb flow/final.tcl $(SDC) FORCE

@@ -53,8 +53,10 @@ CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -sink_clust
 CTS_BUFFER = BUFx12_ASAP7_75t_L
 CTS_BALANCE_STEPS_PS = 25 20
 # Timing repair on the built tree. Hold is repaired by flow/hold_fix.tcl with chains of HOLD_CELL,
-# whose delays at the two corners (slow, fast) size the chains.
-CTS_REPAIR = setup hold
+# whose delays at the two corners (slow, fast) size the chains. Setup repair (add "setup") works only on
+# the worst endpoint and took about 55 minutes in runs 11 and 13 (-437.0 to -285.5 ps); it is left out
+# while the routing stages are brought up, so that a run reaches detailed routing sooner.
+CTS_REPAIR = hold
 HOLD_CELL = BUFx2_ASAP7_75t_R
 HOLD_CELL_DELAYS_PS = 36 15
 CTS_SETUP_TNS_PCT = 0
@@ -66,3 +68,9 @@ GRT_CONGESTION_ITERATIONS = 15
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 SUPPLY_LAYERS = M8 M9
+# The router's threads. It routes its tiles in batches of up to 1,024 and keeps a batch's results until
+# the batch ends, so its memory follows the batch more than the thread count: run 10's router held about
+# 36 GB at eight threads. It runs alone, on all but one core.
+ROUTE_THREADS = 14
+# The router's last pass (the stock 64).
+DRT_END_ITER = 64

@@ -1,22 +1,9 @@
 set ::clock_tree_built 1
-set database $::env(OUT)/4_2_tree.odb
+set database $::env(OUT)/4_3_setup.odb
 source flow/clock_load.tcl
 estimate_parasitics -placement
-report_clock_skew -digits 1 > $out/4_cts_before_repair.txt
-report_wns -digits 1 >> $out/4_cts_before_repair.txt
-report_tns -digits 1 >> $out/4_cts_before_repair.txt
-report_worst_slack -min -digits 1 >> $out/4_cts_before_repair.txt
 
-# ELECTRICAL REPAIR
-repair_design
-
-# TIMING REPAIR
-# CTS_REPAIR names the repairs to run here (setup, hold or both).
-if {"setup" in $::env(CTS_REPAIR)} {
-    estimate_parasitics -placement
-    repair_timing -setup -repair_tns $::env(CTS_SETUP_TNS_PCT) -max_utilization 85
-}
-
+# HOLD REPAIR
 if {"hold" in $::env(CTS_REPAIR)} {
     source flow/hold_fix.tcl
     set hold_cells 0
@@ -30,7 +17,9 @@ check_placement -verbose
 # REPORTS
 estimate_parasitics -placement
 report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout capacitance slew} -digits 1 > $out/4_cts_setup_paths.txt
+corner_derates fast
 report_checks -path_delay min -corner fast -group_path_count 20 -fields {fanout capacitance slew} -digits 1 > $out/4_cts_hold_paths.txt
+corner_derates slow
 report_checks -path_delay min -corner slow -group_path_count 20 -digits 1 >> $out/4_cts_hold_paths.txt
 
 # CLOCK TREE
@@ -77,7 +66,18 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
         dict set port_cells [get_full_name [$pin instance]] 1
     }
 }
-lassign [::clock_arrival::measure clk] clock register_pins means
+# Each corner's arrivals are read under its own role's derates.
+set register_pins {}
+set means {}
+foreach corner {slow fast} {
+    corner_derates $corner
+    lassign [::clock_arrival::measure clk] clock corner_pins corner_means
+    dict set means $corner [dict get $corner_means $corner]
+    dict for {pin corners} $corner_pins {
+        dict set register_pins $pin $corner [dict get $corners $corner]
+    }
+}
+corner_derates slow
 set period [sta::time_sta_ui [[sta::find_clock clk] period]]
 set report [open $out/4_cts_ports.txt w]
 puts $report [format "port_registers %d of %d registers, limit %.1f ps (5%% of the period)" \
@@ -116,14 +116,20 @@ foreach inst [$block getInsts] {
 }
 set report [open $out/4_cts_timing.txt w]
 foreach corner {slow fast} {
+    corner_derates $corner
     set scene [sta::find_scene $corner]
     foreach {check side} {setup max hold min} {
         puts $report [format "%s_%s_wns_ps %.1f" $check $corner [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]]
         puts $report [format "%s_%s_tns_ps %.0f" $check $corner [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
     }
 }
+foreach corner {slow fast} {
+    corner_derates $corner
+    set failing [find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+    puts $report [format "hold_violations_%s %d" $corner [llength $failing]]
+}
+corner_derates slow
 puts $report [format "setup_violations %d" [sta::endpoint_violation_count max]]
-puts $report [format "hold_violations %d" [sta::endpoint_violation_count min]]
 puts $report [format "max_slew_violations %d" [sta::max_slew_violation_count]]
 puts $report [format "cells %d" $cells]
 puts $report [format "clock_tree_cells %d" $clock_buffers]

@@ -16,18 +16,19 @@ foreach net [$block getNets] {
 }
 puts "nets renamed apart from instances: $renamed"
 
-# PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/final.spef
-read_spef $out/final.spef
-
 # VIEWS
+# The database and the DEF are written ahead of the extraction, which drops the router's patches.
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog $out/final.v
 write_verilog -include_pwr_gnd $out/final_power.v
 write_abstract_lef -bloat_occupied_layers $out/final.lef
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out/final.spef
+read_spef $out/final.spef
 
 # TIMING AT THE AGED SLOW CORNER
 set ::clock_tree_built 1

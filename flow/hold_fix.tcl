@@ -25,8 +25,12 @@ proc fix_hold {cell margin setup_margin delays rounds parasitics report} {
     set max_chain 6
     set output_pin Y
     for {set round 1} {$round <= $rounds} {incr round} {
+        # Each corner's hold slack is read under its own role's late derates, as sign-off reads it, and
+        # the setup slack that caps a chain under the slow role's.
         set slow [endpoint_slacks slow $margin]
+        corner_derates fast
         set fast [endpoint_slacks fast $margin]
+        corner_derates slow
         set pins [lsort -unique [concat [dict keys $slow] [dict keys $fast]]]
         puts $report [format "round %d endpoints %d (slow %d, fast %d)" $round [llength $pins] [dict size $slow] [dict size $fast]]
         flush $report

@@ -19,7 +19,6 @@ global_route \
 estimate_parasitics -global_routing
 report_wns -digits 1
 report_tns -digits 1
-report_worst_slack -min -digits 1
 
 # Slew is repaired on the tree stage's estimates and not here. On global-route parasitics every repeater
 # that repair_design adds reroutes the design's dirty nets and recounts the overflow, and in run 10 that
@@ -27,11 +26,17 @@ report_worst_slack -min -digits 1
 
 set out $::env(OUT)
 report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout capacitance slew} -digits 1 > $out/5_1_grt_setup_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $out/5_1_grt_hold_paths.txt
+# Each corner is read under its own role's derates.
 set report [open $out/5_1_grt_timing.txt w]
-puts $report "setup_wns_ps [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]"
-puts $report "setup_tns_ps [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]]"
-puts $report "hold_wns_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]"
-puts $report "hold_tns_ps [format %.1f [expr {[sta::total_negative_slack_cmd min] * 1e12}]]"
+foreach corner {slow fast} {
+    corner_derates $corner
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+        puts $report [format "%s_%s_wns_ps %.1f" $check $corner [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]]
+        puts $report [format "%s_%s_tns_ps %.0f" $check $corner [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
+    report_checks -path_delay min -corner $corner -group_path_count 20 -digits 1 > $out/5_1_grt_hold_paths_$corner.txt
+}
+corner_derates slow
 close $report
 write_db $out/5_1_grt.odb

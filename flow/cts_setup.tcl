@@ -1,0 +1,26 @@
+set ::clock_tree_built 1
+set database $::env(OUT)/4_2_tree.odb
+source flow/clock_load.tcl
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $out/4_cts_before_repair.txt
+report_wns -digits 1 >> $out/4_cts_before_repair.txt
+report_tns -digits 1 >> $out/4_cts_before_repair.txt
+report_worst_slack -min -digits 1 >> $out/4_cts_before_repair.txt
+
+# ELECTRICAL REPAIR
+repair_design
+
+# SETUP REPAIR
+# CTS_REPAIR names the repairs to run on the tree (setup, hold or both). Hold follows in
+# flow/cts_repair.tcl, on the database that this stage writes.
+if {"setup" in $::env(CTS_REPAIR)} {
+    estimate_parasitics -placement
+    repair_timing -setup -repair_tns $::env(CTS_SETUP_TNS_PCT) -max_utilization 85 -verbose
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_wns -digits 1 > $out/4_3_setup.txt
+report_tns -digits 1 >> $out/4_3_setup.txt
+write_db $out/4_3_setup.odb
+
