@@ -11,9 +11,8 @@ if {![grt::have_routes]} {
 }
 # M8 and M9 carry the supply grid only. DRT_END_ITER bounds the router's passes; what is left after them
 # stands in the DRC report and in the sign-off routing check.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter $::env(DRT_END_ITER) \
     -output_drc $out/5_route_drc.rpt \
     -output_maze $out/5_route_maze.log \
