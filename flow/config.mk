@@ -72,5 +72,7 @@ SUPPLY_LAYERS = M8 M9
 # the batch ends, so its memory follows the batch more than the thread count: run 10's router held about
 # 36 GB at eight threads. It runs alone, on all but one core.
 ROUTE_THREADS = 14
-# The router's last pass (the stock 64).
-DRT_END_ITER = 64
+# The router stops after its first pass. In run 15 its passes took 39, 67 and 52 minutes and left 59,801,
+# 14,059 and 11,475 violations, so a full route does not end within a working day on this floorplan; the
+# first pass gives a routed database whose violations the sign-off routing check lists.
+DRT_END_ITER = 1
