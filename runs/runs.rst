@@ -7,7 +7,8 @@ wires estimated from placement). Hold, routing overflow and DRC are not measured
 detailed routing. Records of the runs that decided something are beside this table.
 
 The RTL is frozen at commit 78c355a, and run 10 is the first run on it. Runs 8 and on also give hold and
-the tree's figures where the clock stage ran, with estimated wires.
+the tree's figures where the clock stage ran, with estimated wires. From run 15 on, the fast corner's hold
+is read under the fast role's derates.
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +189,16 @@ the tree's figures where the clock stage ran, with estimated wires.
      - not measured
      -
      - filter_region.rst
+   * - 15
+     - 78c355a (frozen), flow 65e2310 and d46f878 (fast-corner derates in hold repair, no setup repair
+       on the tree, router without the timer)
+     - detailed route, stopped at the start of pass 3 with 11,475 violations
+     - 129,751
+     - -231.3 placed; -438.4 on the tree; -479.5 at global route
+     - -523 placed; -752 on the tree; -910 at global route
+     - +0.3 ps slow, -4.6 ps fast, 1 endpoint (estimated wires); -121.1 ps slow, -126.5 ps fast at
+       global route (127 endpoints slow)
+     - 412 (at most 4 a gcell, 403 of it on M6 and M7)
+     - 11,475 router violations after pass 2 (not a sign-off figure)
+     - 197,553 cells on the tree, 32,267 of them hold cells
+     - first_routed_run.rst

@@ -16,18 +16,18 @@ SRAMs in blue-grey, the pins on the left edge.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, aged, OCV | no violation at 1.111 ns | -231.3 ps after placement (ideal clock, estimated wires); -285.1 ps on the built tree after repair of the worst endpoint (run 13). Not yet measured with extracted parasitics | runs 11 and 13, runs/lvt_and_hold.rst |
-| hold, FF fresh and SS aged | met | -13.4 ps (FF) and +0.3 ps (SS aged), 6 endpoints where setup capped the repair, after hold repair with `BUFx2` chains on run 11's tree (estimated wires) | run 13, runs/lvt_and_hold.rst |
-| SLVT share | at most 32% of cells | 3.64% on run 13's tree | run 13, `scripts/vt_share.py` on `4_cts.odb` (as `make vt-share VT_DATABASE=...`) |
+| setup, SS 0.63 V 100 C, aged, OCV | no violation at 1.111 ns | -231.3 ps after placement (ideal clock, estimated wires); -438.4 ps on the built tree without setup repair and -479.5 ps at global route (run 15); -285.1 ps with repair of the worst endpoint (run 13). Not yet measured with extracted parasitics | runs 11, 13 and 15, runs/first_routed_run.rst |
+| hold, FF fresh and SS aged | met | +0.3 ps (SS aged) and -4.6 ps (FF, 1 endpoint) after hold repair on the tree (estimated wires); -121.1 ps (SS aged) and -126.5 ps (FF) on global-route parasitics, 127 endpoints at SS | run 15, runs/first_routed_run.rst |
+| SLVT share | at most 32% of cells | 3.4% on run 15's tree (the tree stage's report); 3.64% by `scripts/vt_share.py` on run 13's tree | runs 13 and 15 |
 | starting utilization | 53% | 52.88% (cells and SRAMs over the core) | run 11's floorplan, `make check-floorplan` in CI |
-| static IR drop | within 2% per rail | not measured: no run has finished detailed routing | runs/full_run.rst |
+| static IR drop | within 2% per rail | not measured: no run has finished detailed routing | runs/first_routed_run.rst |
 | clock wire above the leaf level | M6 and M7 only | not measured on routed wires; 94.6% of the guide length above the leaf buffers on M6 and M7 in a global route of run 8's tree | runs/clock_tree.rst |
 | throughput (`FIGURE requests_per_kcycle`) | at least 1,800 | 1,897 | bench `+test=workload`, CI on 556e4b5; sign-off function checks (`runs/signoff.csv`) |
 | fill to first prefetch (`FIGURE fill_to_prefetch_cycles`) | at most 10 cycles | 8 cycles | bench, largest over all runs, CI on 556e4b5 |
-| size | about 50,000 cells (estimate) | 129,751 cells after synthesis at `LANES` = 4; the sign-off size check passes against the planned 100,000 (at most 1.5 times) | runs/runs.rst, runs 10 and 11 |
+| size | about 50,000 cells (estimate) | 129,751 cells after synthesis at `LANES` = 4; the sign-off size check passes against the planned 100,000 (at most 1.5 times); 197,553 cells on run 15's tree, 32,267 of them hold cells | runs/runs.rst, runs 10, 11 and 15 |
 
-Figures come from the frozen RTL (commit `78c355a`) with the flow of runs 11 and 13 unless the row says
-otherwise.
+Figures come from the frozen RTL (commit `78c355a`) with the flow of runs 11, 13 and 15 unless the row
+says otherwise.
 Open items with their figures are listed in `signoff/pending`.
 
 ## What is closed and open
@@ -39,6 +39,14 @@ Open items with their figures are listed in `signoff/pending`.
   the RTL at `LANES` = 4, the self-checking bench with its twelve runs, the constraints for both modes, and
   the flow from synthesis through global routing with its own checks. The detailed-route, final-view, GDS
   and hand-off stages are written and have not yet completed a run.
+- Run 15 rebuilt everything from synthesis on an empty build folder and reached detailed routing. The
+  router took 39, 67 and 52 minutes for its first three passes and left 59,801, 14,059 and 11,475
+  violations. It was stopped there because it could not end within the session. It held 42 to 48 GB
+  with up to 24 GB more in swap, since it keeps the results of up to 1,024 tiles until each batch ends.
+  Two thirds of the violations are on M2 and M3, where the cells, 72% of the core with the hold chains,
+  are reached.
+- Hold repair now reads the fast corner under the fast role's derates, as sign-off does. That cut the hold
+  cells from 44,082 (run 13) to 32,267 (run 15). Setup repair on the tree is left out for now.
 - CI (`make ci`) on clean checkouts of `eb1c8a7` and `556e4b5` passed in 39 minutes each: the bench passes all twelve runs
   (1,897 requests per kcycle, fill to first prefetch 8 cycles), coverage reaches 99.7% of lines and 99.1%
   of branches with no exclusion, the mutant check catches 27 of 30 over all modules and 19 of 20 in
@@ -53,12 +61,17 @@ Open items with their figures are listed in `signoff/pending`.
   of the repository). No run has a routed database yet. Sign-off's function checks pass on the frozen
   RTL (figures in `runs/signoff.csv`), and its netlist checks passed on run 10's tree-stage database
   (equivalence, crossings, gate-level simulation 24 of 24, structure, size).
-- Run 13 (the current flow on run 11's placement and tree) reached global route: setup -350.5 ps and hold
-  -25.2 ps on its parasitics, with 485 gcells of overflow, most of it on M6 and M7.
+- Run 15 reached global route with setup -479.5 ps and hold -121.1 ps on its parasitics, and 412 gcells
+  of overflow, most of it on M6 and M7. The worst hold misses hang on one leaf clock net that the global
+  router took a long way round.
+- A fault of the tree stage was found in run 15: SRAMs could hang below another SRAM's clock buffer, which
+  clocked the detector's bank 3 SRAM 195 ps after the register mean. The tree stage is corrected, and no
+  run has the correction yet.
 - Open: setup (the lanes' long paths into the filter and the filter window's clock gate enables), hold at
   the fast corner where setup caps the chain, data and clock pin transition, the clock-layer figure on
-  routed wires, detailed routing, GDS, IR, DRC, LVS, the full sign-off run and `make signoff`, and the
-  head-group timing case listed in the review table. Each stands in `signoff/pending` with its figure.
+  routed wires, detailed routing (the router's run time and memory on this size), GDS, IR, DRC, LVS, the
+  full sign-off run and `make signoff`, and the head-group timing case listed in the review table. Each
+  stands in `signoff/pending` with its figure.
 - The design is **not signed off**.
 
 ## Running it
@@ -91,7 +104,8 @@ passes only when the script fails.
 Tools needed: the machine's `signoff` command (the project's sign-off: only `SIGNOFF PASS` signs the
 block off), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3, with the
 ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Build output goes to `build/`. Detailed
-routing held 41 to 43 GB in run 10 without finishing, so the machine needs more than that, or swap.
+routing held 42 to 48 GB in run 15 with up to 24 GB more in swap, so the machine needs about 70 GB of
+memory and swap together.
 
 ## Layout of the repository
 
