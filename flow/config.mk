@@ -74,5 +74,6 @@ SUPPLY_LAYERS = M8 M9
 ROUTE_THREADS = 14
 # The router stops after its first pass. In run 15 its passes took 39, 67 and 52 minutes and left 59,801,
 # 14,059 and 11,475 violations, so a full route does not end within a working day on this floorplan; the
-# first pass gives a routed database whose violations the sign-off routing check lists.
-DRT_END_ITER = 1
+# first pass gives a routed database whose violations the sign-off routing check lists. The router counts
+# its last pass from 0: -droute_end_iter 1 runs two.
+DRT_END_ITER = 0
