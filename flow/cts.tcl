@@ -48,6 +48,11 @@ proc leaf_nets {net} {
                 continue
             }
             set master [[$iterm getInst] getMaster]
+            # An SRAM already hung, and the buffer beside it, are no leaf: counting them let later SRAMs
+            # hang below earlier ones' buffers, up to three deep in run 15 (160 ps late).
+            if {[$master isBlock] || [string match clock_sram_* [[$iterm getInst] getName]]} {
+                continue
+            }
             if {[$master isSequential]} {
                 incr registers
             } elseif {[regexp {^BUF} [$master getName]]} {
