@@ -1,5 +1,5 @@
-Run 15: the first routed run
-============================
+Runs 15 and 16: the first routed runs
+=====================================
 
 Run 15 takes the frozen RTL (commit ``78c355a``) from synthesis to detailed routing on a new machine,
 whose build folder started empty, with flow commits ``65e2310`` and ``d46f878``. Against run 13 it
@@ -191,5 +191,27 @@ ends. This die has 305 x 484 gcells, about 3,000 tiles of 7 x 7 gcells a pass, s
 hundred tiles at about 50 MB each, whatever the thread count. The growth after the first batch, and the
 20 GB or more that went to swap in passes 1 and 2 while the router reported 42 to 46 GB, points to
 memory that is freed but not given back. A short trial with fewer malloc arenas
-(``MALLOC_ARENA_MAX=4``) follows below. The machine had 47 GB and two 40 GB swap files, which are not
+(``MALLOC_ARENA_MAX=4``) is noted at the end. The machine had 47 GB and two 40 GB swap files, which are not
 part of the repository; the second was added during pass 1.
+
+Run 16: one router pass
+-----------------------
+
+Since a full route could not end within a session, the route stage was set to stop the router after its
+first pass (flow commit ``fbbf636``), so that a routed database with its violations could go through the
+final views, the GDS and the sign-off run. Run 16 is that stage on run 15's global route. Its first pass
+repeated run 15's exactly (59,801 violations, 39 min 28 s, peak 47.7 GB), and the run then went on into a
+second pass, because the router counts its last pass from 0 (``-droute_end_iter 1`` runs passes 0 and 1,
+as a route of a small block with 0 and with 1 showed). The second pass could not end in time for the final
+views, so the run was stopped 5 minutes into it, and the stage now passes 0 (commit ``95e0243``).
+
+Not checked
+-----------
+
+- No run has a routed database yet, so extracted timing, IR, DRC, LVS, the clock-layer report on routed
+  wires, the full sign-off run and ``make signoff`` are still unmeasured.
+- The violations of pass 0 were not read by region, so the link to the local cell density is a likely
+  cause and not a measured one.
+- ``MALLOC_ARENA_MAX=4`` was tried on the router for a few minutes: its pin access kept only 6 to 9 of
+  its 14 threads busy, against all 14 without it (another job held one core), so the trial was stopped
+  before any memory figure could be compared.

@@ -202,3 +202,14 @@ is read under the fast role's derates.
      - 11,475 router violations after pass 2 (not a sign-off figure)
      - 197,553 cells on the tree, 32,267 of them hold cells
      - first_routed_run.rst
+   * - 16
+     - 78c355a (frozen), flow fbbf636 (router stopped after its first pass), run 15's global route
+     - detailed route, stopped 5 minutes into pass 1 (the setting ran two passes, not one)
+     - 129,751
+     - as run 15
+     - as run 15
+     - as run 15
+     - as run 15
+     - 59,801 router violations after pass 0, the same as run 15's
+     - as run 15
+     - first_routed_run.rst

@@ -44,7 +44,10 @@ Open items with their figures are listed in `signoff/pending`.
   violations. It was stopped there because it could not end within the session. It held 42 to 48 GB
   with up to 24 GB more in swap, since it keeps the results of up to 1,024 tiles until each batch ends.
   Two thirds of the violations are on M2 and M3, where the cells, 72% of the core with the hold chains,
-  are reached.
+  are reached. The route stage now stops the router after its first pass (`DRT_END_ITER` = 0), so that a
+  run reaches the GDS and the full sign-off run with the router's violations listed. Run 16 was meant to
+  do that on run 15's global route, repeated its first pass exactly, ran into a second pass by a wrong
+  setting and was stopped.
 - Hold repair now reads the fast corner under the fast role's derates, as sign-off does. That cut the hold
   cells from 44,082 (run 13) to 32,267 (run 15). Setup repair on the tree is left out for now.
 - CI (`make ci`) on clean checkouts of `eb1c8a7` and `556e4b5` passed in 39 minutes each: the bench passes all twelve runs
@@ -65,8 +68,8 @@ Open items with their figures are listed in `signoff/pending`.
   of overflow, most of it on M6 and M7. The worst hold misses hang on one leaf clock net that the global
   router took a long way round.
 - A fault of the tree stage was found in run 15: SRAMs could hang below another SRAM's clock buffer, which
-  clocked the detector's bank 3 SRAM 195 ps after the register mean. The tree stage is corrected, and no
-  run has the correction yet.
+  clocked the detector's bank 3 SRAM 195 ps after the register mean. The tree stage is corrected. A trial
+  of it on run 15's placement brought that SRAM to 82 ps after the mean, and no full run has it yet.
 - Open: setup (the lanes' long paths into the filter and the filter window's clock gate enables), hold at
   the fast corner where setup caps the chain, data and clock pin transition, the clock-layer figure on
   routed wires, detailed routing (the router's run time and memory on this size), GDS, IR, DRC, LVS, the
