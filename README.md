@@ -8,9 +8,9 @@ macros. It is **not signed off**: see the targets below and `signoff/pending`.
 
 ![placed layout](runs/layout.png)
 
-Run 13 after the clock tree and repair, drawn by
-`make layout-image LAYOUT_DATABASE=build/flow/bulkhead_ipf/4_cts.odb`: registers coloured by unit, the
-SRAMs in blue-grey, the pins on the left edge.
+Run 15 after the clock tree and hold repair, drawn by `flow/layout_image.py` from its `4_cts.odb` (the
+command of `make layout-image`): registers coloured by unit, the SRAMs in blue-grey, the pins on the left
+edge.
 
 ## Targets
 
