@@ -177,9 +177,11 @@ Pass 0 left these violations, by layer (the router's own table):
     Short             0   4970    219   2669     63    678     17    284      1    146     20    125
     eolKeepOut        0  18954      0   3950      0   1925      0    267      0     69      0    132
 
-Two thirds of them are on M2 and M3, where the cells' pins are reached. The cells cover about 72% of the
-core once the hold chains are in, against the 53% of the starting floorplan, which is the likely cause;
-it was not measured by region.
+Two thirds of them are on M2 and M3, where the cells' pins are reached. The likely cause is the cell
+density. Cells, taps and SRAMs cover 52.9% of the core on the floorplan, 62.9% after placement and repair
+and 70.5% on the tree with its hold chains; standard cells alone fill 65.5% of the core outside the SRAMs
+(areas from the LEF sizes in ``2_3_macros.odb``, ``3_place.odb`` and ``4_cts.odb``). The violations were
+not read by region, so the link is not measured.
 
 Why the router needs so much memory
 -----------------------------------

@@ -43,8 +43,8 @@ Open items with their figures are listed in `signoff/pending`.
   router took 39, 67 and 52 minutes for its first three passes and left 59,801, 14,059 and 11,475
   violations. It was stopped there because it could not end within the session. It held 42 to 48 GB
   with up to 24 GB more in swap, since it keeps the results of up to 1,024 tiles until each batch ends.
-  Two thirds of the violations are on M2 and M3, where the cells, 72% of the core with the hold chains,
-  are reached. The route stage now stops the router after its first pass (`DRT_END_ITER` = 0), so that a
+  Two thirds of the violations are on M2 and M3, where the cells are reached, and the cells, taps and
+  SRAMs cover 70.5% of the core on the tree with its hold chains (52.9% on the floorplan). The route stage now stops the router after its first pass (`DRT_END_ITER` = 0), so that a
   run reaches the GDS and the full sign-off run with the router's violations listed. Run 16 was meant to
   do that on run 15's global route, repeated its first pass exactly, ran into a second pass by a wrong
   setting and was stopped.
