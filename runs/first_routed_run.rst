@@ -79,8 +79,9 @@ estimated wires, each corner under its own derates):
     port registers, slow: mean 415.3 ps, -13.5 to +14.4 ps; fast: mean 248.3 ps, -9.1 to +11.0 ps
     max_clock_pin_slew_ps 135.7 at u_filter.gen_bank[1].gen_window[2].line_q[30]_reg/CLK
 
-Setup is 153 ps worse than run 13's -285.1 ps, since the worst endpoint was not repaired; the paths are
-the same (the lanes into the filter, the filter window's clock gate enables).
+Setup is 153 ps worse than run 13's -285.1 ps, since the worst endpoint was not repaired. As in run 13,
+the 20 worst paths start at the request stage's ``f1_line`` registers and end on the enables of the
+filter's clock gates (window and queue gates, some of them cloned).
 
 Global route
 ------------
