@@ -86,7 +86,8 @@ filter's clock gates (window and queue gates, some of them cloned).
 The netlist checks of sign-off that need no routing ran on a copy of ``4_cts.odb`` whose 58 nets that
 share a name with an instance were renamed as ``flow/final.tcl`` does
 (``signoff run ... -D stage=4_cts_named --only equiv,crossings,structure,size``): equiv 6 of 6, crossings
-2 of 2, structure 7 of 7 and size 2 of 2 items passed, in 86 s. The scan shift simulation
+2 of 2, structure 7 of 7 and size 2 of 2 items passed, in 86 s, and gatesim (``--only gatesim``) passed
+24 of 24 items in 312 s. The scan shift simulation
 (``make scan-shift`` on the same copy) passed through all eight chains of 3,177 and 3,178 flops, with no
 wrong bit at ``scan_out`` or in any flop.
 

@@ -48,8 +48,8 @@ Open items with their figures are listed in `signoff/pending`.
   run reaches the GDS and the full sign-off run with the router's violations listed. Run 16 was meant to
   do that on run 15's global route, repeated its first pass exactly, ran into a second pass by a wrong
   setting and was stopped.
-- Run 15's tree-stage netlist, hold chains included, passes sign-off's equivalence, crossings, structure
-  and size checks and the scan shift simulation through all eight chains.
+- Run 15's tree-stage netlist, hold chains included, passes sign-off's equivalence, crossings, structure,
+  size and gate-level simulation (24 of 24) checks and the scan shift simulation through all eight chains.
 - Hold repair now reads the fast corner under the fast role's derates, as sign-off does. That cut the hold
   cells from 44,082 (run 13) to 32,267 (run 15). Setup repair on the tree is left out for now.
 - CI (`make ci`) on clean checkouts of `eb1c8a7` and `556e4b5` passed in 39 minutes each: the bench passes all twelve runs
