@@ -198,8 +198,8 @@ with run 11's tree-stage reports and the kit's Liberty tables as evidence.
        SRAM inputs.
      - serious
      - The hold cell is ``BUFx2`` (RVT), which reaches 100 ps only at 13.4 fF.
-     - run 13's tree stage: 502 transition violations against 2,507 (``runs/lvt_and_hold.rst``); sign-off
-       ``electrical`` once routed
+     - run 13's tree stage: 502 transition violations against 2,507 (``runs/lvt_and_hold.rst``); run 15's:
+       207 (``runs/first_routed_run.rst``); sign-off ``electrical`` once routed
    * - V2
      - ``HB4xp67`` falls much slower than it rises at SS (102.1 against 78.3 ps at 0.72 fF), so a chain costs
        112 to 123 ps of aged setup a cell, while the chain sizing allowed 82.7 ps. An endpoint given three
@@ -213,14 +213,15 @@ with run 11's tree-stage reports and the kit's Liberty tables as evidence.
        ``BUFx2``. Run 11 left 377 endpoints capped by setup and hold at -13.4 ps (fast) and -4.1 ps (slow).
      - serious
      - As V1.
-     - run 13's tree stage: 114 capped endpoints against 377, hold -13.4 ps fast on 6 endpoints
+     - run 13's tree stage: 114 capped endpoints against 377, hold -13.4 ps fast on 6 endpoints; run 15's
+       (fast corner under its own derates): 58 capped, hold -4.6 ps fast on 1 endpoint
    * - V4
      - LVT flops have less clock-to-Q (32.6 against 41.1 ps at FF) and more hold time (5.6 against 1.3 ps),
        so a direct scan hop keeps 16.3 ps before skew against 23.2 ps in RVT, and more short paths need a
        hold cell. No case was found that repair cannot mend.
      - minor
      - None. The count of hold endpoints is recorded with each run.
-     - the hold repair report of each run
+     - the hold repair report of each run (run 15: 19,658 endpoints in the first round, 32,267 cells)
 
 Leakage was checked and found harmless: LVT leaks about 9.6 times RVT at TT, which adds about 0.24 mW to
 the block, about 1% of the SRAM estimates alone, so static drop grows by at most about 0.15 mV against the
