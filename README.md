@@ -52,7 +52,7 @@ Open items with their figures are listed in `signoff/pending`.
   size and gate-level simulation (24 of 24) checks and the scan shift simulation through all eight chains.
 - Hold repair now reads the fast corner under the fast role's derates, as sign-off does. That cut the hold
   cells from 44,082 (run 13) to 32,267 (run 15). Setup repair on the tree is left out for now.
-- CI (`make ci`) on clean checkouts of `eb1c8a7` and `556e4b5` passed in 39 minutes each: the bench passes all twelve runs
+- CI (`make ci`) on clean checkouts of `65e2310` and `f66a4d9` passed (the second in 19 minutes): the bench passes all twelve runs
   (1,897 requests per kcycle, fill to first prefetch 8 cycles), coverage reaches 99.7% of lines and 99.1%
   of branches with no exclusion, the mutant check catches 27 of 30 over all modules and 19 of 20 in
   control logic (bars 26 and 14), and the early sign-off passes on the globally placed database.
