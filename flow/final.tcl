@@ -16,6 +16,35 @@ foreach net [$block getNets] {
 }
 puts "nets renamed apart from instances: $renamed"
 
+# SUPPLY PINS
+# global_connect skips instances marked do-not-touch, which the clock trunk's buffers are, so their VDD
+# and VSS pins would stay off the supply nets in the netlist, the DEF and the GDS's netlist view, even
+# though their rails abut the rows' rails. Each such pin is connected here, and the stage stops if any
+# supply pin is left without a net.
+set supply_nets [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+set connected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {![dict exists $supply_nets $type] || [$iterm getNet] ne "NULL"} {
+            continue
+        }
+        set touch [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm connect [dict get $supply_nets $type]
+        $inst setDoNotTouch $touch
+        incr connected
+    }
+}
+puts "supply pins connected past global_connect: $connected"
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[dict exists $supply_nets [[$iterm getMTerm] getSigType]] && [$iterm getNet] eq "NULL"} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+        }
+    }
+}
+
 # VIEWS
 # The database and the DEF are written ahead of the extraction, which drops the router's patches.
 write_db $out/final.odb
