@@ -56,7 +56,11 @@ proc leaf_nets {net} {
             if {[$master isSequential]} {
                 incr registers
             } elseif {[regexp {^BUF} [$master getName]]} {
-                lappend pending [[[$iterm getInst] findITerm Y] getNet]
+                # The tree builder's dummy loads drive nothing.
+                set output [[[$iterm getInst] findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
             }
         }
         if {$registers} {
