@@ -27,6 +27,9 @@ MACRO_HALO_UM = 2.16
 MACRO_EDGE_MIN_UM = 14
 LINE_BUFFER_EDGE_UM = 16.2
 LINE_BUFFER_CHANNEL_UM = 21.6
+# Rows of line-buffer SRAMs abut. Run 18 set 4.32 um between them and its hold repair could not legalize
+# 150 cells in the bottom-left corner (runs/line_buffer_gaps.rst).
+LINE_BUFFER_ROW_GAP_UM = 0
 BASE_TABLE_CHANNEL_UM = 15.12
 FILTER_CHANNEL_UM = 15.12
 

@@ -79,9 +79,12 @@ def size(inst):
 width, height = size(line_buffer[0])
 column_left = snap_x(left + micron("LINE_BUFFER_EDGE_UM"))
 column_right = snap_x(column_left + width + micron("LINE_BUFFER_CHANNEL_UM"), up=True)
+# Fakeram blocks M1 to M4, so only M6 crosses a column of abutting SRAMs from side to side. A gap between
+# the rows (LINE_BUFFER_ROW_GAP_UM, on the 2.16 um grid) lets M2 and M4 cross too.
+row_gap = snap_y(micron("LINE_BUFFER_ROW_GAP_UM"), up=True)
 for bank, inst in enumerate(line_buffer):
     row, column = divmod(bank, 2)
-    y = bottom + row * height
+    y = bottom + row * (height + row_gap)
     if column == 0:
         place(inst, column_left, y, "MY")
     else:
