@@ -619,8 +619,9 @@ take under 40 s (about 6 s on the RTL).
        window and the filter's insert drop rate, and gives the activity for power
    * - ``+test=single``
      - single-valued descriptors with 32- and 64-bit indices and shifts 0 to 3, look-ahead distance and
-       context restart, tracker merge, two descriptors over one index array, and four cores that share
-       one index array, each with a context of its own
+       context restart, tracker merge, two descriptors over one index array, four cores that share
+       one index array, each with a context of its own, and the fields of a load that did not retire,
+       driven on an observe port with its valid bit low
    * - ``+test=chain``
      - chains of two and three levels, consecutive rows that share a level-1 line, tracker timeout and a
        late fill

@@ -35,6 +35,7 @@ OP_NOISE = 20
 OP_WAIT_STREAMS = 21
 OP_RESET_ON_REQUEST = 22
 OP_FILTER_FIGURES = 23
+OP_PAYLOAD = 24
 OP_HEADER = 254
 
 BARRIER = 100_000
@@ -89,9 +90,17 @@ class Case:
         assert pc_hash < 1 << 10
         if value is None:
             value = self.memory.read(addr, 8 if size == 3 else 4)
-        assert not any(op == OP_OBSERVE and load[0] == port for op, load in self.inputs)
+        assert not any(op in (OP_OBSERVE, OP_PAYLOAD) and load[0] == port for op, load in self.inputs)
         self.records.append(record(OP_OBSERVE, a=port, n=size, x=addr, y=value, w=pc_hash))
         self.inputs.append((OP_OBSERVE, (port, pc_hash, size, addr, value)))
+
+    def payload(self, port, pc_hash, addr, size=2):
+        """The fields of a load on an observe port with its valid bit low, which the block must ignore."""
+        assert pc_hash < 1 << 10
+        value = self.memory.read(addr, 8 if size == 3 else 4)
+        assert not any(op in (OP_OBSERVE, OP_PAYLOAD) and load[0] == port for op, load in self.inputs)
+        self.records.append(record(OP_PAYLOAD, a=port, n=size, x=addr, y=value, w=pc_hash))
+        self.inputs.append((OP_PAYLOAD, (port, pc_hash, size, addr, value)))
 
     def miss(self, core, addr):
         assert not any(op == OP_MISS for op, _ in self.inputs)
@@ -487,6 +496,20 @@ def case_single():
     case.step(120)
     case.observe(2, inside.pc_hash, inside.element_addr(40))
     case.step(120)
+    case.check()
+
+    # Context 0 is armed and has asked for its window. Its core then drives the fields of a load far ahead in
+    # the array with the valid bit low, as for a load that did not retire, and the context must not move.
+    case.next_phase()
+    unretired = descriptor(region(43), 256, region(45), 0x40000, shift=2, pc_hash=0x20F, distance=31)
+    case.memory.write_array(unretired.index_base, random_indices(rng, 256, 0x40000, 2), 4)
+    case.packets(packet_write(17, unretired), packet_arm(0, 17, 0))
+    case.observe(0, unretired.pc_hash, unretired.element_addr(0))
+    case.step(80)
+    for e in (160, 161, 200):
+        case.payload(0, unretired.pc_hash, unretired.element_addr(e))
+        case.step(4)
+    case.step(80)
     case.check()
     return case
 

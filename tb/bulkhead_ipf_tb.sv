@@ -26,6 +26,7 @@ module bulkhead_ipf_tb;
   localparam int OP_WAIT_STREAMS = 21;
   localparam int OP_RESET_ON_REQUEST = 22;
   localparam int OP_FILTER_FIGURES = 23;
+  localparam int OP_PAYLOAD = 24;
   localparam int OP_HEADER = 254;
 
   localparam int SCRIPT_SIZE = 8192;
@@ -546,6 +547,14 @@ module bulkhead_ipf_tb;
         OP_OBSERVE: begin
           if (trace) $display("TRACE %0d observe port %0d pc %h size %0d addr %h value %h", edge_count, a_of(r), w_of(r)[9:0], n_of(r), x_of(r)[47:0], y_of(r));
           next_obs_valid[a_of(r)] = 1'b1;
+          next_obs_pc_hash[a_of(r)] = w_of(r)[9:0];
+          next_obs_size[a_of(r)] = 2'(n_of(r));
+          next_obs_addr[a_of(r)] = x_of(r)[47:0];
+          next_obs_value[a_of(r)] = y_of(r);
+        end
+        // A core drives the fields of a load that did not retire, with its valid bit low
+        OP_PAYLOAD: begin
+          if (trace) $display("TRACE %0d payload port %0d pc %h size %0d addr %h, valid low", edge_count, a_of(r), w_of(r)[9:0], n_of(r), x_of(r)[47:0]);
           next_obs_pc_hash[a_of(r)] = w_of(r)[9:0];
           next_obs_size[a_of(r)] = 2'(n_of(r));
           next_obs_addr[a_of(r)] = x_of(r)[47:0];
