@@ -649,7 +649,8 @@ take under 40 s (about 6 s on the RTL).
      - a repeat-heavy leaf stream that holds the exact window guarantee, the merge within a group, the
        SRAM history across epochs, the insert drop rate, and head groups whose first three leaves are in
        the history but out of the window, one fill alone and four on consecutive cycles, each held to the
-       fill bound
+       fill bound, and head groups whose first leaf the window drops, piled up in the head queue, also
+       between groups with a single leaf on the port
    * - ``+test=config``
      - every packet operation, packets on consecutive cycles, an unknown operation, arming from an invalid
        descriptor, a descriptor rewritten while in use, the control register

@@ -1371,6 +1371,60 @@ def case_filter():
     case.step(1)
     case.reissue({line + (target >> 6) for line in recorded_lines})
     case.check()
+
+    # The same test with head groups of one leaf on port 0 between the paired ones, so that neighbouring
+    # entries of the head queue differ in whether their group has more leaves on the port. In the setup
+    # every head group's four elements are dropped, so no leaf enters the head queue before the paired
+    # lines, and after the reset those fill it from entry 0 on. The paired lines take the odd entries.
+    case.drain()
+    case.reset(2, l2=True)
+    case.step(4)
+    singles = 3
+    dropped = [(span >> 2) + j for j in range(16)]
+    spare = [line for line in range(0, 8192, 2) if line not in set(lines)]
+    recorded_lines = rng.sample(spare, singles)
+
+    # No later leaf of the setup may take the history row (address bits 14 to 7) of a recorded line, or it
+    # would replace the record that the test needs.
+    def history_row(line):
+        return (((target >> 6) + line) >> 1) & 0xFF
+
+    taken = {history_row(line) for line in recorded_lines}
+    lines = rng.sample([line for line in spare if history_row(line) not in taken], 2 * singles + 35)
+    recent_lines = lines[:singles]
+    single_lines = lines[singles:2 * singles]
+    filler_lines = lines[2 * singles:]
+    recorded = descriptor(region(21), 16, target, span, shift=2, pc_hash=0x1AD, distance=4 + singles)
+    case.memory.write_array(recorded.index_base, dropped[:5] + [index_of(line) for line in recorded_lines], 4)
+    filler = descriptor(region(22), 48, target, span, shift=2, pc_hash=0x1AE, distance=47)
+    values = dropped[:5] + [index_of(line) for line in filler_lines[:11]]
+    for k in range(2):
+        values += dropped[:4] + [index_of(line) for line in filler_lines[11 + 12 * k:23 + 12 * k]]
+    case.memory.write_array(filler.index_base, values, 4)
+    recent = descriptor(region(23), 16, target, span, shift=2, pc_hash=0x1AF, distance=4 + singles)
+    case.memory.write_array(recent.index_base, dropped[:5] + [index_of(line) for line in recent_lines], 4)
+    mixed = descriptor(region(24), 16 * (2 * singles + 1), target, span, shift=2, pc_hash=0x1B0,
+                       distance=16 * 2 * singles)
+    values = [0] * 16
+    for k in range(singles):
+        values += [index_of(single_lines[k])] + dropped[:15]
+        values += [index_of(recent_lines[k]), index_of(recorded_lines[k])] + dropped[:14]
+    case.memory.write_array(mixed.index_base, values, 4)
+    case.packets(packet_write(8, recorded), packet_arm(8, 8, 0), packet_write(9, filler), packet_arm(9, 9, 0),
+                 packet_write(10, recent), packet_arm(10, 10, 0), packet_write(11, mixed), packet_arm(11, 11, 0))
+    case.context_loads([(0, recorded, 0)], gap=60)
+    case.drain()
+    case.context_loads([(0, filler, 0)], gap=80)
+    case.drain()
+    case.context_loads([(0, recent, 0)], gap=60)
+    case.check()
+
+    case.next_phase()
+    case.batch(2 * singles)
+    case.observe(0, mixed.pc_hash, mixed.element_addr(15))
+    case.step(1)
+    case.reissue({line + (target >> 6) for line in recorded_lines})
+    case.check()
     return case
 
 
