@@ -498,18 +498,25 @@ def case_single():
     case.step(120)
     case.check()
 
-    # Context 0 is armed and has asked for its window. Its core then drives the fields of a load far ahead in
-    # the array with the valid bit low, as for a load that did not retire, and the context must not move.
+    # Every context is armed and has asked for its window. Each core then drives the fields of loads far ahead
+    # in its contexts' arrays with the valid bit low, as for loads that did not retire, and no context may
+    # move. Learning is off, so that contexts 12 to 15 stay with software.
     case.next_phase()
-    unretired = descriptor(region(43), 256, region(45), 0x40000, shift=2, pc_hash=0x20F, distance=31)
-    case.memory.write_array(unretired.index_base, random_indices(rng, 256, 0x40000, 2), 4)
-    case.packets(packet_write(17, unretired), packet_arm(0, 17, 0))
-    case.observe(0, unretired.pc_hash, unretired.element_addr(0))
-    case.step(80)
-    for e in (160, 161, 200):
-        case.payload(0, unretired.pc_hash, unretired.element_addr(e))
-        case.step(4)
-    case.step(80)
+    unretired = []
+    for c in range(16):
+        d = descriptor(region(46 + c), 256, region(62), 0x40000, shift=2, pc_hash=0x210 + c, distance=31)
+        case.memory.write_array(d.index_base, random_indices(rng, 256, 0x40000, 2), 4)
+        unretired.append(d)
+    setup = [packet_control(learning=False)]
+    for c, d in enumerate(unretired):
+        setup += [packet_write(17 + c, d), packet_arm(c, 17 + c, c % 4)]
+    case.packets(*setup)
+    case.context_loads([(c % 4, d, 0) for c, d in enumerate(unretired)], gap=200)
+    for k in range(4):
+        for c in range(4 * k, 4 * k + 4):
+            case.payload(c % 4, unretired[c].pc_hash, unretired[c].element_addr(160 + c))
+        case.step(1)
+    case.step(120)
     case.check()
     return case
 
