@@ -215,3 +215,188 @@ Weaknesses found
 
       BENCH FAIL edge 13730 phase 7: leaf 01000c02cb80 requested 0 times in phase 7, at least 1 expected
       phase 7 checked: 18 expected lines, 4 missing, 10 allowed repeats not issued
+
+Survivors of the default draw on 78c355a
+----------------------------------------
+
+The sign-off run on the frozen RTL (``78c355a``) with the default seed caught 27 of 30 mutants over all
+modules and 19 of 20 in control logic, which clears both bars. Its survivors were mutants 7 and 8, the
+same changes as mutants 7 and 8 above, and two new ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - effect at the ports
+     - caught by
+   * - 29
+     - port 0: bit 0 of ``head_first`` stuck at 0 where it selects ``head_rest`` for ``select_more``
+     - a head group read from an odd head queue entry takes the rest flag of the entry below it. Where
+       that flag is clear, a guard that the window drops does not move on, and the group's second leaf
+       can be dropped by the history
+     - ``filter`` phase 9 (all three second leaves missing)
+   * - 106
+     - context 0: ``select_valid`` stuck at 1
+     - the context takes its core's load fields in every cycle as a load, valid or not
+     - ``single`` phase 7 (index lines of the unretired elements requested)
+
+We did not look at mutants 7 and 8 again in this draw.
+
+Mutant 29
+~~~~~~~~~
+
+This is mutant 27 of the earlier draw. Phase 7 of ``filter`` still piles its six paired head groups up
+in the head queue, but every group there has a second leaf on port 0, so every entry's rest flag is set
+and the entry below an odd one gives the same value. We put a probe into a copy of ``ipf_request`` outside
+the repository that prints each head queue write and read of port 0 with the flag that the mutant would
+read (``neighbour``). On the cases of ``1e857f9`` the odd entries read in phase 7 were:
+
+::
+
+    PROBE read pos 5 rest 1 neighbour 1 line 01000c07f080
+    PROBE read pos 1 rest 1 neighbour 1 line 01000c02d700
+    PROBE read pos 3 rest 1 neighbour 1 line 01000c03a480
+
+Phases 8 and 9 repeat the test after a reset, with head groups of one leaf on port 0 (rest flag clear)
+between the paired ones:
+
+- In the setup, every head group's four elements are out of the target bound, so no leaf enters the head
+  queue. The paired lines then fill it from entry 0 on and take entries 1, 3 and 5, each above a group
+  of one leaf.
+- A later setup leaf must not take the history row (address bits 14 to 7) of a recorded line. In our first
+  version a filler line shared row 222 with a recorded line and replaced its record, and the mutant lost
+  only one of the three second leaves. The lines are now picked to avoid those rows.
+
+The probe shows the intended order on the unchanged RTL:
+
+::
+
+    PROBE read pos 0 rest 0 neighbour 0 line 01000c022a00
+    PROBE read pos 1 rest 1 neighbour 0 line 01000c00f180
+    PROBE read pos 2 rest 0 neighbour 0 line 01000c06ad00
+    PROBE read pos 3 rest 1 neighbour 0 line 01000c01b500
+    PROBE read pos 4 rest 0 neighbour 0 line 01000c061880
+    PROBE read pos 5 rest 1 neighbour 0 line 01000c037a00
+
+With the mutant:
+
+::
+
+    BENCH FAIL edge 16196 phase 9: leaf 01000c020080 requested 0 times in phase 9, at least 1 expected
+    BENCH FAIL edge 16196 phase 9: leaf 01000c03fc00 requested 0 times in phase 9, at least 1 expected
+    BENCH FAIL edge 16196 phase 9: leaf 01000c07e000 requested 0 times in phase 9, at least 1 expected
+    phase 9 checked: 15 expected lines, 3 missing, 6 allowed repeats not issued
+
+Mutant 106
+~~~~~~~~~~
+
+The observe input registers take the load fields at every edge, and each context copies its core's fields
+while ``select_valid`` is high. With the mutant, context 0 copies them in every cycle and matches them as a
+load. The bench drove zeros or pseudo-random noise in cycles without a load, which never matched a
+context's PC hash and array, so the mutant changed nothing that the bench could see. The interface of
+bulkhead_ipf (section Ports) takes a transfer only when its valid bit is high, so fields without it are
+legal stimulus that the block must ignore.
+
+The bench now has a script operation that drives a port's load fields with the valid bit low. Phase 7 of
+``single`` arms all sixteen contexts, each on its own array and on core ``c mod 4``, with learning off. After
+one load at element 0 and the requests for its window, each core drives the fields of a load at element
+``160 + c`` of each of its contexts, one a cycle, without valid. The model ignores them. With the mutant,
+context 0 restarts at element 160 and asks for lines that the model never gives:
+
+::
+
+    BENCH FAIL edge 4454 phase 7: unexpected index line request 01002e000280 on port 0
+    BENCH FAIL edge 4469 phase 7: unexpected index line request 01002e0002c0 on port 1
+    BENCH FAIL edge 4493 phase 7: unexpected leaf request 01003e029c00 on port 0
+
+The first version of the phase armed context 0 only. Because the draw could as well have taken any other
+context, we also held ``select_valid`` at 1 in each context in turn in a copy of the RTL outside the
+repository. The ``single`` run failed in phase 7 for each of the sixteen, and passed with none held.
+
+How it was checked
+~~~~~~~~~~~~~~~~~~
+
+The bench changed, so we rebuilt the mutated bench from the run's ``mutated.v`` with the Verilator command
+of its ``bench0/build.log.cmd``, pointed at the bench and RTL of this branch and at a build folder of our
+own, and ran all twelve runs with no mutant and with each of the two mutants:
+
+::
+
+    bench +verilator+seed+1 +test=filter +period_ns=1.111 +signoff_mutant=29
+    bench +verilator+seed+1 +test=single +period_ns=1.111 +signoff_mutant=106
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - run
+     - cases of ``1e857f9``
+     - cases of this change
+   * - none
+     - all twelve
+     - BENCH PASS
+     - BENCH PASS
+   * - 29
+     - ``filter``
+     - BENCH PASS, phase 7 with 0 missing
+     - BENCH FAIL 3 errors, phase 9 with 3 missing
+   * - 106
+     - ``single``
+     - BENCH PASS
+     - BENCH FAIL, 21 errors (the bench stops at 20)
+
+With the cases of ``1e857f9`` both mutants passed all twelve runs. With the new cases the other eleven
+runs passed with each mutant. The bench check of the sign-off command passes on the
+unchanged RTL:
+
+::
+
+    signoff run signoff/bulkhead_ipf.toml --only design,bench --out build/signoff/bench -j 4
+
+    PASS  design       14 of 14 items passed, 10 s
+    PASS  bench        15 of 15 items passed, 42 s
+
+We then ran the whole check once on ``22cfbe9``, the commit that holds both phases. It drew the same
+mutants as the run on ``78c355a`` and caught both survivors:
+
+::
+
+    signoff run signoff/bulkhead_ipf.toml --only design,bench,mutants --out build/signoff/mut -j 4
+
+    PASS  design       14 of 14 items passed, 7 s
+    PASS  bench        15 of 15 items passed, 37 s
+    PASS  mutants      2 of 2 items passed, 1203 s
+            note: survivor 7 (all): rtl/ipf_extract.sv:846: u_extract.fresh_last_group stuck at 1
+            note: survivor 8 (all): rtl/ipf_filter.sv:162: u_filter.gen_bank[0].write_row[1] stuck at 0 ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - cases
+     - all modules (bar 26)
+     - control logic (bar 14)
+     - survivors
+   * - ``78c355a``
+     - 27 of 30
+     - 19 of 20
+     - 7, 8, 29, 106
+   * - ``22cfbe9``
+     - 28 of 30
+     - 20 of 20
+     - 7, 8
+
+Its ``mutants.csv`` gives mutant 29 as caught by ``test=filter`` and mutant 106 by ``test=single``.
+
+Weaknesses and what was not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Phase 9 places its groups by the head queue's order after a reset, which the specification describes
+  but the ports do not show. A change to the queue's depth or to when a head leaf passes it by would need
+  the probe again. The sixth paired line comes later than the other five, once port 0 has a credit, and
+  would pass the queue by if it found it empty with a credit free.
+- Phase 7 picks its lines without regard to history rows. In its setup two of the six recorded lines
+  (rows 97 and 238) have their records replaced by later leaves, so those two second leaves leave
+  whatever the guard does. This is why a guard that never moves costs four second leaves there and not
+  six. The phase still catches that fault, and we left it as it is.
+- Coverage, gate-level simulation and ``make ci`` were not run for this change.
