@@ -391,8 +391,8 @@ Its ``mutants.csv`` gives mutant 29 as caught by ``test=filter`` and mutant 106 
 Weaknesses and what was not run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Phase 9 places its groups by the head queue's order after a reset, which the specification describes
-  but the ports do not show. A change to the queue's depth or to when a head leaf passes it by would need
+- Phase 9 places its groups by the order of the head queue's entries after a reset, which the ports do
+  not show. A change to the queue's depth or to when a head leaf passes it by would need
   the probe again. The sixth paired line comes later than the other five, once port 0 has a credit, and
   would pass the queue by if it found it empty with a credit free.
 - Phase 7 picks its lines without regard to history rows. In its setup two of the six recorded lines
