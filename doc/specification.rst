@@ -619,8 +619,9 @@ take under 40 s (about 6 s on the RTL).
        window and the filter's insert drop rate, and gives the activity for power
    * - ``+test=single``
      - single-valued descriptors with 32- and 64-bit indices and shifts 0 to 3, look-ahead distance and
-       context restart, tracker merge, two descriptors over one index array, and four cores that share
-       one index array, each with a context of its own
+       context restart, tracker merge, two descriptors over one index array, four cores that share
+       one index array, each with a context of its own, and the fields of a load that did not retire,
+       driven on an observe port with its valid bit low
    * - ``+test=chain``
      - chains of two and three levels, consecutive rows that share a level-1 line, tracker timeout and a
        late fill
@@ -648,7 +649,8 @@ take under 40 s (about 6 s on the RTL).
      - a repeat-heavy leaf stream that holds the exact window guarantee, the merge within a group, the
        SRAM history across epochs, the insert drop rate, and head groups whose first three leaves are in
        the history but out of the window, one fill alone and four on consecutive cycles, each held to the
-       fill bound
+       fill bound, and head groups whose first leaf the window drops, piled up in the head queue, also
+       between groups with a single leaf on the port
    * - ``+test=config``
      - every packet operation, packets on consecutive cycles, an unknown operation, arming from an invalid
        descriptor, a descriptor rewritten while in use, the control register

@@ -35,6 +35,7 @@ OP_NOISE = 20
 OP_WAIT_STREAMS = 21
 OP_RESET_ON_REQUEST = 22
 OP_FILTER_FIGURES = 23
+OP_PAYLOAD = 24
 OP_HEADER = 254
 
 BARRIER = 100_000
@@ -89,9 +90,17 @@ class Case:
         assert pc_hash < 1 << 10
         if value is None:
             value = self.memory.read(addr, 8 if size == 3 else 4)
-        assert not any(op == OP_OBSERVE and load[0] == port for op, load in self.inputs)
+        assert not any(op in (OP_OBSERVE, OP_PAYLOAD) and load[0] == port for op, load in self.inputs)
         self.records.append(record(OP_OBSERVE, a=port, n=size, x=addr, y=value, w=pc_hash))
         self.inputs.append((OP_OBSERVE, (port, pc_hash, size, addr, value)))
+
+    def payload(self, port, pc_hash, addr, size=2):
+        """The fields of a load on an observe port with its valid bit low, which the block must ignore."""
+        assert pc_hash < 1 << 10
+        value = self.memory.read(addr, 8 if size == 3 else 4)
+        assert not any(op in (OP_OBSERVE, OP_PAYLOAD) and load[0] == port for op, load in self.inputs)
+        self.records.append(record(OP_PAYLOAD, a=port, n=size, x=addr, y=value, w=pc_hash))
+        self.inputs.append((OP_PAYLOAD, (port, pc_hash, size, addr, value)))
 
     def miss(self, core, addr):
         assert not any(op == OP_MISS for op, _ in self.inputs)
@@ -486,6 +495,27 @@ def case_single():
     case.observe(2, inside.pc_hash, inside.element_addr(0))
     case.step(120)
     case.observe(2, inside.pc_hash, inside.element_addr(40))
+    case.step(120)
+    case.check()
+
+    # Every context is armed and has asked for its window. Each core then drives the fields of loads far ahead
+    # in its contexts' arrays with the valid bit low, as for loads that did not retire, and no context may
+    # move. Learning is off, so that contexts 12 to 15 stay with software.
+    case.next_phase()
+    unretired = []
+    for c in range(16):
+        d = descriptor(region(46 + c), 256, region(62), 0x40000, shift=2, pc_hash=0x210 + c, distance=31)
+        case.memory.write_array(d.index_base, random_indices(rng, 256, 0x40000, 2), 4)
+        unretired.append(d)
+    setup = [packet_control(learning=False)]
+    for c, d in enumerate(unretired):
+        setup += [packet_write(17 + c, d), packet_arm(c, 17 + c, c % 4)]
+    case.packets(*setup)
+    case.context_loads([(c % 4, d, 0) for c, d in enumerate(unretired)], gap=200)
+    for k in range(4):
+        for c in range(4 * k, 4 * k + 4):
+            case.payload(c % 4, unretired[c].pc_hash, unretired[c].element_addr(160 + c))
+        case.step(1)
     case.step(120)
     case.check()
     return case
@@ -1345,6 +1375,60 @@ def case_filter():
     case.next_phase()
     case.batch(pairs)
     case.observe(0, paired.pc_hash, paired.element_addr(15))
+    case.step(1)
+    case.reissue({line + (target >> 6) for line in recorded_lines})
+    case.check()
+
+    # The same test with head groups of one leaf on port 0 between the paired ones, so that neighbouring
+    # entries of the head queue differ in whether their group has more leaves on the port. In the setup
+    # every head group's four elements are dropped, so no leaf enters the head queue before the paired
+    # lines, and after the reset those fill it from entry 0 on. The paired lines take the odd entries.
+    case.drain()
+    case.reset(2, l2=True)
+    case.step(4)
+    singles = 3
+    dropped = [(span >> 2) + j for j in range(16)]
+    spare = [line for line in range(0, 8192, 2) if line not in set(lines)]
+    recorded_lines = rng.sample(spare, singles)
+
+    # No later leaf of the setup may take the history row (address bits 14 to 7) of a recorded line, or it
+    # would replace the record that the test needs.
+    def history_row(line):
+        return (((target >> 6) + line) >> 1) & 0xFF
+
+    taken = {history_row(line) for line in recorded_lines}
+    lines = rng.sample([line for line in spare if history_row(line) not in taken], 2 * singles + 35)
+    recent_lines = lines[:singles]
+    single_lines = lines[singles:2 * singles]
+    filler_lines = lines[2 * singles:]
+    recorded = descriptor(region(21), 16, target, span, shift=2, pc_hash=0x1AD, distance=4 + singles)
+    case.memory.write_array(recorded.index_base, dropped[:5] + [index_of(line) for line in recorded_lines], 4)
+    filler = descriptor(region(22), 48, target, span, shift=2, pc_hash=0x1AE, distance=47)
+    values = dropped[:5] + [index_of(line) for line in filler_lines[:11]]
+    for k in range(2):
+        values += dropped[:4] + [index_of(line) for line in filler_lines[11 + 12 * k:23 + 12 * k]]
+    case.memory.write_array(filler.index_base, values, 4)
+    recent = descriptor(region(23), 16, target, span, shift=2, pc_hash=0x1AF, distance=4 + singles)
+    case.memory.write_array(recent.index_base, dropped[:5] + [index_of(line) for line in recent_lines], 4)
+    mixed = descriptor(region(24), 16 * (2 * singles + 1), target, span, shift=2, pc_hash=0x1B0,
+                       distance=16 * 2 * singles)
+    values = [0] * 16
+    for k in range(singles):
+        values += [index_of(single_lines[k])] + dropped[:15]
+        values += [index_of(recent_lines[k]), index_of(recorded_lines[k])] + dropped[:14]
+    case.memory.write_array(mixed.index_base, values, 4)
+    case.packets(packet_write(8, recorded), packet_arm(8, 8, 0), packet_write(9, filler), packet_arm(9, 9, 0),
+                 packet_write(10, recent), packet_arm(10, 10, 0), packet_write(11, mixed), packet_arm(11, 11, 0))
+    case.context_loads([(0, recorded, 0)], gap=60)
+    case.drain()
+    case.context_loads([(0, filler, 0)], gap=80)
+    case.drain()
+    case.context_loads([(0, recent, 0)], gap=60)
+    case.check()
+
+    case.next_phase()
+    case.batch(2 * singles)
+    case.observe(0, mixed.pc_hash, mixed.element_addr(15))
     case.step(1)
     case.reissue({line + (target >> 6) for line in recorded_lines})
     case.check()
