@@ -5,7 +5,10 @@ import zlib
 
 from openroad import Design, Tech
 
+# Usage: layout_image.py DATABASE IMAGE [DRC_REPORT]. With the detailed router's DRC report, each
+# violation's box is marked in red over the cells.
 database, image = sys.argv[1:3]
+drc_report = sys.argv[3] if len(sys.argv) > 3 else None
 tech = Tech()
 design = Design(tech)
 design.readDb(database)
@@ -38,7 +41,7 @@ colours = {
 fill(*[getattr(block.getCoreArea(), side)() for side in ("xMin", "yMin", "xMax", "yMax")], b"\xf0\xf0\xf0")
 for inst in block.getInsts():
     master = inst.getMaster()
-    if master.isBlock() or not inst.isPlaced():
+    if master.isBlock() or not inst.isPlaced() or master.getName().startswith("FILLER"):
         continue
     box = inst.getBBox()
     unit = re.match(r"(u_\w+)", inst.getName())
@@ -60,6 +63,20 @@ for bterm in block.getBTerms():
         for box in bpin.getBoxes():
             colour = b"\xff\x00\x00" if bterm.getName() == "clk" else b"\x00\x00\x00"
             fill(box.xMin(), box.yMin(), box.xMin() + 1000, box.yMax(), colour)
+
+# ROUTER VIOLATIONS
+# Each box of the report is drawn as it is, at least one pixel wide, so that single violations show.
+if drc_report:
+    marked = 0
+    with open(drc_report) as report:
+        for line in report:
+            found = re.match(r"\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", line)
+            if not found:
+                continue
+            x1, y1, x2, y2 = (float(value) * dbu for value in found.groups())
+            fill(x1, y1, max(x2, x1 + dbu / 3), max(y2, y1 + dbu / 3), b"\xff\x00\x00")
+            marked += 1
+    print(f"router violations marked: {marked}")
 
 # PNG
 raw = b"".join(b"\x00" + bytes(row) for row in pixels)
