@@ -100,7 +100,9 @@ A later change to the architecture is reviewed the same way and gets a row here.
      - minor
      - Kept as a pessimistic basis, never below the requirement's. Each SRAM clock is gated by its enable,
        so the Liberty share follows activity, and the IR record gives both parts.
-     - sign-off ``ir`` and ``power`` on the routed block, with the split in the run record
+     - sign-off ``ir`` and ``power`` on the routed block, with the split in the run record. Run 17:
+       81.8 mW in all, of which 26.5 mW is the SRAMs' own Liberty power, 22.5 mW the estimates and
+       32.8 mW the cells; drop 1.49% on VDD and 2.34% on VSS (``runs/full_signoff_run.rst``)
 
 Second review
 -------------
@@ -199,7 +201,9 @@ with run 11's tree-stage reports and the kit's Liberty tables as evidence.
      - serious
      - The hold cell is ``BUFx2`` (RVT), which reaches 100 ps only at 13.4 fF.
      - run 13's tree stage: 502 transition violations against 2,507 (``runs/lvt_and_hold.rst``); run 15's:
-       207 (``runs/first_routed_run.rst``); sign-off ``electrical`` once routed
+       207 (``runs/first_routed_run.rst``); sign-off ``electrical`` on run 17's routed block: 8,069 pins
+       over at SS, none of them an SRAM input and half within 6.5 ps of the limit, the worst (900 ps) on
+       nets that cross the line buffer's SRAM columns (``runs/full_signoff_run.rst``)
    * - V2
      - ``HB4xp67`` falls much slower than it rises at SS (102.1 against 78.3 ps at 0.72 fF), so a chain costs
        112 to 123 ps of aged setup a cell, while the chain sizing allowed 82.7 ps. An endpoint given three
@@ -214,17 +218,20 @@ with run 11's tree-stage reports and the kit's Liberty tables as evidence.
      - serious
      - As V1.
      - run 13's tree stage: 114 capped endpoints against 377, hold -13.4 ps fast on 6 endpoints; run 15's
-       (fast corner under its own derates): 58 capped, hold -4.6 ps fast on 1 endpoint
+       (fast corner under its own derates): 58 capped, hold -4.6 ps fast on 1 endpoint; run 17's tree:
+       56 to 59 capped, the same hold figures, and -133.2 ps at FF on 751 endpoints once routed and
+       extracted
    * - V4
      - LVT flops have less clock-to-Q (32.6 against 41.1 ps at FF) and more hold time (5.6 against 1.3 ps),
        so a direct scan hop keeps 16.3 ps before skew against 23.2 ps in RVT, and more short paths need a
        hold cell. No case was found that repair cannot mend.
      - minor
      - None. The count of hold endpoints is recorded with each run.
-     - the hold repair report of each run (run 15: 19,658 endpoints in the first round, 32,267 cells)
+     - the hold repair report of each run (run 15: 19,658 endpoints in the first round, 32,267 cells;
+       run 17: 19,634 endpoints, 31,829 cells)
 
 Leakage was checked and found harmless: LVT leaks about 9.6 times RVT at TT, which adds about 0.24 mW to
 the block, about 1% of the SRAM estimates alone, so static drop grows by at most about 0.15 mV against the
 14 mV limit. The SLVT share (4.0%), the port registers' spread (-13.1 to +14.8 ps) and the derates were
-also checked and gave no case. Not checked: the absolute IR figure, hold in the shift mode, and routed
-parasitics.
+also checked and gave no case. Not checked at the time: the absolute IR figure, hold in the shift mode,
+and routed parasitics. Run 17 has since measured all three on its routed block (runs/full_signoff_run.rst).

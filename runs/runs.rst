@@ -8,7 +8,8 @@ detailed routing. Records of the runs that decided something are beside this tab
 
 The RTL is frozen at commit 78c355a, and run 10 is the first run on it. Runs 8 and on also give hold and
 the tree's figures where the clock stage ran, with estimated wires. From run 15 on, the fast corner's hold
-is read under the fast role's derates.
+is read under the fast role's derates. Run 17 is the first with extracted parasitics, read by sign-off at
+SS, TT and FF.
 
 .. list-table::
    :header-rows: 1
@@ -213,3 +214,28 @@ is read under the fast role's derates.
      - 59,801 router violations after pass 0, the same as run 15's
      - as run 15
      - first_routed_run.rst
+   * - 17
+     - 78c355a (frozen), flow 3fb362d (SRAM clocks fixed, one router pass) and 1e857f9 (supply pins of
+       the trunk's buffers), run 15's placement
+     - GDS and the full sign-off run
+     - 129,751
+     - -438.4 on the tree; -666.9 at global route; -682.3 extracted (SS), -168.2 (TT)
+     - -751 on the tree; -938 at global route; -1,040 extracted (SS)
+     - +0.3 ps slow, -4.6 ps fast on the tree; extracted -128.0 ps SS (215 endpoints), -133.2 ps FF
+       (751 endpoints)
+     - 381 (at most 5 a gcell, 367 of it on M6 and M7)
+     - 60,463 router violations after pass 0; sign-off routing, DRC and LVS fail (4,260 shorts)
+     - 25,837 routed (197,115 cells, 31,829 of them hold cells)
+     - full_signoff_run.rst
+   * - 18
+     - 78c355a (frozen), flow 1e857f9 with 4.32 um between the line buffer's SRAM rows and the tree
+       stage's dummy-load fix (197aed0)
+     - hold repair, stopped: legalization failed on 150 cells
+     - 129,751
+     - -123.4 placed; -303.7 on the tree after slew repair
+     - -81 placed; -196 on the tree after slew repair
+     - not measured
+     - not measured
+     - not measured
+     - 22,342 placed (159,612 cells)
+     - line_buffer_gaps.rst

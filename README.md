@@ -6,78 +6,59 @@ ahead of the cores through the index arrays, and asks the L2 for the lines that 
 block is one flat level, `bulkhead_ipf`, on ASAP7 at 900 MHz to the long-life (aged) grade, with 15 SRAM
 macros. It is **not signed off**: see the targets below and `signoff/pending`.
 
-![placed layout](runs/layout.png)
+![routed layout](runs/layout.png)
 
-Run 15 after the clock tree and hold repair, drawn by `flow/layout_image.py` from its `4_cts.odb` (the
-command of `make layout-image`): registers coloured by unit, the SRAMs in blue-grey, the pins on the left
-edge.
+Run 17 after detailed routing, drawn by `flow/layout_image.py` from its `final.odb` with the router's
+violation report (`make layout-image LAYOUT_DATABASE=build/flow/bulkhead_ipf/final.odb
+LAYOUT_DRC=build/flow/bulkhead_ipf/5_route_drc.rpt`): registers coloured by unit, other cells grey, the
+SRAMs in blue-grey, the pins on the left edge, and the router's violations in red.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, aged, OCV | no violation at 1.111 ns | -231.3 ps after placement (ideal clock, estimated wires); -438.4 ps on the built tree without setup repair and -479.5 ps at global route (run 15); -285.1 ps with repair of the worst endpoint (run 13). Not yet measured with extracted parasitics | runs 11, 13 and 15, runs/first_routed_run.rst |
-| hold, FF fresh and SS aged | met | +0.3 ps (SS aged) and -4.6 ps (FF, 1 endpoint) after hold repair on the tree (estimated wires); -121.1 ps (SS aged) and -126.5 ps (FF) on global-route parasitics, 127 endpoints at SS | run 15, runs/first_routed_run.rst |
-| SLVT share | at most 32% of cells | 3.4% on run 15's tree (the tree stage's report); 3.64% by `scripts/vt_share.py` on run 13's tree | runs 13 and 15 |
-| starting utilization | 53% | 52.88% (cells and SRAMs over the core) | run 11's floorplan, `make check-floorplan` in CI |
-| static IR drop | within 2% per rail | not measured: no run has finished detailed routing | runs/first_routed_run.rst |
-| clock wire above the leaf level | M6 and M7 only | not measured on routed wires; 94.6% of the guide length above the leaf buffers on M6 and M7 in a global route of run 8's tree | runs/clock_tree.rst |
-| throughput (`FIGURE requests_per_kcycle`) | at least 1,800 | 1,897 | bench `+test=workload`, CI on 556e4b5; sign-off function checks (`runs/signoff.csv`) |
-| fill to first prefetch (`FIGURE fill_to_prefetch_cycles`) | at most 10 cycles | 8 cycles | bench, largest over all runs, CI on 556e4b5 |
-| size | about 50,000 cells (estimate) | 129,751 cells after synthesis at `LANES` = 4; the sign-off size check passes against the planned 100,000 (at most 1.5 times); 197,553 cells on run 15's tree, 32,267 of them hold cells | runs/runs.rst, runs 10, 11 and 15 |
+| setup, SS 0.63 V 100 C, aged, OCV | no violation at 1.111 ns | -682.3 ps at SS with extracted parasitics (4,638 endpoints), -168.2 ps at TT; -123.4 ps after placement with gaps between the line buffer's SRAM rows (run 18), -231.3 ps without | run 17, runs/full_signoff_run.rst; run 18, runs/line_buffer_gaps.rst |
+| hold, FF fresh and SS aged | met | -128.0 ps at SS (215 endpoints) and -133.2 ps at FF (751 endpoints) with extracted parasitics | run 17 |
+| SLVT share | at most 32% of cells | 4.00% of the routed cells (`make vt-share` on `final.odb`) | run 17 |
+| starting utilization | 53% | 52.88% (cells and SRAMs over the core, `make utilization`) | run 17's floorplan (the same as run 11's) |
+| static IR drop | within 2% per rail | VDD 1.49% (10.4 mV), VSS 2.34% (16.4 mV) at 81.8 mW | run 17, sign-off `ir` |
+| clock wire above the leaf level | M6 and M7 only | 24,204.1 um off M6 and M7 on 1,523 of 3,426 trunk nets (`make clock-layers`), 23,950.9 um of it on nets that also drive register clock pins | run 17 |
+| throughput (`FIGURE requests_per_kcycle`) | at least 1,800 | 1,897 | bench `+test=workload`; sign-off's bench check in run 17 (`runs/signoff.csv`) |
+| fill to first prefetch (`FIGURE fill_to_prefetch_cycles`) | at most 10 cycles | 8 cycles | bench, largest over all runs; run 17 |
+| size | about 50,000 cells (estimate) | 129,751 cells after synthesis at `LANES` = 4, which the sign-off size check passes against the planned 100,000 (at most 1.5 times); 197,115 cells on run 17's tree, 31,829 of them hold cells | runs/runs.rst, run 17 |
 
-Figures come from the frozen RTL (commit `78c355a`) with the flow of runs 11, 13 and 15 unless the row
-says otherwise.
-Open items with their figures are listed in `signoff/pending`.
+Figures come from the frozen RTL (commit `78c355a`) with the flow of run 17 (commits `3fb362d` and
+`1e857f9`) unless the row says otherwise. Open items with their figures are listed in `signoff/pending`.
 
 ## What is closed and open
 
 - RTL freeze: the RTL is frozen at commit `78c355a`. A later RTL change needs a reason from a report, a
   review or a failing test, and is recorded in the run table.
-- Closed: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the review
-  table with both reviews and the review of the Vt change (`doc/design_review.rst`), the reference model,
-  the RTL at `LANES` = 4, the self-checking bench with its twelve runs, the constraints for both modes, and
-  the flow from synthesis through global routing with its own checks. The detailed-route, final-view, GDS
-  and hand-off stages are written and have not yet completed a run.
-- Run 15 rebuilt everything from synthesis on an empty build folder and reached detailed routing. The
-  router took 39, 67 and 52 minutes for its first three passes and left 59,801, 14,059 and 11,475
-  violations. It was stopped there because it could not end within the session. It held 42 to 48 GB
-  with up to 24 GB more in swap, since it keeps the results of up to 1,024 tiles until each batch ends.
-  Two thirds of the violations are on M2 and M3, where the cells are reached, and the cells, taps and
-  SRAMs cover 70.5% of the core on the tree with its hold chains (52.9% on the floorplan). The route stage now stops the router after its first pass (`DRT_END_ITER` = 0), so that a
-  run reaches the GDS and the full sign-off run with the router's violations listed. Run 16 was meant to
-  do that on run 15's global route, repeated its first pass exactly, ran into a second pass by a wrong
-  setting and was stopped.
-- Run 15's tree-stage netlist, hold chains included, passes sign-off's equivalence, crossings, structure,
-  size and gate-level simulation (24 of 24) checks and the scan shift simulation through all eight chains.
-- Hold repair now reads the fast corner under the fast role's derates, as sign-off does. That cut the hold
-  cells from 44,082 (run 13) to 32,267 (run 15). Setup repair on the tree is left out for now.
-- CI (`make ci`) on clean checkouts of `65e2310` and `f66a4d9` passed (the second in 19 minutes): the bench passes all twelve runs
-  (1,897 requests per kcycle, fill to first prefetch 8 cycles), coverage reaches 99.7% of lines and 99.1%
-  of branches with no exclusion, the mutant check catches 27 of 30 over all modules and 19 of 20 in
-  control logic (bars 26 and 14), and the early sign-off passes on the globally placed database.
-- The flow maps logic, flops and the clock to LVT since run 11 (the plan had RVT first): placed setup went
-  from -315.0 to -231.3 ps and the clock latency from about 580 to 415 ps. Hold is repaired by our own
-  script (`flow/hold_fix.tcl`) with chains of `BUFx2`, because the resizer's hold repair did not finish on
-  this size.
-- Run 10 (the RVT flow) reached detailed routing. Its first try was stopped by the kernel at 42 GB with
-  fillers in the router's view, so fill now goes in after routing. The second try still held 41 to 43 GB
-  and had not finished after nearly three hours, so a swap file was added to the machine (it is not part
-  of the repository). No run has a routed database yet. Sign-off's function checks pass on the frozen
-  RTL (figures in `runs/signoff.csv`), and its netlist checks passed on run 10's tree-stage database
-  (equivalence, crossings, gate-level simulation 24 of 24, structure, size).
-- Run 15 reached global route with setup -479.5 ps and hold -121.1 ps on its parasitics, and 412 gcells
-  of overflow, most of it on M6 and M7. The worst hold misses hang on one leaf clock net that the global
-  router took a long way round.
-- A fault of the tree stage was found in run 15: SRAMs could hang below another SRAM's clock buffer, which
-  clocked the detector's bank 3 SRAM 195 ps after the register mean. The tree stage is corrected. A trial
-  of it on run 15's placement brought that SRAM to 82 ps after the mean, and no full run has it yet.
-- Open: setup (the lanes' long paths into the filter and the filter window's clock gate enables), hold at
-  the fast corner where setup caps the chain, data and clock pin transition, the clock-layer figure on
-  routed wires, detailed routing (the router's run time and memory on this size), GDS, IR, DRC, LVS, the
-  full sign-off run and `make signoff`, and the head-group timing case listed in the review table. Each
-  stands in `signoff/pending` with its figure.
-- The design is **not signed off**.
+- Run 17 is the first full pass: synthesis to GDS, then `signoff run signoff/bulkhead_ipf.toml` in full and
+  the five scripts of `make signoff` on the routed database (runs/full_signoff_run.rst). Its `rtl` check had
+  not ended when these records were written, so the run has no verdict line yet. It passes the function, logic, placement, grid, macro, power, parasitics, corners,
+  SDC, constrained-path and exception checks. It fails setup and hold, slew and capacitance, clock slew
+  and port skew, IR drop on VSS, routing, DRC and LVS. The router ran one pass and left 60,463
+  violations, which account for the routing, DRC and LVS failures. Every failing item stands in
+  `signoff/pending` with its figure.
+- The worst setup paths, the worst transitions and the worst clock pin of run 17 are on nets that cross a
+  column of line-buffer SRAMs, which only M6 can cross. Run 18 put 4.32 um between the SRAM rows. Setup
+  after placement went from -231.3 to -123.4 ps and on the tree from -438.6 to -303.7 ps, but hold repair
+  could not legalize 150 cells in the bottom-left corner, so the gap is left at 0 for now
+  (runs/line_buffer_gaps.rst).
+- Detailed routing is the longest stage: one pass took 39 minutes and 47.7 GB on 14 threads. A full route
+  did not end within a session in run 15 (three passes, 11,475 violations left).
+- The clock-layer script fails, and 99% of the off-layer wire is on leaf nets that also drive a clock gate
+  or a tree buffer: the global router routes any net that drives a register clock pin on every layer.
+- New bench phases in the `filter` and `single` runs catch mutants 29 and 106 of the default draw, which
+  had survived (runs/mutant_survivors.rst).
+- CI (`make ci`) on a clean checkout of `a1db7e7` passed in 22 minutes: 3 passed, 0 failed. The bench
+  passes all twelve runs (1,897 requests per kcycle, fill to first prefetch 8 cycles), coverage reaches
+  99.7% of lines and 99.1% of branches with no exclusion, the mutant check catches 28 of 30 over all
+  modules and 20 of 20 in control logic (bars 26 and 14), and the early sign-off passes on the globally
+  placed database. Later commits change only records, the README, the review table and the pending list.
+- Open: timing closure, the router's convergence, the line buffer's floorplan, the clock layers, IR drop
+  on VSS, and the head-group timing case listed in the review table. The design is **not signed off**.
 
 ## Running it
 
@@ -90,7 +71,7 @@ on the placed database, and runs the four-state reset check. `.ci/run` calls it.
 | `make ci` | everything that continuous integration runs |
 | `make place` | synthesis, floorplan, pins, SRAM placement, taps, power grid, scan, placement and repair |
 | `make cts` | the clock trunk, the tree below its taps and clock gates, the latency balance, slew repair (and setup repair of the worst endpoint when `CTS_REPAIR` names it), hold repair by buffer chains (`flow/hold_fix.tcl`) with each corner read under its own derates, and the tree's reports |
-| `make route` | global route, detailed route, then fillers (no decaps: see `flow/detail_route.tcl`) |
+| `make route` | global route, one pass of detailed route, then fillers (no decaps: see `flow/detail_route.tcl`) |
 | `make final` | net names, extracted parasitics, DEF, netlists, abstract LEF and the GDS |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, netlist, SPEF, SDC, aged and fresh Liberty, pin order, clock-layer report |
 | `make cases` | rewrites the bench cases in `tests/cases/` from the reference model |
@@ -109,8 +90,8 @@ passes only when the script fails.
 Tools needed: the machine's `signoff` command (the project's sign-off: only `SIGNOFF PASS` signs the
 block off), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3, with the
 ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Build output goes to `build/`. Detailed
-routing held 42 to 48 GB in run 15 with up to 24 GB more in swap, so the machine needs about 70 GB of
-memory and swap together.
+routing held 42 to 48 GB in runs 15 and 17, with up to 24 GB more in swap in later passes, so the machine
+needs about 70 GB of memory and swap together.
 
 ## Layout of the repository
 
