@@ -25,11 +25,11 @@ PIN_LENGTH_UM = 0.2
 # MACROS
 MACRO_HALO_UM = 2.16
 MACRO_EDGE_MIN_UM = 14
-LINE_BUFFER_EDGE_UM = 16.2
+# The strip at the edge holds the fill input registers. At 16.2 um, with gaps between the SRAM rows, hold
+# repair could not legalize its bottom corner (run 18); run 19 at 21.6 um could (runs/line_buffer_gaps.rst).
+LINE_BUFFER_EDGE_UM = 21.6
 LINE_BUFFER_CHANNEL_UM = 21.6
-# Rows of line-buffer SRAMs abut. Run 18 set 4.32 um between them and its hold repair could not legalize
-# 150 cells in the bottom-left corner (runs/line_buffer_gaps.rst).
-LINE_BUFFER_ROW_GAP_UM = 0
+LINE_BUFFER_ROW_GAP_UM = 4.32
 BASE_TABLE_CHANNEL_UM = 15.12
 FILTER_CHANNEL_UM = 15.12
 
