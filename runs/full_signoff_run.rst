@@ -166,8 +166,8 @@ What the failures come from
   and the worst clock pin (431 ps) and the worst hold misses are on the leaf net
   ``clknet_3_6__leaf_u_line_buffer.gen_slice[2].drain_clk``, whose registers lie 24 um from its buffer on
   the other side of the column (273 um of wire). All 49 overflow reports of global routing lie over or
-  beside the two columns (x = 16 to 76 um, y below 90 um). Run 18 tries gaps between the rows
-  (runs/line_buffer_gaps.rst).
+  beside the two columns (x = 16 to 76 um, y below 90 um). Runs 18 and 19 put gaps between the rows, and
+  run 19's global route has no overflow and -358.4 ps of setup (runs/line_buffer_gaps.rst).
 - **One router pass.** The router's 60,463 violations are most of routing's markers, the DRC deck's
   rules and the 4,260 LVS shorts. A tenth of them lie under the M5 straps, where the stacks from the M2
   rails stand: binned by their distance from the strap pitch, the 0.27 um bin under the straps holds 6,808

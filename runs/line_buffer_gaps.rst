@@ -1,5 +1,5 @@
-Run 18: gaps between the line buffer's SRAM rows
-================================================
+Runs 18 and 19: gaps between the line buffer's SRAM rows
+========================================================
 
 Run 17's worst setup paths, its worst transitions and its worst clock pin all sit on nets that cross a
 column of line-buffer SRAMs. Each column holds four ``fakeram7_128x64`` (16.72 x 21.6 um) that abut from
@@ -93,6 +93,50 @@ The first two tries of the tree stage stopped on a fault of ``flow/cts.tcl``, wh
 dummy load of the tree builder to be a buffer (a buffer that drives no net). The fix is in commit
 ``197aed0``. Run 17's tree had no such dummy load, so it is unchanged by the fix.
 
-The gap stays 0 in ``flow/config.mk`` for now. The placed figures show that the crossing limits timing
-well before routing, so the next run should take the gaps again with a wider strip at the edge
-(``LINE_BUFFER_EDGE_UM``, now 16.2 um).
+Run 19: a wider strip at the edge
+---------------------------------
+
+Run 19 kept the 4.32 um gaps and started the columns 21.6 um from the core edge instead of 16.2 um
+(``LINE_BUFFER_EDGE_UM``), so that the strip for the fill input registers is 19.4 um wide instead of
+14 um. Its cells then cover 67 to 69% of the strip after placement, and hold repair legalized. It ran
+to global route, in the same build folder as run 18.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 17 (rows abut, strip 14 um)
+     - run 19 (4.32 um gaps, strip 19.4 um)
+   * - setup after placement and repair
+     - -231.3 ps, TNS -523 ns
+     - -91.5 ps, TNS -24 ns, 1,161 endpoints
+   * - setup on the tree after slew repair
+     - -438.6 ps, TNS -748 ns
+     - -341.1 ps, TNS -154 ns
+   * - hold cells
+     - 31,829 (three rounds)
+     - 34,119 (32,835, 1,265 and 19)
+   * - tree stage report (estimated wires)
+     - setup -438.4 ps; hold +0.3 ps slow, -4.6 ps fast (1 endpoint); 227 transition violations;
+       197,115 cells
+     - setup -341.2 ps; hold -10.7 ps slow (4 endpoints), -16.0 ps fast (8); 211 transition
+       violations; 199,668 cells
+   * - port registers, slow corner
+     - -13.5 to +14.4 ps of a 415.3 ps mean
+     - -34.9 to +14.2 ps of a 440.0 ps mean (limit 55.5 ps)
+   * - global-route overflow
+     - 381 (153 on M6, 214 on M7)
+     - 0
+   * - setup at global route
+     - -666.9 ps, TNS -938 ns
+     - -358.4 ps, TNS -304 ns
+   * - hold at global route
+     - -128.6 ps slow (TNS -1.4 ns), -133.9 ps fast (TNS -8.1 ns)
+     - -45.2 ps slow (TNS -2.2 ns), -44.9 ps fast (TNS -13.3 ns)
+
+The worst paths at global route now run from the request stage's ``f1_line`` registers to the enables
+of the filter's clock gates, as on run 17's tree, and no longer through the line buffer. The gaps and the
+wider strip are now the flow's settings (``flow/config.mk``). Run 19 has not been routed, so its
+routed, extracted and sign-off figures are still to come, and run 17 remains the only full run. The port
+registers' spread grew from 27.9 to 49.1 ps, close to the 55.5 ps limit, and the hold misses at global
+route are smaller but more numerous at the fast corner.

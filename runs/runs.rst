@@ -239,3 +239,15 @@ SS, TT and FF.
      - not measured
      - 22,342 placed (159,612 cells)
      - line_buffer_gaps.rst
+   * - 19
+     - 78c355a (frozen), flow 0eee163 (run 18's gaps, columns 21.6 um from the edge)
+     - global route
+     - 129,751
+     - -91.5 placed; -341.2 on the tree; -358.4 at global route
+     - -24 placed; -152 on the tree; -304 at global route
+     - -10.7 ps slow, -16.0 ps fast on the tree (estimated wires); -45.2 ps slow, -44.9 ps fast at
+       global route
+     - 0
+     - not measured
+     - 199,668 cells on the tree, 34,119 of them hold cells
+     - line_buffer_gaps.rst

@@ -17,7 +17,7 @@ SRAMs in blue-grey, the pins on the left edge, and the router's violations in re
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, aged, OCV | no violation at 1.111 ns | -682.3 ps at SS with extracted parasitics (4,638 endpoints), -168.2 ps at TT; -123.4 ps after placement with gaps between the line buffer's SRAM rows (run 18), -231.3 ps without | run 17, runs/full_signoff_run.rst; run 18, runs/line_buffer_gaps.rst |
+| setup, SS 0.63 V 100 C, aged, OCV | no violation at 1.111 ns | -682.3 ps at SS with extracted parasitics (4,638 endpoints), -168.2 ps at TT (run 17); with the line buffer's new floorplan -91.5 ps after placement and -358.4 ps at global route, against -231.3 and -666.9 ps (run 19) | run 17, runs/full_signoff_run.rst; run 19, runs/line_buffer_gaps.rst |
 | hold, FF fresh and SS aged | met | -128.0 ps at SS (215 endpoints) and -133.2 ps at FF (751 endpoints) with extracted parasitics | run 17 |
 | SLVT share | at most 32% of cells | 4.00% of the routed cells (`make vt-share` on `final.odb`) | run 17 |
 | starting utilization | 53% | 52.88% (cells and SRAMs over the core, `make utilization`) | run 17's floorplan (the same as run 11's) |
@@ -28,7 +28,8 @@ SRAMs in blue-grey, the pins on the left edge, and the router's violations in re
 | size | about 50,000 cells (estimate) | 129,751 cells after synthesis at `LANES` = 4, which the sign-off size check passes against the planned 100,000 (at most 1.5 times); 197,115 cells on run 17's tree, 31,829 of them hold cells | runs/runs.rst, run 17 |
 
 Figures come from the frozen RTL (commit `78c355a`) with the flow of run 17 (commits `3fb362d` and
-`1e857f9`) unless the row says otherwise. Open items with their figures are listed in `signoff/pending`.
+`1e857f9`) unless the row says otherwise. Since commit `0eee163` the flow has run 19's floorplan, which
+has been taken to global route only. Open items with their figures are listed in `signoff/pending`.
 
 ## What is closed and open
 
@@ -42,9 +43,10 @@ Figures come from the frozen RTL (commit `78c355a`) with the flow of run 17 (com
   violations, which account for the routing, DRC and LVS failures. Every failing item stands in
   `signoff/pending` with its figure.
 - The worst setup paths, the worst transitions and the worst clock pin of run 17 are on nets that cross a
-  column of line-buffer SRAMs, which only M6 can cross. Run 18 put 4.32 um between the SRAM rows. Setup
-  after placement went from -231.3 to -123.4 ps and on the tree from -438.6 to -303.7 ps, but hold repair
-  could not legalize 150 cells in the bottom-left corner, so the gap is left at 0 for now
+  column of line-buffer SRAMs, which only M6 can cross. Run 18 put 4.32 um between the SRAM rows, and its
+  hold repair could not legalize the crowded strip at the edge. Run 19 also moved the columns 21.6 um
+  from the edge: setup went from -231.3 to -91.5 ps after placement and from -666.9 to -358.4 ps at
+  global route, with no overflow (381 in run 17). These are now the flow's settings, not yet routed
   (runs/line_buffer_gaps.rst).
 - Detailed routing is the longest stage: one pass took 39 minutes and 47.7 GB on 14 threads. A full route
   did not end within a session in run 15 (three passes, 11,475 violations left).
