@@ -20,7 +20,7 @@ SRAMs in blue-grey, the pins on the left edge, and the router's violations in re
 | setup, SS 0.63 V 100 C, aged, OCV | no violation at 1.111 ns | -682.3 ps at SS with extracted parasitics (4,638 endpoints), -168.2 ps at TT (run 17); with the line buffer's new floorplan -91.5 ps after placement and -358.4 ps at global route, against -231.3 and -666.9 ps (run 19) | run 17, runs/full_signoff_run.rst; run 19, runs/line_buffer_gaps.rst |
 | hold, FF fresh and SS aged | met | -128.0 ps at SS (215 endpoints) and -133.2 ps at FF (751 endpoints) with extracted parasitics | run 17 |
 | SLVT share | at most 32% of cells | 4.00% of the routed cells (`make vt-share` on `final.odb`) | run 17 |
-| starting utilization | 53% | 52.88% (cells and SRAMs over the core, `make utilization`) | run 17's floorplan (the same as run 11's) |
+| starting utilization | 53% | 52.88% (cells and SRAMs over the core, `make utilization`) | run 17's floorplan (the same core as runs 11 and 19) |
 | static IR drop | within 2% per rail | VDD 1.49% (10.4 mV), VSS 2.34% (16.4 mV) at 81.8 mW | run 17, sign-off `ir` |
 | clock wire above the leaf level | M6 and M7 only | 24,204.1 um off M6 and M7 on 1,523 of 3,426 trunk nets (`make clock-layers`), 23,950.9 um of it on nets that also drive register clock pins | run 17 |
 | throughput (`FIGURE requests_per_kcycle`) | at least 1,800 | 1,897 | bench `+test=workload`; sign-off's bench check in run 17 (`runs/signoff.csv`) |
@@ -37,8 +37,9 @@ has been taken to global route only. Open items with their figures are listed in
   review or a failing test, and is recorded in the run table.
 - Run 17 is the first full pass: synthesis to GDS, then `signoff run signoff/bulkhead_ipf.toml` in full and
   the five scripts of `make signoff` on the routed database (runs/full_signoff_run.rst). Its `rtl` check had
-  not ended when these records were written, so the run has no verdict line yet. It passes the function, logic, placement, grid, macro, power, parasitics, corners,
-  SDC, constrained-path and exception checks. It fails setup and hold, slew and capacitance, clock slew
+  not ended when these records were written, so the run has no verdict line yet. It passes the
+  function, logic, placement, grid, macro, power, parasitics, corners, SDC, constrained-path and
+  exception checks. It fails setup and hold, slew and capacitance, clock slew
   and port skew, IR drop on VSS, routing, DRC and LVS. The router ran one pass and left 60,463
   violations, which account for the routing, DRC and LVS failures. Every failing item stands in
   `signoff/pending` with its figure.
@@ -54,13 +55,15 @@ has been taken to global route only. Open items with their figures are listed in
   or a tree buffer: the global router routes any net that drives a register clock pin on every layer.
 - New bench phases in the `filter` and `single` runs catch mutants 29 and 106 of the default draw, which
   had survived (runs/mutant_survivors.rst).
-- CI (`make ci`) on a clean checkout of `a1db7e7` passed in 22 minutes: 3 passed, 0 failed. The bench
+- CI (`make ci`) on clean checkouts of `a1db7e7` and `0eee163` (run 19's floorplan) passed, the second
+  in 19 minutes: 3 passed, 0 failed. The bench
   passes all twelve runs (1,897 requests per kcycle, fill to first prefetch 8 cycles), coverage reaches
   99.7% of lines and 99.1% of branches with no exclusion, the mutant check catches 28 of 30 over all
   modules and 20 of 20 in control logic (bars 26 and 14), and the early sign-off passes on the globally
   placed database. Later commits change only records, the README, the review table and the pending list.
-- Open: timing closure, the router's convergence, the line buffer's floorplan, the clock layers, IR drop
-  on VSS, and the head-group timing case listed in the review table. The design is **not signed off**.
+- Open: a routed run and a full sign-off run on run 19's floorplan, timing closure, the router's
+  convergence, the clock layers, IR drop on VSS, and the head-group timing case listed in the review
+  table. The design is **not signed off**.
 
 ## Running it
 
