@@ -22,8 +22,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM GRID
 # Each SRAM's M4 supply pins are picked up by the M5 straps that cross it.
+# Inside an SRAM's grid halo the core grid keeps its rails but drops their vias, and a rail that lies on
+# the halo's edge kept no via either: in run 17 the VSS rail along the descriptor table's lower edge was
+# fed from 40 um away, the worst point of the VSS drop. Half a row less than the placement halo puts the
+# grid halo's edge between two rails, so the rail of the last row of cells keeps its vias.
+set sram_grid_halo [expr {$::env(MACRO_HALO_UM) - 0.135}]
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_128x64 fakeram7_64x256 fakeram7_256x34} \
-    -halo [list $::env(MACRO_HALO_UM) $::env(MACRO_HALO_UM) $::env(MACRO_HALO_UM) $::env(MACRO_HALO_UM)]
+    -halo [list $sram_grid_halo $sram_grid_halo $sram_grid_halo $sram_grid_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
