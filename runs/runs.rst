@@ -11,6 +11,11 @@ the tree's figures where the clock stage ran, with estimated wires. From run 15 
 is read under the fast role's derates. Run 17 is the first with extracted parasitics, read by sign-off at
 SS, TT and FF.
 
+Runs 19 and 20 ran the same flow on the same netlist: their placed databases are equal byte for byte, but
+the tree stage's hold repair already differs by one endpoint in its second round (1,295 against 1,294 with
+six threads), and at global route setup read -358.4 and -356.8 ps and fast-corner hold -44.9 and
+-92.0 ps. Differences of that size between later runs are the flow's own spread, not the change made.
+
 .. list-table::
    :header-rows: 1
 
@@ -251,3 +256,66 @@ SS, TT and FF.
      - not measured
      - 199,668 cells on the tree, 34,119 of them hold cells
      - line_buffer_gaps.rst
+   * - 20
+     - 78c355a (frozen), flow 0eee163 as committed (run 19's floorplan)
+     - global route; detailed route stopped five minutes into its first pass, beside the sign-off run
+       (memory)
+     - 129,751
+     - -91.5 placed; -341.2 on the tree; -356.8 at global route
+     - -24 placed; -152 on the tree; -253 at global route
+     - -10.7 ps slow, -16.0 ps fast on the tree (estimated wires); -56.2 ps slow, -92.0 ps fast at
+       global route
+     - 0
+     - not measured
+     - 199,669 cells on the tree
+     - power_grid_halo.rst, clock_gate_enables.rst
+   * - 21
+     - 78c355a (frozen), run 20's flow with the SRAM grid's halo half a row inside the placement halo
+     - global route
+     - 129,751
+     - -91.5 placed; -341.2 on the tree; -370.7 at global route
+     - -24 placed; -152 on the tree; -267 at global route
+     - -10.6 ps slow, -16.0 ps fast on the tree (estimated wires); -30.8 ps slow, -69.8 ps fast at
+       global route
+     - 0
+     - not measured
+     - 199,667 cells on the tree
+     - power_grid_halo.rst
+   * - 22
+     - trial on a branch: the filter's slot clock gates opened by ``issue_open``, not adopted
+     - global route
+     - 131,926
+     - -254.0 placed; -311.0 on the tree; -354.4 at global route
+     - -614 placed; -893 on the tree; -1,040 at global route
+     - -9.2 ps slow, -15.7 ps fast on the tree (estimated wires); -37.0 ps slow, -48.5 ps fast at
+       global route
+     - 0
+     - not measured
+     - 205,742 cells on the tree
+     - clock_gate_enables.rst
+   * - 23
+     - 78c355a (frozen), trial on a branch: run 21's flow with one ``BUFx16f`` under each clock gate of
+       at most 64 registers instead of a tree, not adopted
+     - global route
+     - 129,751
+     - -91.5 placed (run 21's placement); -219.2 on the tree; -248.9 at global route
+     - -24 placed; -114 on the tree; -201 at global route
+     - -58.4 ps slow, -40.5 ps fast on the tree after repair (estimated wires); -80.4 ps slow, -61.9 ps
+       fast at global route
+     - 0
+     - not measured
+     - 198,612 cells on the tree (2,267 transition violations)
+     - clock_gate_enables.rst
+   * - 24
+     - 78c355a (frozen), trial on a branch: as run 23, with each small gate's registers split into
+       parts of at most 16 within 30 um, one ``BUFx12f`` a part, not adopted
+     - global route
+     - 129,751
+     - -91.5 placed (run 21's placement); -235.8 on the tree; -244.1 at global route
+     - -24 placed; -131 on the tree; -208 at global route
+     - -60.7 ps slow, -40.3 ps fast on the tree after repair (estimated wires); -90.5 ps slow, -69.2 ps
+       fast at global route
+     - 0
+     - not measured
+     - 198,698 cells on the tree (838 transition violations)
+     - clock_gate_enables.rst
