@@ -102,7 +102,9 @@ A later change to the architecture is reviewed the same way and gets a row here.
        so the Liberty share follows activity, and the IR record gives both parts.
      - sign-off ``ir`` and ``power`` on the routed block, with the split in the run record. Run 17:
        81.8 mW in all, of which 26.5 mW is the SRAMs' own Liberty power, 22.5 mW the estimates and
-       32.8 mW the cells; drop 1.49% on VDD and 2.34% on VSS (``runs/full_signoff_run.rst``)
+       32.8 mW the cells; drop 1.49% on VDD and 2.34% on VSS (``runs/full_signoff_run.rst``). The VSS
+       figure came from one rail left without vias at the SRAM grid's halo, fixed in the flow since
+       (run 21, ``runs/power_grid_halo.rst``); sign-off has not read the fixed grid yet
 
 Second review
 -------------
