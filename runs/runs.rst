@@ -319,3 +319,15 @@ six threads), and at global route setup read -358.4 and -356.8 ps and fast-corne
      - not measured
      - 198,698 cells on the tree (838 transition violations)
      - clock_gate_enables.rst
+   * - 25
+     - 78c355a (frozen), flow 86cea28 as committed (run 21's flow), from synthesis on a new machine
+     - GDS and the full sign-off run (the ``rtl`` check had not ended at the time of the record)
+     - 129,751
+     - -91.5 placed; -341.2 on the tree; -366.3 at global route; -374.6 extracted (SS), met at TT
+     - -24 placed; -152 on the tree; -295 at global route; -347 extracted (SS)
+     - -10.6 ps slow, -16.0 ps fast on the tree (estimated wires); extracted -30.6 ps SS (54 endpoints),
+       -23.8 ps TT (106), -32.1 ps FF (522)
+     - 0
+     - 68,596 router violations after pass 0; sign-off routing, DRC and LVS fail (4,906 shorts)
+     - 32,726 on the tree with the SRAMs, 71% of the core (199,667 cells, 34,118 of them hold cells)
+     - second_signoff_run.rst
