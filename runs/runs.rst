@@ -331,3 +331,16 @@ six threads), and at global route setup read -358.4 and -356.8 ps and fast-corne
      - 68,596 router violations after pass 0; sign-off routing, DRC and LVS fail (4,906 shorts)
      - 32,726 on the tree with the SRAMs, 71% of the core (199,667 cells, 34,118 of them hold cells)
      - second_signoff_run.rst
+   * - 26
+     - 78c355a (frozen), trial on a branch: run 25's tree with the scan chains reordered by leaf clock
+       net, not adopted
+     - global route
+     - 129,751
+     - -340.9 on the tree; -350.4 at global route
+     - -159 on the tree; -261 at global route
+     - -16.7 ps slow, -18.7 ps fast on the tree (estimated wires); -120.4 ps slow, -133.1 ps fast at
+       global route
+     - 0
+     - not measured
+     - 180,168 cells on the tree, 14,247 of them hold cells
+     - scan_reorder.rst
