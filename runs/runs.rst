@@ -321,7 +321,8 @@ six threads), and at global route setup read -358.4 and -356.8 ps and fast-corne
      - clock_gate_enables.rst
    * - 25
      - 78c355a (frozen), flow 86cea28 as committed (run 21's flow), from synthesis on a new machine
-     - GDS and the full sign-off run (the ``rtl`` check had not ended at the time of the record)
+     - GDS and the full sign-off run (nine checks, ``rtl`` among them, had not ended at the time of the
+       record)
      - 129,751
      - -91.5 placed; -341.2 on the tree; -366.3 at global route; -374.6 extracted (SS), met at TT
      - -24 placed; -152 on the tree; -295 at global route; -347 extracted (SS)

@@ -99,6 +99,18 @@ ended (first lines of each, times from the start of the run):
 OPEN marks a failure that stands in ``signoff/pending``. The shift mode repeats the function mode's
 hold and slew failures.
 
+The ``macros``, ``power``, ``exceptions``, ``clocks``, ``constrained``, ``sdc``, ``ir``, ``routing`` and
+``rtl`` checks and the project checks that close the run had not ended two hours after the start, when
+this record was written. At that time the timing audit of the function mode at SS had run for an hour on
+one thread and the ``rtl`` check held about 20 GB with 20 GB more in swap. The run therefore has no
+verdict line, and ``runs/signoff.csv`` still holds the figures of an earlier function run.
+
+The ``rtl`` check was also tried alone on ``3_2_scan_chains.odb`` while the flow ran. Its ABC proof ended
+45 minutes in with every point proved (``abc.rest.aig`` has no AND node left), and the check then ran on
+for more than 70 minutes at up to 50 GB with swap, until it was stopped because the router waited on
+swap. In run 17 the same check had run three hours past its proof. With about three hours of flow to the
+GDS, a full run does not end within one working session on this machine.
+
 Against run 17
 --------------
 

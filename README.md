@@ -8,7 +8,7 @@ macros. It is **not signed off**: see the targets below and `signoff/pending`.
 
 ![routed layout](runs/layout.png)
 
-Run 17 after detailed routing, drawn by `flow/layout_image.py` from its `final.odb` with the router's
+Run 25 after detailed routing, drawn by `flow/layout_image.py` from its `final.odb` with the router's
 violation report (`make layout-image LAYOUT_DATABASE=build/flow/bulkhead_ipf/final.odb
 LAYOUT_DRC=build/flow/bulkhead_ipf/5_route_drc.rpt`): registers coloured by unit, other cells grey, the
 SRAMs in blue-grey, the pins on the left edge, and the router's violations in red.
@@ -17,53 +17,55 @@ SRAMs in blue-grey, the pins on the left edge, and the router's violations in re
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, aged, OCV | no violation at 1.111 ns | -682.3 ps at SS with extracted parasitics (4,638 endpoints), -168.2 ps at TT (run 17); with the line buffer's new floorplan -91.5 ps after placement and -358.4 ps at global route, against -231.3 and -666.9 ps (run 19) | run 17, runs/full_signoff_run.rst; run 19, runs/line_buffer_gaps.rst |
-| hold, FF fresh and SS aged | met | -128.0 ps at SS (215 endpoints) and -133.2 ps at FF (751 endpoints) with extracted parasitics | run 17 |
-| SLVT share | at most 32% of cells | 4.00% of the routed cells (`make vt-share` on `final.odb`) | run 17 |
-| starting utilization | 53% | 52.88% (cells and SRAMs over the core, `make utilization`) | run 17's floorplan (the same core as runs 11 and 19) |
-| static IR drop | within 2% per rail | VDD 1.49% (10.4 mV), VSS 2.34% (16.4 mV) at 81.8 mW | run 17, sign-off `ir` |
-| clock wire above the leaf level | M6 and M7 only | 24,204.1 um off M6 and M7 on 1,523 of 3,426 trunk nets (`make clock-layers`), 23,950.9 um of it on nets that also drive register clock pins | run 17 |
-| throughput (`FIGURE requests_per_kcycle`) | at least 1,800 | 1,897 | bench `+test=workload`; sign-off's bench check in run 17 (`runs/signoff.csv`) |
-| fill to first prefetch (`FIGURE fill_to_prefetch_cycles`) | at most 10 cycles | 8 cycles | bench, largest over all runs; run 17 |
-| size | about 50,000 cells (estimate) | 129,751 cells after synthesis at `LANES` = 4, which the sign-off size check passes against the planned 100,000 (at most 1.5 times); 197,115 cells on run 17's tree, 31,829 of them hold cells | runs/runs.rst, run 17 |
+| setup, SS 0.63 V 100 C, aged, OCV | no violation at 1.111 ns | -374.6 ps at SS with extracted parasitics (4,111 endpoints, TNS -346.5 ns), met at TT; output setup -100.7 ps (3 endpoints) | run 25, runs/second_signoff_run.rst |
+| hold, FF fresh and SS aged | met | -30.6 ps at SS (54 endpoints), -23.8 ps at TT (106) and -32.1 ps at FF (522) with extracted parasitics | run 25 |
+| SLVT share | at most 32% of cells | 3.97% of the routed cells (`make vt-share` on `final.odb`) | run 25 |
+| starting utilization | 53% | 52.88% (cells and SRAMs over the core, `make utilization`) | run 25 (the same core since run 11) |
+| static IR drop | within 2% per rail | not read on run 25's grid yet: its `ir` check had not ended when these records were written; run 17 read VDD 1.49% and VSS 2.34% before the grid fix, and a comparison at global route (run 21) cut the VSS hotspot from 5.77% to 1.86% | run 17, sign-off `ir`; run 21, runs/power_grid_halo.rst |
+| clock wire above the leaf level | M6 and M7 only | 25,740.6 um off M6 and M7 on 1,631 of 3,768 trunk nets, against 28,948.1 um on them (`make clock-layers`) | run 25 |
+| throughput (`FIGURE requests_per_kcycle`) | at least 1,800 | 1,897 | bench `+test=workload` (`runs/signoff.csv` holds the figures of an earlier function run); sign-off's bench check passed in run 25 |
+| fill to first prefetch (`FIGURE fill_to_prefetch_cycles`) | at most 10 cycles | 8 cycles | bench, largest over all runs; run 25 |
+| size | about 50,000 cells (estimate) | 129,751 cells after synthesis at `LANES` = 4, which the sign-off size check passes against the planned 100,000 (at most 1.5 times); 199,667 cells on run 25's tree, 34,118 of them hold cells | runs/runs.rst, run 25 |
 
-Figures come from the frozen RTL (commit `78c355a`) with the flow of run 17 (commits `3fb362d` and
-`1e857f9`) unless the row says otherwise. Since commit `0eee163` the flow has run 19's floorplan, which
-has been taken to global route only. Open items with their figures are listed in `signoff/pending`.
+Figures come from the frozen RTL (commit `78c355a`) with the flow of commit `86cea28` (run 25) unless the
+row says otherwise. Open items with their figures are listed in `signoff/pending`.
 
 ## What is closed and open
 
 - RTL freeze: the RTL is frozen at commit `78c355a`. A later RTL change needs a reason from a report, a
   review or a failing test, and is recorded in the run table.
-- Run 17 is the first full pass: synthesis to GDS, then `signoff run signoff/bulkhead_ipf.toml` in full and
-  the five scripts of `make signoff` on the routed database (runs/full_signoff_run.rst). Its `rtl` check had
-  not ended when these records were written, so the run has no verdict line yet. It passes the
-  function, logic, placement, grid, macro, power, parasitics, corners, SDC, constrained-path and
-  exception checks. It fails setup and hold, slew and capacitance, clock slew
-  and port skew, IR drop on VSS, routing, DRC and LVS. The router ran one pass and left 60,463
-  violations, which account for the routing, DRC and LVS failures. Every failing item stands in
-  `signoff/pending` with its figure.
-- The worst setup paths, the worst transitions and the worst clock pin of run 17 are on nets that cross a
-  column of line-buffer SRAMs, which only M6 can cross. Run 18 put 4.32 um between the SRAM rows, and its
-  hold repair could not legalize the crowded strip at the edge. Run 19 also moved the columns 21.6 um
-  from the edge: setup went from -231.3 to -91.5 ps after placement and from -666.9 to -358.4 ps at
-  global route, with no overflow (381 in run 17). These are now the flow's settings, not yet routed
-  (runs/line_buffer_gaps.rst).
-- Detailed routing is the longest stage: one pass took 39 minutes and 47.7 GB on 14 threads. A full route
-  did not end within a session in run 15 (three passes, 11,475 violations left).
-- The clock-layer script fails, and 99% of the off-layer wire is on leaf nets that also drive a clock gate
-  or a tree buffer: the global router routes any net that drives a register clock pin on every layer.
-- New bench phases in the `filter` and `single` runs catch mutants 29 and 106 of the default draw, which
-  had survived (runs/mutant_survivors.rst).
-- CI (`make ci`) on clean checkouts of `a1db7e7` and `0eee163` (run 19's floorplan) passed, the second
-  in 19 minutes: 3 passed, 0 failed. The bench
-  passes all twelve runs (1,897 requests per kcycle, fill to first prefetch 8 cycles), coverage reaches
-  99.7% of lines and 99.1% of branches with no exclusion, the mutant check catches 28 of 30 over all
-  modules and 20 of 20 in control logic (bars 26 and 14), and the early sign-off passes on the globally
-  placed database. Later commits change only records, the README, the review table and the pending list.
-- Open: a routed run and a full sign-off run on run 19's floorplan, timing closure, the router's
-  convergence, the clock layers, IR drop on VSS, and the head-group timing case listed in the review
-  table. The design is **not signed off**.
+- Run 25 is the second full pass and the first on a new machine from an empty build folder: synthesis to
+  GDS with the committed flow, then `signoff run signoff/bulkhead_ipf.toml` in full and the five scripts of
+  `make signoff` on the routed database (runs/second_signoff_run.rst). When these records were written it
+  had passed the function, logic, placement, grid, parasitics, corner and mutant checks, the own scripts
+  passed but the clock-layer one, and it had failed setup and hold, slew, DRC and LVS, each listed in
+  `signoff/pending`. Its macro, power, exception, clock, constraint, IR, routing and `rtl` checks had not
+  ended. Against run 17, setup at SS went from -682.3 to -374.6 ps, hold from -133.2 to -32.1 ps and the
+  worst transition from 900.5 to 445.0 ps, with the line buffer's gaps, and the TT corner now meets setup.
+- Neither full run has a verdict line yet. Sign-off's `rtl` check proves the final netlist against the
+  RTL in about 45 minutes and then keeps running for hours with up to 50 GB: in run 17 it had not ended
+  three hours after its proof, and in run 25 it had not ended when these records were written. With the
+  flow's 3 hours to GDS, a full run does not end within one session on this machine.
+- The worst setup paths end on the enables of the filter's clock gates, whose clock pins are reached
+  about 195 ps before the registers below them. Three trials on them were not adopted
+  (runs/clock_gate_enables.rst).
+- Hold repair put 34,118 cells into run 25, 15,411 of its chains on scan inputs, because the chains are
+  stitched by location before the tree. A trial that reorders the chains by leaf clock net after the tree
+  (run 26) needed 14,247 hold cells and improved setup at global route, but hold there fell to -133.1 ps
+  at the line buffer's SRAMs, whose clock read 443.7 ps at FF. That cause was not traced, so the reorder
+  is not adopted yet (runs/scan_reorder.rst).
+- Detailed routing is the longest stage: one pass took 39 minutes in run 17 and 1 h 38 min in run 25,
+  where a trial ran beside it, with 47.6 GB at its peak. A full route did not end within a session in run
+  15 (three passes, 11,475 violations left). One pass leaves 60,000 to 69,000 violations, which account for
+  the routing, DRC and LVS failures.
+- The clock-layer script fails, and most of the off-layer wire is on leaf nets that also drive a clock
+  gate or a tree buffer: the global router routes any net that drives a register clock pin on every layer.
+- CI (`make ci`) on a clean checkout of `86cea28`, the flow of run 25, passed: 3 passed, 0 failed. It ran
+  the lock, design, bench, coverage and mutant checks, the flow through global placement with its checks,
+  the early sign-off on the placed database and the four-state reset check. Later commits change only
+  records, the README and the pending list.
+- Open: timing closure, the router's convergence, the clock layers, a full sign-off run with a verdict
+  line, and the head-group timing case listed in the review table. The design is **not signed off**.
 
 ## Running it
 
