@@ -104,7 +104,8 @@ A later change to the architecture is reviewed the same way and gets a row here.
        81.8 mW in all, of which 26.5 mW is the SRAMs' own Liberty power, 22.5 mW the estimates and
        32.8 mW the cells; drop 1.49% on VDD and 2.34% on VSS (``runs/full_signoff_run.rst``). The VSS
        figure came from one rail left without vias at the SRAM grid's halo, fixed in the flow since
-       (run 21, ``runs/power_grid_halo.rst``); sign-off has not read the fixed grid yet
+       (run 21, ``runs/power_grid_halo.rst``). Run 25's sign-off reads 1.49% on VDD and 1.55% on VSS with it
+       (``runs/second_signoff_run.rst``)
 
 Second review
 -------------

@@ -321,7 +321,7 @@ six threads), and at global route setup read -358.4 and -356.8 ps and fast-corne
      - clock_gate_enables.rst
    * - 25
      - 78c355a (frozen), flow 86cea28 as committed (run 21's flow), from synthesis on a new machine
-     - GDS and the full sign-off run (nine checks, ``rtl`` among them, had not ended at the time of the
+     - GDS and the full sign-off run (six checks, ``rtl`` among them, had not ended at the time of the
        record)
      - 129,751
      - -91.5 placed; -341.2 on the tree; -366.3 at global route; -374.6 extracted (SS), met at TT

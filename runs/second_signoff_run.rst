@@ -95,14 +95,21 @@ ended (first lines of each, times from the start of the run):
             fail hold/func/TT: -0.023765 ns (at least 0); 106 of 52342 endpoints miss
             fail hold/func/FF: -0.03207 ns (at least 0); 522 of 52342 endpoints miss
     PASS  corners      11 of 11 items passed, 3252 s
+    PASS  mutants      2 of 2 items passed, 4319 s
+    PASS  power        3 of 3 items passed, 7466 s
+    PASS  macros       15 of 15 items passed, 7469 s
+    FAIL  ir           2 of 3 items passed, 7879 s
+            fail pending/drop/VSS: nothing fails under the pending row bulkhead_ipf:ir:drop/VSS: remove the row
 
 OPEN marks a failure that stands in ``signoff/pending``. The shift mode repeats the function mode's
-hold and slew failures.
+hold and slew failures. The ``ir`` check fails only on its pending row: VDD drops 1.49% (10.4 mV) and
+VSS 1.55% (10.9 mV), against 2.34% on VSS in run 17, so the SRAM grid's halo fix holds at sign-off and the
+row is removed.
 
-The ``macros``, ``power``, ``exceptions``, ``clocks``, ``constrained``, ``sdc``, ``ir``, ``routing`` and
-``rtl`` checks and the project checks that close the run had not ended two hours after the start, when
-this record was written. At that time the timing audit of the function mode at SS had run for an hour on
-one thread and the ``rtl`` check held about 20 GB with 20 GB more in swap. The run therefore has no
+The ``exceptions``, ``clocks``, ``constrained``, ``sdc``, ``routing`` and ``rtl`` checks and the project
+checks that close the run had not ended 2 h 20 min after the start, when this record was written. The
+timing audit of the function mode at SS had then run for over an hour on one thread, and the ``rtl``
+check held about 20 GB with 20 GB more in swap. The run therefore has no
 verdict line, and ``runs/signoff.csv`` still holds the figures of an earlier function run.
 
 The ``rtl`` check was also tried alone on ``3_2_scan_chains.odb`` while the flow ran. Its ABC proof ended

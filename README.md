@@ -21,7 +21,7 @@ SRAMs in blue-grey, the pins on the left edge, and the router's violations in re
 | hold, FF fresh and SS aged | met | -30.6 ps at SS (54 endpoints), -23.8 ps at TT (106) and -32.1 ps at FF (522) with extracted parasitics | run 25 |
 | SLVT share | at most 32% of cells | 3.97% of the routed cells (`make vt-share` on `final.odb`) | run 25 |
 | starting utilization | 53% | 52.88% (cells and SRAMs over the core, `make utilization`) | run 25 (the same core since run 11) |
-| static IR drop | within 2% per rail | not read on run 25's grid yet: its `ir` check had not ended when these records were written; run 17 read VDD 1.49% and VSS 2.34% before the grid fix, and a comparison at global route (run 21) cut the VSS hotspot from 5.77% to 1.86% | run 17, sign-off `ir`; run 21, runs/power_grid_halo.rst |
+| static IR drop | within 2% per rail | VDD 1.49% (10.4 mV), VSS 1.55% (10.9 mV), sign-off `ir` with the SRAM grid's halo fix; run 17 read 2.34% on VSS before it | run 25, runs/second_signoff_run.rst |
 | clock wire above the leaf level | M6 and M7 only | 25,740.6 um off M6 and M7 on 1,631 of 3,768 trunk nets, against 28,948.1 um on them (`make clock-layers`) | run 25 |
 | throughput (`FIGURE requests_per_kcycle`) | at least 1,800 | 1,897 | bench `+test=workload` (`runs/signoff.csv` holds the figures of an earlier function run); sign-off's bench check passed in run 25 |
 | fill to first prefetch (`FIGURE fill_to_prefetch_cycles`) | at most 10 cycles | 8 cycles | bench, largest over all runs; run 25 |
@@ -37,10 +37,10 @@ row says otherwise. Open items with their figures are listed in `signoff/pending
 - Run 25 is the second full pass and the first on a new machine from an empty build folder: synthesis to
   GDS with the committed flow, then `signoff run signoff/bulkhead_ipf.toml` in full and the five scripts of
   `make signoff` on the routed database (runs/second_signoff_run.rst). When these records were written it
-  had passed the function, logic, placement, grid, parasitics, corner and mutant checks, the own scripts
-  passed but the clock-layer one, and it had failed setup and hold, slew, DRC and LVS, each listed in
-  `signoff/pending`. Its macro, power, exception, clock, constraint, IR, routing and `rtl` checks had not
-  ended. Against run 17, setup at SS went from -682.3 to -374.6 ps, hold from -133.2 to -32.1 ps and the
+  had passed the function, logic, placement, grid, parasitics, corner, mutant, power, macro and IR
+  checks, the own scripts passed but the clock-layer one, and it had failed setup and hold, slew, DRC and
+  LVS, each listed in `signoff/pending`. Its exception, clock, constraint, routing and `rtl` checks had
+  not ended. Against run 17, setup at SS went from -682.3 to -374.6 ps, hold from -133.2 to -32.1 ps and the
   worst transition from 900.5 to 445.0 ps, with the line buffer's gaps, and the TT corner now meets setup.
 - Neither full run has a verdict line yet. Sign-off's `rtl` check proves the final netlist against the
   RTL in about 45 minutes and then keeps running for hours with up to 50 GB: in run 17 it had not ended
