@@ -102,3 +102,50 @@ slew repair at global route, which does not touch clock nets. The port registers
 tree, is near its 55.5 ps limit. The split is therefore not adopted in this form: smaller parts or a
 stronger gate for the larger parts, and the port registers' balance, come first. Run 28 was routed;
 run 29 stopped at global route.
+
+Run 30: parts of at most 12 within 20 um
+----------------------------------------
+
+Run 30 repeated the split on run 28's placement with parts of at most 12 registers within 20 um, for
+less load on each copy. It added 2,634 copies (run 29: 1,941).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (``4_cts.odb``, estimated wires)
+     - run 28
+     - run 29
+     - run 30
+   * - setup at SS, WNS and TNS
+     - -111.9 ps, -1.9 ns
+     - -110.0 ps, -5.4 ns
+     - -141.5 ps, -9.5 ns
+   * - failing setup endpoints
+     - 65
+     - 148
+     - 217
+   * - hold at SS and FF after repair
+     - -24.0 and -26.3 ps
+     - +24.9 and +14.7 ps
+     - +23.0 and +14.1 ps
+   * - hold cells
+     - 15,432
+     - 9,821
+     - 10,086
+   * - cells
+     - 181,501
+     - 174,937
+     - 176,664
+   * - transition violations
+     - 213
+     - 1,238
+     - 1,798
+   * - port register spread at SS (limit 55.5 ps)
+     - 25.5 ps
+     - 50.2 ps
+     - 47.4 ps
+
+Smaller parts did not lower the transition violations, and setup read 30 ps worse than run 29, since the
+enable nets reach more copies. At global route, before its repairs, run 30 read -172.3 ps with 5,915
+transition violations (run 29: -133.7 ps and 5,377). The session ended during its repairs, so run 30 has
+no figure after them. The split stays unadopted.

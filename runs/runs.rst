@@ -390,3 +390,29 @@ six threads), and at global route setup read -358.4 and -356.8 ps and fast-corne
      - 24,609 on the tree with 6,640 of SRAMs, 67.4% of the core (174,937 cells, 9,821 of them hold
        cells); 1,704 transition violations at global route
      - gate_clone.rst
+   * - 30
+     - as run 28; trial on a branch: run 28's placement with each clock gate split into parts of at most
+       12 registers within 20 um, not adopted
+     - global route, stopped in its repairs when the session ended
+     - 130,015
+     - -141.5 on the tree after hold repair; -172.3 at global route before its repairs
+     - -9.5 on the tree
+     - +23.0 ps slow, +14.1 ps fast on the tree (estimated wires)
+     - not measured
+     - not measured
+     - 25,027 on the tree with 6,640 of SRAMs, 68.2% of the core (176,664 cells, 10,086 of them hold
+       cells); 1,798 transition violations on the tree
+     - gate_clone.rst
+   * - 31
+     - run 28's with a trial on a branch: the tracker's allocation and carry gates and the contexts'
+       element gates take the early part of their write condition, the full condition selects the data;
+       not adopted
+     - global route, stopped in its repairs
+     - 136,099
+     - -192.7 placed; -160.8 on the tree after the swap; -191.9 at global route before its repairs
+     - -372.3 placed; -161.0 after the swap
+     - -3.8 ps slow, +2.5 ps fast on the tree (estimated wires), 19,545 hold cells
+     - not measured
+     - not measured
+     - 25,790 on the tree with 6,640 of SRAMs, 69.9% of the core (192,577 cells, 12.9% SLVT)
+     - clock_gate_data_select.rst
