@@ -176,9 +176,11 @@ again after the fixes (the merge at de69c96).
 
 Found while fixing S2, and still open: a leaf that the window drops has already taken its port's cycle.
 A head group whose first two leaves on a port are window repeats, with nothing surviving on the other
-port, reaches the output register at edge 11. The bench does not time this case yet, because it leaves
-out fills whose leaves other requests also produce. A ranged head group's further walk lines carry no
-guard from the history either.
+port, was put at edge 11 from the RTL. ``+test=fills`` now times this case, one fill alone for each port,
+and holds both fills to the bound. Both give their first request at edge 10, so the case passes with no
+cycle spare. Copies of the case with zero, one and three repeats, run by hand and not kept, gave edges 8,
+9 and 11 on both ports, so each repeat costs one cycle and three repeats miss the bound. A ranged head
+group's further walk lines carry no guard from the history either.
 
 Vt plan change
 --------------

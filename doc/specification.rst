@@ -645,7 +645,8 @@ take under 40 s (about 6 s on the RTL).
        alone it grants only its free room
    * - ``+test=fills``
      - back-to-back fills at full port load, one fill serving several entries, unmatched fills, one port
-       without credits while the other keeps fetching index lines
+       without credits while the other keeps fetching index lines, and a head group on each port whose
+       first two leaves the window drops, held to the fill bound
    * - ``+test=filter``
      - a repeat-heavy leaf stream that holds the exact window guarantee, the merge within a group, the
        SRAM history across epochs, the insert drop rate, and head groups whose first three leaves are in

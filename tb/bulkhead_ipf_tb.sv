@@ -417,6 +417,7 @@ module bulkhead_ipf_tb;
         end else begin
           latency_count++;
           if (latency > latency_max) latency_max = latency;
+          if (latency_bound.exists(parent)) $display("bounded fill of %h: first request at edge %0d", {parent[41:0], 6'd0}, latency);
           if (latency_bound.exists(parent) && latency > FILL_LATENCY_BOUND) fail($sformatf("first request after the fill of %h at edge %0d, later than %0d", {parent[41:0], 6'd0}, latency, FILL_LATENCY_BOUND));
         end
         open_fill.delete(parent);

@@ -24,7 +24,7 @@ SRAMs in blue-grey, the pins on the left edge, and the router's violations in re
 | static IR drop | within 2% per rail | VDD 1.49% (10.4 mV), VSS 1.55% (10.9 mV), sign-off `ir` with the SRAM grid's halo fix; run 17 read 2.34% on VSS before it | run 25, runs/second_signoff_run.rst |
 | clock wire above the leaf level | M6 and M7 only | 25,740.6 um off M6 and M7 on 1,631 of 3,768 trunk nets, against 28,948.1 um on them (`make clock-layers`) | run 25 |
 | throughput (`FIGURE requests_per_kcycle`) | at least 1,800 | 1,897, the same with the filter change | bench `+test=workload` (`runs/signoff.csv` holds the figures of an earlier function run); sign-off's bench check passed in run 25 and on the filter change |
-| fill to first prefetch (`FIGURE fill_to_prefetch_cycles`) | at most 10 cycles | 8 cycles | bench, largest over all runs; run 25 and the filter change |
+| fill to first prefetch (`FIGURE fill_to_prefetch_cycles`) | at most 10 cycles | 10 cycles, for the head groups behind two window repeats in `+test=fills`; 8 cycles in every other run | bench, largest over all runs; run 25 and the filter change gave 8 before that case was timed |
 | size | about 50,000 cells (estimate) | 130,015 cells after synthesis at `LANES` = 4 (run 28; 129,751 before the filter change), which the sign-off size check passes against the planned 100,000 (at most 1.5 times); 181,501 cells on run 28's tree, 15,432 of them hold cells (run 25: 199,667 and 34,118) | runs/runs.rst, runs 25 and 28 |
 
 Sign-off figures come from the frozen RTL (commit `78c355a`) with the flow of commit `86cea28` (run 25).
