@@ -174,13 +174,18 @@ again after the fixes (the merge at de69c96).
        descriptors written to slots 0 to 3, learned contexts armed in 0 to 3) fail it; they were run by
        hand and not kept
 
-Found while fixing S2, and still open: a leaf that the window drops has already taken its port's cycle.
-A head group whose first two leaves on a port are window repeats, with nothing surviving on the other
-port, was put at edge 11 from the RTL. ``+test=fills`` now times this case, one fill alone for each port,
-and holds both fills to the bound. Both give their first request at edge 10, so the case passes with no
-cycle spare. Copies of the case with zero, one and three repeats, run by hand and not kept, gave edges 8,
-9 and 11 on both ports, so each repeat costs one cycle and three repeats miss the bound. A ranged head
-group's further walk lines carry no guard from the history either.
+Found while fixing S2, and still open: a leaf that the window drops has already taken its port's cycle,
+because the drop is known only in the cycle after the leaf took the port. A head group whose first two
+leaves on a port are window repeats, with nothing surviving on the other port, was put at edge 11 from
+the RTL. ``+test=fills`` times this case behind two and behind three repeats, one fill alone for each port,
+and holds every fill to the bound:
+
+- Behind two repeats both fills give their first request at edge 10, so they pass with no cycle spare.
+- Behind three repeats both give edge 11 and miss the bound, so the run fails. The miss is listed in
+  ``signoff/pending`` under the bench item ``run/test=fills``.
+
+Copies of the case with zero and one repeat, run by hand and not kept, gave edges 8 and 9, so each repeat
+costs one cycle. A ranged head group's further walk lines carry no guard from the history either.
 
 Vt plan change
 --------------

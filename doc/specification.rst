@@ -250,10 +250,11 @@ the earlier leaves left the port. A head group goes ahead of the queued leaves o
 credits returned late its leaves can leave before those older leaves, which then push them out of the
 window. A test that needs the window to drop a first leaf must therefore let the older lines drain first.
 
-A leaf that the window drops has already taken its port cycle. When a head group's first two leaves on a
-port are both window repeats and nothing of the group survives on the other port, its first surviving
-leaf reaches the output register at edge 11, one past the bound, and later still with more repeats. This
-is open.
+A leaf that the window drops has already taken its port cycle, because the drop is known only in the
+cycle after the leaf took the port. When a head group's first leaves on a port are window repeats and
+nothing of the group survives on the other port, each repeat delays its first surviving leaf by one
+cycle. Behind two repeats that leaf reaches the output register at edge 10, the bound itself, and behind
+three at edge 11, one past it. The three-repeat case is a listed miss, and ``+test=fills`` fails on it.
 
 Learning
 --------
@@ -645,8 +646,8 @@ take under 40 s (about 6 s on the RTL).
        alone it grants only its free room
    * - ``+test=fills``
      - back-to-back fills at full port load, one fill serving several entries, unmatched fills, one port
-       without credits while the other keeps fetching index lines, and a head group on each port whose
-       first two leaves the window drops, held to the fill bound
+       without credits while the other keeps fetching index lines, and head groups on each port whose
+       first two or three leaves the window drops, held to the fill bound (the three-repeat groups miss it)
    * - ``+test=filter``
      - a repeat-heavy leaf stream that holds the exact window guarantee, the merge within a group, the
        SRAM history across epochs, the insert drop rate, and head groups whose first three leaves are in

@@ -1236,43 +1236,52 @@ def case_fills():
     case.wait_streams()
     case.check()
 
-    # Head groups whose first two leaves on a port are among the last 16 that left it, so that the window
-    # drops both, followed by a fresh leaf on the same port, with nothing for the other port. The fresh leaf
-    # is the first prefetch of the fill and must leave within the bound. One fill alone for each port.
+    # Head groups whose first leaves on a port are among the last 16 that left it, so that the window drops
+    # them, followed by a fresh leaf on the same port, with nothing for the other port. The fresh leaf is
+    # the first prefetch of the fill and must leave within the bound. One fill alone for each port, behind
+    # two repeats and then behind three. Each repeat costs the port a cycle, so the groups behind three
+    # repeats miss the bound and fail the run.
     target = region(12)
     span = 0x100000
     dropped = [(span >> 2) + k for k in range(16)]
     lines = rng.sample(range(span // 64), 64)
-    repeats = [[line for line in lines if line % 2 == port][:2] for port in (0, 1)]
-    fresh = [[line for line in lines if line % 2 == port][2] for port in (0, 1)]
+    pools = [[line for line in lines if line % 2 == port] for port in (0, 1)]
 
     def index_of(line):
         return line * 16 + rng.randint(0, 15)
 
-    case.next_phase()
-    case.batch(1)
-    issued = descriptor(region(4), 32, target, span, shift=2, pc_hash=0x195, distance=16)
-    values = [0] * 16 + [index_of(line) for line in repeats[0] + repeats[1]] + dropped[:12]
-    case.memory.write_array(issued.index_base, values, 4)
-    heads = []
-    setup = [packet_write(4, issued), packet_arm(4, 4, 0)]
-    for port in (0, 1):
-        d = descriptor(region(5 + port), 32, target, span, shift=2, pc_hash=0x196 + port, distance=16)
-        values = [0] * 16 + [index_of(line) for line in repeats[port] + [fresh[port]]] + dropped[:13]
-        case.memory.write_array(d.index_base, values, 4)
-        setup += [packet_write(5 + port, d), packet_arm(5 + port, 5 + port, 0)]
-        heads.append(d)
-    case.packets(*setup)
-    case.observe(0, issued.pc_hash, issued.element_addr(15))
-    case.step(1)
-    case.check()
+    first = 0
+    for count, slot, regions in ((2, 4, (4, 5, 6)), (3, 7, (13, 14, 15))):
+        repeats = [pool[first:first + count] for pool in pools]
+        fresh = [pool[first + count] for pool in pools]
+        first += count + 1
 
-    for d in heads:
         case.next_phase()
-        case.observe(0, d.pc_hash, d.element_addr(15))
+        case.batch(1)
+        issued = descriptor(region(regions[0]), 32, target, span, shift=2, pc_hash=0x191 + slot, distance=16)
+        values = [0] * 16 + [index_of(line) for line in repeats[0] + repeats[1]] + dropped[:16 - 2 * count]
+        case.memory.write_array(issued.index_base, values, 4)
+        heads = []
+        setup = [packet_write(slot, issued), packet_arm(slot, slot, 0)]
+        for port in (0, 1):
+            number = slot + 1 + port
+            d = descriptor(region(regions[1 + port]), 32, target, span, shift=2, pc_hash=0x191 + number,
+                           distance=16)
+            values = [0] * 16 + [index_of(line) for line in repeats[port] + [fresh[port]]] + dropped[:15 - count]
+            case.memory.write_array(d.index_base, values, 4)
+            setup += [packet_write(number, d), packet_arm(number, number, 0)]
+            heads.append(d)
+        case.packets(*setup)
+        case.observe(0, issued.pc_hash, issued.element_addr(15))
         case.step(1)
-        case.bound_latency({(d.index_base >> 6) + 1})
         case.check()
+
+        for d in heads:
+            case.next_phase()
+            case.observe(0, d.pc_hash, d.element_addr(15))
+            case.step(1)
+            case.bound_latency({(d.index_base >> 6) + 1})
+            case.check()
     return case
 
 
