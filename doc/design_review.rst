@@ -177,12 +177,14 @@ again after the fixes (the merge at de69c96).
 Found while fixing S2, and still open: a leaf that the window drops has already taken its port's cycle,
 because the drop is known only in the cycle after the leaf took the port. A head group whose first two
 leaves on a port are window repeats, with nothing surviving on the other port, was put at edge 11 from
-the RTL. ``+test=fills`` times this case behind two and behind three repeats, one fill alone for each port,
-and holds every fill to the bound:
+the RTL. ``+test=fills`` times this case behind two and behind three repeats, one fill alone for each port:
 
-- Behind two repeats both fills give their first request at edge 10, so they pass with no cycle spare.
-- Behind three repeats both give edge 11 and miss the bound, so the run fails. The miss is listed in
-  ``signoff/pending`` under the bench item ``run/test=fills``.
+- Behind two repeats both fills give their first request at edge 10. They are held to the bound and pass
+  with no cycle spare.
+- Behind three repeats both give edge 11, one past the bound. The testbench prints them against the bound
+  without failing the run, because the mutant and gate-level checks need every run to pass. The run's
+  ``FIGURE fill_to_prefetch_cycles`` is 11, so sign-off's goal ``bench_max_fill_to_prefetch_cycles`` fails
+  on it, and the miss is listed in ``signoff/pending`` under that goal.
 
 Copies of the case with zero and one repeat, run by hand and not kept, gave edges 8 and 9, so each repeat
 costs one cycle. A ranged head group's further walk lines carry no guard from the history either.

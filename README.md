@@ -24,7 +24,7 @@ SRAMs in blue-grey, the pins on the left edge, and the router's violations in re
 | static IR drop | within 2% per rail | VDD 1.49% (10.4 mV), VSS 1.55% (10.9 mV), sign-off `ir` with the SRAM grid's halo fix; run 17 read 2.34% on VSS before it | run 25, runs/second_signoff_run.rst |
 | clock wire above the leaf level | M6 and M7 only | 25,740.6 um off M6 and M7 on 1,631 of 3,768 trunk nets, against 28,948.1 um on them (`make clock-layers`) | run 25 |
 | throughput (`FIGURE requests_per_kcycle`) | at least 1,800 | 1,897, the same with the filter change | bench `+test=workload` (`runs/signoff.csv` holds the figures of an earlier function run); sign-off's bench check passed in run 25 and on the filter change |
-| fill to first prefetch (`FIGURE fill_to_prefetch_cycles`) | at most 10 cycles | 11 cycles for the head groups behind three window repeats in `+test=fills`, a listed miss that fails the run; 10 cycles behind two repeats; 8 cycles in every other run. Sign-off's goal reads 8, because it takes no figure from a failing run | bench `+test=fills` and the largest over the other runs; run 25 and the filter change gave 8 before the repeat cases were timed |
+| fill to first prefetch (`FIGURE fill_to_prefetch_cycles`) | at most 10 cycles | 11 cycles, from the head groups behind three window repeats in `+test=fills`, which the bench times and prints against the bound. Sign-off's goal `bench_max_fill_to_prefetch_cycles` fails on 11 and is listed in `signoff/pending`. Behind two repeats 10 cycles, in every other run 8 | sign-off `--only bench,goals` on this RTL (bench 15 of 15 passed, goals open); run 25 and the filter change gave 8 before the repeat cases were timed |
 | size | about 50,000 cells (estimate) | 130,015 cells after synthesis at `LANES` = 4 (run 28; 129,751 before the filter change), which the sign-off size check passes against the planned 100,000 (at most 1.5 times); 181,501 cells on run 28's tree, 15,432 of them hold cells (run 25: 199,667 and 34,118) | runs/runs.rst, runs 25 and 28 |
 
 Sign-off figures come from the frozen RTL (commit `78c355a`) with the flow of commit `86cea28` (run 25).
@@ -66,11 +66,12 @@ its detailed route was stopped. Open items with their figures are listed in `sig
 - CI (`make ci`) on a clean checkout of `964a870`, with the filter change and the current flow, passed:
   3 passed, 0 failed (the lock, design, bench, coverage and mutant checks, the flow through placement with
   its checks and the early sign-off, and the four-state reset check). Later commits change the records, the
-  documents, the README, the pending list, and the `+test=fills` case with the bench line that prints its
-  timed fills.
+  documents, the README, the pending list, the `+test=fills` case and the bench's report of its timed
+  fills.
 - Open: timing closure, the router's convergence, the clock layers, a full sign-off run with a verdict
   line, the sign-off of the RTL with the filter change, and the head groups behind three window repeats,
-  which miss the fill bound by one cycle and fail `+test=fills`. The design is **not signed off**.
+  which miss the fill bound by one cycle and fail sign-off's fill latency goal. The design is **not signed
+  off**.
 
 ## Running it
 
