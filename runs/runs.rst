@@ -416,3 +416,30 @@ six threads), and at global route setup read -358.4 and -356.8 ps and fast-corne
      - not measured
      - 25,790 on the tree with 6,640 of SRAMs, 69.9% of the core (192,577 cells, 12.9% SLVT)
      - clock_gate_data_select.rst
+   * - 32
+     - as run 28; trial on a branch from run 28's trunk: the registers of each clock net that also drives
+       tree cells move to a buffer of their own; not adopted
+     - global route
+     - 130,015
+     - -136.4 on the tree after hold repair; -151.9 at global route before its repairs, -160.7 after them
+     - -1.9 on the tree; -29.6 at global route
+     - +11.9 ps slow, -2.1 ps fast on the tree (estimated wires); -50.8 ps slow, -57.5 ps fast at global
+       route
+     - 0
+     - not measured
+     - 25,373 on the tree with 6,640 of SRAMs, 69.0% of the core (184,479 cells, 16,901 of them hold
+       cells); port register spread 64.2 ps on the tree
+     - clock_net_split.rst
+   * - 33
+     - as run 28; trial on a branch from run 28's trunk: the tree loads of each clock net that also drives
+       registers move up to the input net of its driver; not adopted yet
+     - global route, stopped by the router on congestion after the slew repair
+     - 130,015
+     - -118.6 on the tree after hold repair; -144.0 at global route before its repairs
+     - -1.6 on the tree
+     - -2.6 ps slow, +1.2 ps fast on the tree (estimated wires)
+     - 391 (M6 and M7) at the first global route
+     - not measured
+     - 25,026 on the tree with 6,640 of SRAMs, 68.2% of the core (183,067 cells, 17,013 of them hold
+       cells); 483 transition violations on the tree
+     - clock_net_split.rst

@@ -1,0 +1,122 @@
+Runs 32 and 33: one kind of load on each clock net
+==================================================
+
+Cause
+-----
+
+The clock-layer script found 25,740.6 um of trunk wire off M6 and M7 on 1,631 of 3,768 trunk nets in run
+25's routed database. The global router holds a net marked as a clock to M6 and M7 only while it drives
+no register clock pin, and the tree builder hangs the clock gates below the tap trees beside registers.
+It also adds dummy loads there. A net that drives a gate, a tree buffer or a dummy load as well as
+registers therefore counts as trunk in the script but is routed on every layer like a leaf net. Run 28's
+global route has 1,493 such nets, and 37,241 um of their guides lie off M6 and M7 (boxes longer than
+1.5 um, so that pin-access stacks are left out).
+
+Change
+------
+
+After the tree is built and the SRAMs are hung, each clock net that drives both kinds of load is split.
+
+- Run 32 moves the registers of such a net to a new ``BUFx12`` at their centre, so the net keeps only
+  tree loads.
+- Run 33 moves the tree loads up to the input net of the tree builder's buffer that drives the net, and
+  keeps the register side as it was. The latency balance then delays a moved gate again ahead of its
+  gate, as it does for every early gated group. A net driven by a tap or a gate would still have its
+  registers split off as in run 32. In run 33 every one of the 1,493 nets had a tree buffer as its
+  driver, and 1,519 loads moved.
+
+Both runs start from run 28's trunk (``4_1_trunk.odb``) with run 28's flow otherwise.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 28
+     - run 32 (registers split off)
+     - run 33 (tree loads moved up)
+   * - tree, setup at SS after hold repair, WNS and TNS
+     - -111.9 ps, -1.9 ns
+     - -136.4 ps, -1.9 ns
+     - -118.6 ps, -1.6 ns
+   * - failing setup endpoints on the tree
+     - 65
+     - 59
+     - 50
+   * - hold at SS and FF on the tree
+     - -24.0 and -26.3 ps
+     - +11.9 and -2.1 ps
+     - -2.6 and +1.2 ps
+   * - hold cells on the tree
+     - 15,432
+     - 16,901
+     - 17,013
+   * - port register spread at SS (limit 55.5 ps)
+     - 25.5 ps
+     - 64.2 ps
+     - 20.5 ps
+   * - transition violations on the tree
+     - 213
+     - 221
+     - 483
+   * - cells, and area with the SRAMs
+     - 181,501, 31,555 um2
+     - 184,479, 32,013 um2
+     - 183,067, 31,666 um2
+   * - global route before its repairs, setup and hold at SS
+     - -152.2 and -89.7 ps
+     - -151.9 and -67.3 ps
+     - -144.0 and -51.4 ps
+   * - global route overflow (M6 and M7)
+     - 0
+     - 0
+     - 391 (170 and 220)
+   * - global route after its repairs, setup WNS and TNS at SS
+     - -175.9 ps, -45.3 ns
+     - -160.7 ps, -29.6 ns
+     - none, stopped
+   * - global route after its repairs, hold at SS and FF
+     - -22.9 and -39.0 ps
+     - -50.8 and -57.5 ps
+     - none, stopped
+   * - trunk nets with register loads at global route
+     - 1,493
+     - 0
+     - not read
+   * - trunk guides off M6 and M7 (boxes over 1.5 um)
+     - 37,241 um on 1,610 nets
+     - 5,264 um on 237 nets
+     - not read
+
+The global-route figures come from ``flow/route.tcl``'s own reports and, for the layers, from the global
+routes stored in each ``5_1_grt.odb``.
+
+- Run 32 takes the clock gates' and tree buffers' nets off the lower layers: the guides off M6 and M7 fall
+  from 37,241 to 5,264 um. What is left runs on the designed trunk's spine nets (``clock_spine``,
+  ``clock_spine_low``), on the balance's delay buffers and on short pieces near tree buffers. But the
+  registers of a split net arrive one buffer later than the other registers of their group, which the
+  latency balance cannot see, so the port registers' spread breaks its limit (64.2 ps against 55.5 ps),
+  and hold at global route is worse than run 28's.
+- Run 33 keeps the registers where they were, and the tree reads close to run 28's with a lower port
+  spread. Its first global route ended with 391 overflow on M6 and M7 (at most 5 over on one edge), and
+  the incremental route after the slew repair stopped on it (``GRT-0116``). Almost all of it lies in one
+  global-route cell of the line buffer, on the root nets of two clock gates' trees
+  (``clknet_0_u_line_buffer.gen_slice[2].stage_clk`` and ``gen_slice[3].fill_clk``), while the whole of
+  M6 and M7 is only 11 to 12% used. We have not yet looked at which moved loads these nets took.
+
+  ::
+
+      violation type: Horizontal congestion
+        srcs: net:clknet_0_u_line_buffer.gen_slice\[2\].stage_clk net:clknet_0_u_line_buffer.gen_slice\[3\].fill_clk
+        comment: capacity:19 usage:202 overflow:183
+        bbox = (18.2400, 29.6400) - (18.8100, 30.2100) on Layer -
+
+  The moved loads also left 123 tree buffer inputs over the 100 ps transition limit at SS
+  (up to 117.2 ps) on the estimated wires of the tree, against 0 in run 28. The clock pins over 60 ps
+  stayed as they were (296 against 299).
+
+Neither way is adopted yet, and the flow stays as in run 28. The next step is run 33's way with the
+moved gates spread over their parent's buffers, or with a stronger driver (run 34 upsizes the drivers
+of the nets that took loads), and a check of where the M6 and M7 overflow lies.
