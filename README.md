@@ -53,16 +53,23 @@ its detailed route was stopped. Open items with their figures are listed in `sig
   and global route -175.9 ps (-366.3 ps). Its detailed route, beside the sign-off run, was stopped at 80%
   of the first pass (43,091 violations then) when memory and swap ran out.
 - The worst setup paths now end on the tracker's carry and allocation clock gates, from the extraction's
-  `front` registers, whose clock pins are reached about 150 ps before the launching registers'. A trial
-  that splits each clock gate's registers into parts of at most 16 with a gate copy each (run 29,
-  runs/gate_clone.rst) read -146.2 ps at global route with hold met, but 1,704 transition violations; it is
-  not adopted yet.
+  `front` registers, whose clock pins are reached about 150 ps before the launching registers'. Three
+  trials have not fixed this, and none is adopted. Splitting each clock gate's registers into parts of
+  at most 16 with a gate copy each (run 29) read -146.2 ps at global route with hold met, but 1,704
+  transition violations, and parts of at most 12 (run 30) read worse on the tree (runs/gate_clone.rst).
+  Moving the late part of three gates' write conditions onto the registers' data (run 31) turned each
+  select into a buffer tree and read -192.7 ps already at placement (runs/clock_gate_data_select.rst).
 - Detailed routing is the longest stage, and one pass leaves 43,000 to 69,000 violations, which account
   for the routing, DRC and LVS failures. A full route did not end within a session in run 15 (three
   passes, 11,475 violations left). The router and the sign-off run's `rtl` check do not fit in memory side
   by side (about 48 and 55 GB).
 - The clock-layer script fails, and most of the off-layer wire is on leaf nets that also drive a clock
   gate or a tree buffer: the global router routes any net that drives a register clock pin on every layer.
+  Two trials split such nets after the tree (runs/clock_net_split.rst). Moving the registers to a buffer
+  of their own (run 32) took the off-layer guides at global route from 37,241 to 5,264 um but broke the
+  port registers' spread (64.2 ps against 55.5 ps). Moving the gates and tree buffers up a level (run 33)
+  kept the spread and the tree's slack, but overflowed M6 and M7 in one cell of the line buffer at global
+  route. Neither is adopted yet.
 - CI (`make ci`) on a clean checkout of `964a870`, with the filter change and the current flow, passed:
   3 passed, 0 failed (the lock, design, bench, coverage and mutant checks, the flow through placement with
   its checks and the early sign-off, and the four-state reset check). Later commits change the records, the
