@@ -117,6 +117,7 @@ routes stored in each ``5_1_grt.odb``.
   (up to 117.2 ps) on the estimated wires of the tree, against 0 in run 28. The clock pins over 60 ps
   stayed as they were (296 against 299).
 
-Neither way is adopted yet, and the flow stays as in run 28. The next step is run 33's way with the
-moved gates spread over their parent's buffers, or with a stronger driver (run 34 upsizes the drivers
-of the nets that took loads), and a check of where the M6 and M7 overflow lies.
+Neither way is adopted yet, and the flow stays as in run 28. The next step is run 33's way with a
+stronger driver for the nets that took loads, and a look at the overflowing cell. Run 34, which upsizes
+those drivers from ``BUFx12`` to ``BUFx16f`` (549 of them), was stopped in its setup repair on the tree
+to give the router and the sign-off run the machine's memory, so it has no result.
