@@ -156,6 +156,36 @@ and was still in its random runs five hours in, at 9 GB with 29 GB more in swap,
 written. It is the last check open, so the run has no verdict line yet; the run was left going. Beside it,
 run 28's router was stopped for memory (runs/third_flow_run.rst).
 
+The full run a third time
+-------------------------
+
+A third session started the same command on the same build folder and tree (``e6259ad``) in its first
+minute, with nothing else on the machine for the first 15 minutes. Every check but ``rtl`` ended again,
+with the same items and figures as above (the same 41 failing items, all OPEN on their rows), and
+sooner:
+
+::
+
+    PASS  lock 0 s, size 68 s, design 101 s, bench 129 s, structure 142 s, coverage 283 s, grid 310 s,
+          equiv 334 s, placement 340 s, gatesim 659 s
+    OPEN  lvs 1559 s
+    PASS  power 1998 s
+    OPEN  drc 2350 s, electrical 3442 s
+    PASS  parasitics 3442 s
+    OPEN  slack 3458 s
+    PASS  corners 3466 s, crossings 3568 s, ir 3694 s, mutants 4191 s, macros 7690 s,
+          exceptions 11894 s
+    OPEN  clocks 11894 s
+    PASS  constrained 11895 s, sdc 11896 s
+    OPEN  routing 14946 s
+
+The ``rtl`` check wrote its ABC result 1 h 18 min in, again with every point proved (``abc.rest.aig``
+has no AND node, and ``abc.cases`` holds no counterexample). Its process then ran on one thread at 15 to
+26 GB, and it had not ended 5 h 15 min after the start (four hours after the proof), when these records
+were written. That makes three full runs on this database, in three sessions, whose ``rtl`` check ran
+past the proof for three to four hours and more without a result. The run was left going, beside run
+28's detailed route; it has no verdict line yet.
+
 Against run 17
 --------------
 

@@ -40,10 +40,11 @@ its detailed route was stopped. Open items with their figures are listed in `sig
   gives the same figures, and sign-off's design, bench, coverage and mutant checks pass on it.
 - Run 25 is the second full pass: synthesis to GDS with the committed flow of `86cea28`, then
   `signoff run signoff/bulkhead_ipf.toml` in full and the five scripts of `make signoff` on the routed
-  database (runs/second_signoff_run.rst). The full sign-off run was started again on the same database,
-  at the start of a session, so that its long checks could end. Every check but `rtl` ended (routing
-  after 4 h 34 min); `rtl` was still in its random runs five hours in when these records were written,
-  so the run has no verdict line yet. It passes the function, logic, placement, grid,
+  database (runs/second_signoff_run.rst). The full sign-off run was started again on the same database
+  at the start of two later sessions, so that its long checks could end. Both times every check but `rtl`
+  ended, with the same items and figures (routing last, after 4 h 9 min the second time). `rtl` proves
+  every point 1 h 20 to 1 h 30 min in, and then runs on for four hours and more without a result, so no run
+  has a verdict line yet. It passes the function, logic, placement, grid,
   parasitics, corner, mutant, power, macro, IR, exception, constraint and SDC checks, and fails setup and hold,
   slew, clock pin slew, routing, DRC and LVS, each listed in `signoff/pending`.
 - Run 28 takes the filter change and three flow changes (runs/third_flow_run.rst): the scan chains are
@@ -60,7 +61,8 @@ its detailed route was stopped. Open items with their figures are listed in `sig
   Moving the late part of three gates' write conditions onto the registers' data (run 31) turned each
   select into a buffer tree and read -192.7 ps already at placement (runs/clock_gate_data_select.rst).
 - Detailed routing is the longest stage, and one pass leaves 43,000 to 69,000 violations, which account
-  for the routing, DRC and LVS failures. A full route did not end within a session in run 15 (three
+  for the routing, DRC and LVS failures. Run 28's detailed route was started again beside the third
+  sign-off run, and had no result when these records were written. A full route did not end within a session in run 15 (three
   passes, 11,475 violations left). The router and the sign-off run's `rtl` check do not fit in memory side
   by side (about 48 and 55 GB).
 - The clock-layer script fails, and most of the off-layer wire is on leaf nets that also drive a clock
@@ -70,11 +72,10 @@ its detailed route was stopped. Open items with their figures are listed in `sig
   port registers' spread (64.2 ps against 55.5 ps). Moving the gates and tree buffers up a level (run 33)
   kept the spread and the tree's slack, but overflowed M6 and M7 in one cell of the line buffer at global
   route. Neither is adopted yet.
-- CI (`make ci`) on a clean checkout of `964a870`, with the filter change and the current flow, passed:
-  3 passed, 0 failed (the lock, design, bench, coverage and mutant checks, the flow through placement with
-  its checks and the early sign-off, and the four-state reset check). Later commits change the records, the
-  documents, the README, the pending list, the `+test=fills` case and the bench's report of its timed
-  fills.
+- CI (`make ci`) on a clean checkout of `d616500`, with the fill-bound bench cases, passed: 3 passed,
+  0 failed (the lock, design, bench, coverage and mutant checks, the flow through placement with its
+  checks and the early sign-off, and the four-state reset check). Later commits change only records, the
+  README and the pending list.
 - Open: timing closure, the router's convergence, the clock layers, a full sign-off run with a verdict
   line, the sign-off of the RTL with the filter change, and the head groups behind three window repeats,
   which miss the fill bound by one cycle and fail sign-off's fill latency goal. The design is **not signed
