@@ -73,7 +73,11 @@ VT_SWAP_ROUNDS = 3
 CTS_HOLD_MARGIN_PS = 15
 
 # ROUTING
+# Global-route capacity is cut by ROUTE_ADJUSTMENT on M2 to M5, for pin access, and by
+# CLOCK_LAYER_ADJUSTMENT on M6 and M7. The nets above the leaf buffers may use only M6 and M7, and in run
+# 36 they overflowed them in two places under the 25% cut, while the two layers were 11% used.
 ROUTE_ADJUSTMENT = 0.25
+CLOCK_LAYER_ADJUSTMENT = 0.0
 GRT_CONGESTION_ITERATIONS = 15
 # Repairs on global-route parasitics (flow/route.tcl), each followed by an incremental global route:
 # slew (repair_design) and hold (buffer chains, GRT_HOLD_ROUNDS rounds).

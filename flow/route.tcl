@@ -5,7 +5,8 @@ source flow/clock_load.tcl
 # ROUTING LAYERS
 # Signals use M2 to M7, and M8 and M9 carry power only. flow/clock_layers.tcl, read with the libraries,
 # keeps the nets above the leaf buffers on M6 and M7.
-set_global_routing_layer_adjustment M2-M7 $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment M2-M5 $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment M6-M7 $::env(CLOCK_LAYER_ADJUSTMENT)
 
 # GLOBAL ROUTE
 # In run 10 the router was still removing overflow after 40 minutes and more than 17 extra iterations, so

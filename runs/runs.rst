@@ -443,3 +443,17 @@ six threads), and at global route setup read -358.4 and -356.8 ps and fast-corne
      - 25,026 on the tree with 6,640 of SRAMs, 68.2% of the core (183,067 cells, 17,013 of them hold
        cells); 483 transition violations on the tree
      - clock_net_split.rst
+   * - 35
+     - as run 28 (the committed flow and RTL), from synthesis on a new machine
+     - detailed route, in its first pass when the session ended
+     - 130,015
+     - -36.0 placed; -106.9 on the tree after the swap, -111.9 after hold repair; -126.9 at global
+       route before its repairs, -137.7 after them
+     - -0.8 placed; -1.9 on the tree; -19.4 at global route
+     - -24.0 ps slow, -26.3 ps fast on the tree (estimated wires); -28.1 ps slow, -38.1 ps fast at
+       global route after its hold rounds (2,555 cells)
+     - 0
+     - 15,502 router violations at 30 to 50% of the first pass
+     - 181,501 cells on the tree, as run 28; 282 transition violations at global route after its slew
+       repair (3,818 before)
+     - fourth_flow_run.rst
