@@ -174,10 +174,10 @@ again after the fixes (the merge at de69c96).
        descriptors written to slots 0 to 3, learned contexts armed in 0 to 3) fail it; they were run by
        hand and not kept
 
-Found while fixing S2, and still open: a leaf that the window drops has already taken its port's cycle,
-because the drop is known only in the cycle after the leaf took the port. A head group whose first two
-leaves on a port are window repeats, with nothing surviving on the other port, was put at edge 11 from
-the RTL. ``+test=fills`` times this case behind two and behind three repeats, one fill alone for each port:
+Found while fixing S2: a leaf that the window drops has already taken its port's cycle, because the drop
+is known only in the cycle after the leaf took the port. A head group whose first two leaves on a port
+are window repeats, with nothing surviving on the other port, was put at edge 11 from the RTL.
+``+test=fills`` times this case behind two and behind three repeats, one fill alone for each port:
 
 - Behind two repeats both fills give their first request at edge 10. They are held to the bound and pass
   with no cycle spare.
@@ -188,6 +188,13 @@ the RTL. ``+test=fills`` times this case behind two and behind three repeats, on
 
 Copies of the case with zero and one repeat, run by hand and not kept, gave edges 8 and 9, so each repeat
 costs one cycle. A ranged head group's further walk lines carry no guard from the history either.
+
+The case was closed by making the RTL follow the plan's edge 5, where the group is merged with the recent
+window. Every lane but the last is compared with the registered window in the cycle before its leaf
+reaches the request stage, and a repeat is dropped before the group is routed. Both fills behind two
+repeats and both behind three now give edge 8 in ``+test=fills``, and the run's figure is 8. A repeat of
+a line that leaves the port between the merge and the lookup still costs a cycle, as the specification
+states.
 
 Vt plan change
 --------------

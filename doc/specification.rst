@@ -223,11 +223,32 @@ Each port has a short queue ahead of its bank, because a group can give a port m
 cycle. The head group's leaves go ahead of that queue. At full load most inserts are dropped, so beyond the
 register window a repeat can leave the port. The testbench prints the insert drop rate.
 
+The window is compared twice:
+
+- At the merge (edge 5). In the cycle in which the group's targets are checked and merged, the lines of
+  every lane but the last are compared with both ports' windows as registered, and the verdicts are
+  registered with the group. The request stage drops a repeat before it routes the group, so the repeat
+  takes no queue entry and no port cycle, and the head leaf on a port is the group's first line that the
+  window does not hold.
+- At the lookup. Every leaf, walk lines included, is compared with the window as it stands in the cycle
+  after the leaf took its port, which already holds the leaf that left just before. This catches the
+  lines that left the port after the merge and the repeats in the last lane. A leaf dropped here has
+  already spent its port cycle.
+
+A leaf whose line is in the window at the merge is dropped there, even when that line would have left the
+window by the time the leaf reached the lookup. Such a leaf repeats one of the last 16 lines that left its
+port when its group was merged. The last lane is left out of the merge because a repeat there comes after
+every other leaf of its group on the port, so it cannot delay a first leaf. With four lanes, three lanes
+against the 17 slots of both windows make 102 compares of 41 bits, and ``make synth`` gives 135,682 cells
+against 130,015 without them. The compares start from the sum registers and the window registers, so the
+request stage reads only a registered bit for each lane, and the late verdict of the lookup reaches none
+of them.
+
 The history never drops the head group's first leaf on a port that passes the exact level. Without that
 rule a head group whose leaves all hit the history would issue only its last leaf, after the lookups of
 the others, and the fill could miss its bound of 10 cycles. The first leaf of a head group on a port goes through
-the head queue and is marked as guarded. When the window drops a guarded leaf, the mark moves on to the
-group's next leaf on that port:
+the head queue and is marked as guarded. When the lookup's window compare drops a guarded leaf, the mark
+moves on to the group's next leaf on that port:
 
 - A head queue entry keeps the leaf queue position of its group's further leaves, which are written in
   front of the leaf queue in the same cycle.
@@ -250,11 +271,13 @@ the earlier leaves left the port. A head group goes ahead of the queued leaves o
 credits returned late its leaves can leave before those older leaves, which then push them out of the
 window. A test that needs the window to drop a first leaf must therefore let the older lines drain first.
 
-A leaf that the window drops has already taken its port cycle, because the drop is known only in the
-cycle after the leaf took the port. When a head group's first leaves on a port are window repeats and
-nothing of the group survives on the other port, each repeat delays its first surviving leaf by one
-cycle. Behind two repeats that leaf reaches the output register at edge 10, the bound itself, and behind
-three at edge 11, one past it. The three-repeat case is open.
+Window repeats at the front of a head group cost the head path nothing, since the merge drops them.
+When nothing of the group survives on the other port, its first surviving leaf reaches the output
+register at edge 8 behind any number of them. Before the merge compare the lookup alone dropped them, and
+each cost a port cycle, so the first surviving leaf came at edge 10 behind two repeats and at edge 11
+behind three. A repeat still costs one cycle when its line leaves the port between the merge and the
+lookup, which takes a leaf of the same line ahead of it at the port, such as one of an earlier head group
+that is still in flight.
 
 Learning
 --------
@@ -648,8 +671,7 @@ take under 40 s (about 6 s on the RTL).
      - back-to-back fills at full port load, one fill serving several entries, unmatched fills, one port
        without credits while the other keeps fetching index lines, and head groups on each port whose
        first two leaves the window drops, held to the fill bound. Head groups behind three such leaves
-       are timed and printed against the bound without failing the run, and their edge of 11 sets the
-       run's ``FIGURE fill_to_prefetch_cycles``
+       are timed and printed against the bound without failing the run
    * - ``+test=filter``
      - a repeat-heavy leaf stream that holds the exact window guarantee, the merge within a group, the
        SRAM history across epochs, the insert drop rate, and head groups whose first three leaves are in
@@ -669,8 +691,8 @@ take under 40 s (about 6 s on the RTL).
 Every run that drives fills prints ``FIGURE fill_to_prefetch_cycles`` with the largest latency that it saw.
 The goals are at least 1,800 requests per kcycle in the workload and at most 10 cycles in every run.
 A bounded fill that misses the bound fails its run, except in the three-repeat groups of ``+test=fills``.
-Those are judged by the goal alone, because the mutant and gate-level checks need every run to pass. Their
-figure of 11 fails the goal, and the miss is listed in ``signoff/pending``.
+Those are judged by the goal alone, because the mutant and gate-level checks need every run to pass. With
+the merge compare they give edge 8, like the two-repeat groups.
 
 Mutants and coverage run in CI. Gate-level simulation repeats
 every run on the synthesized and on the final netlist, from random starts and from all ones, which shows

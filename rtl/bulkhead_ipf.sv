@@ -410,6 +410,8 @@ module bulkhead_ipf
   logic [LANES-1:0]          leaf_valid;
   logic [LANES-1:0][47:6]    leaf_line;
   logic                      leaf_head;
+  logic [LANES-2:0][47:6]    merge_line;
+  logic [LANES-2:0]          merge_repeat;
   logic                      walk_leaf_valid;
   logic [47:6]               walk_leaf_line;
   logic                      walk_leaf_taken;
@@ -489,6 +491,7 @@ module bulkhead_ipf
     .leaf_valid       (leaf_valid),
     .leaf_line        (leaf_line),
     .leaf_head        (leaf_head),
+    .merge_line       (merge_line),
     .walk_leaf_valid  (walk_leaf_valid),
     .walk_leaf_line   (walk_leaf_line),
     .walk_leaf_taken  (walk_leaf_taken),
@@ -508,10 +511,14 @@ module bulkhead_ipf
   logic [1:0]        issue_valid;
   logic [1:0][47:6]  issue_line;
 
-  ipf_filter u_filter (
+  ipf_filter #(
+    .LANES (LANES)
+  ) u_filter (
     .clk          (clk),
     .reset        (reset),
     .scan_en      (scan_en),
+    .merge_line   (merge_line),
+    .merge_repeat (merge_repeat),
     .lookup_valid (lookup_valid),
     .lookup_line  (lookup_line),
     .stage1_line  (stage1_line),
@@ -533,6 +540,7 @@ module bulkhead_ipf
     .leaf_valid      (leaf_valid),
     .leaf_line       (leaf_line),
     .leaf_head       (leaf_head),
+    .leaf_repeat     (merge_repeat),
     .walk_leaf_valid (walk_leaf_valid),
     .walk_leaf_line  (walk_leaf_line),
     .walk_leaf_taken (walk_leaf_taken),

@@ -90,6 +90,7 @@ module ipf_extract
   output logic [LANES-1:0]                    leaf_valid,
   output logic [LANES-1:0][47:6]              leaf_line,
   output logic                                leaf_head,
+  output logic [LANES-2:0][47:6]              merge_line,       // the next cycle's leaf lines but the last
   output logic                                walk_leaf_valid,
   output logic [47:6]                         walk_leaf_line,
   input  logic                                walk_leaf_taken,
@@ -1344,6 +1345,10 @@ module ipf_extract
   assign leaf_valid = (s5_valid && s5_leaf) ? s5_keep : '0;
   assign leaf_line  = s5_line;
   assign leaf_head  = s5_head;
+
+  for (genvar j = 0; j < LANES - 1; j++) begin : gen_merge_line
+    assign merge_line[j] = s4_sum[j][47:6];
+  end
 
   // WALK SLOTS
   logic [WALKS-1:0]          w_valid;

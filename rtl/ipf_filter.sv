@@ -1,22 +1,28 @@
 // Recent-prefetch filter of the two request ports: exact window of issued leaf lines and SRAM history.
 module ipf_filter
   import ipf_pkg::*;
-(
-  input  logic                clk,
-  input  logic                reset,
-  input  logic                scan_en,
+#(
+  parameter int LANES = 4
+) (
+  input  logic                       clk,
+  input  logic                       reset,
+  input  logic                       scan_en,
+
+  // MERGE WITH THE WINDOW
+  input  logic [LANES-2:0][47:6]     merge_line,     // lane lines, a cycle ahead, last lane left out
+  output logic [LANES-2:0]           merge_repeat,   // registered, with the leaves
 
   // LOOKUPS
-  input  logic [1:0]          lookup_valid,     // leaf chosen for the port this cycle
-  input  logic [1:0][47:6]    lookup_line,
-  input  logic [1:0][47:6]    stage1_line,      // the same leaf in the cycle after
-  input  logic [1:0]          stage1_guard,     // the history must not hit for that leaf
-  output logic [1:0]          repeat_hit,       // in the cycle after the lookup
-  output logic [1:0]          history_hit,      // in the cycle after the lookup
+  input  logic [1:0]                 lookup_valid,   // leaf chosen for the port this cycle
+  input  logic [1:0][47:6]           lookup_line,
+  input  logic [1:0][47:6]           stage1_line,    // the same leaf in the cycle after
+  input  logic [1:0]                 stage1_guard,   // the history must not hit for that leaf
+  output logic [1:0]                 repeat_hit,     // in the cycle after the lookup
+  output logic [1:0]                 history_hit,    // in the cycle after the lookup
 
   // ISSUED LEAVES
-  input  logic [1:0]          issue_valid,
-  input  logic [1:0][47:6]    issue_line
+  input  logic [1:0]                 issue_valid,
+  input  logic [1:0][47:6]           issue_line
 );
 
   localparam int ROWS        = 256;
@@ -40,6 +46,8 @@ module ipf_filter
       end
     end
   end
+
+  logic [1:0][LANES-2:0] merge_hit;
 
   for (genvar p = 0; p < 2; p++) begin : gen_bank
 
@@ -130,6 +138,22 @@ module ipf_filter
     end
 
     assign repeat_hit[p] = window_hit;
+
+    // LANE MERGE
+    // The lanes are compared with the registered window a cycle before their leaves reach the request
+    // stage, and a repeat is dropped there, so it takes neither a queue entry nor a port cycle. Lines that
+    // leave the port in the meantime are still caught by the lookup's compare above. The last lane is
+    // left out to save a quarter of the compares: a repeat there follows every other leaf of its group on
+    // the port, so it never delays a first leaf, and the lookup drops it as before.
+    for (genvar j = 0; j < LANES - 1; j++) begin : gen_merge
+      logic [SLOTS-1:0] lane_match;
+
+      for (genvar w = 0; w < SLOTS; w++) begin : gen_slot
+        assign lane_match[w] = window_valid[w] && window_line[w] == merge_line[j][47:7];
+      end
+
+      assign merge_hit[p][j] = |lane_match;
+    end
 
     // HISTORY WRITE QUEUE
     // The queue holds at most the four newest issues of the port, which the window already covers, so a
@@ -253,6 +277,13 @@ module ipf_filter
     assign stage1_row_valid[1] = row_valid[1][stage1_row] & ~stage1_guard[p];
     assign history_hit[p]      = read_word[32:0] == stage1_line[p][47:15] && stage1_row_valid[read_word[33]];
 
+  end
+
+  // LANE VERDICTS
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < LANES - 1; j++) begin
+      merge_repeat[j] <= merge_hit[merge_line[j][6]][j];
+    end
   end
 
 endmodule

@@ -13,6 +13,7 @@ module ipf_request
   input  logic [LANES-1:0]          leaf_valid,
   input  logic [LANES-1:0][47:6]    leaf_line,
   input  logic                      leaf_head,
+  input  logic [LANES-2:0]          leaf_repeat,      // the lane's line is in its port's window
   input  logic                      walk_leaf_valid,
   input  logic [47:6]               walk_leaf_line,
   output logic                      walk_leaf_taken,
@@ -73,18 +74,22 @@ module ipf_request
   logic [1:0][47:6]  out_line;
   logic [1:0]        out_index;
   logic [1:0]        walk_take;
+  logic [LANES-1:0]  lane_repeat;  // the last lane has no verdict
 
-  assign credit_in = {req1_credit, req0_credit};
+  assign credit_in   = {req1_credit, req0_credit};
+  assign lane_repeat = {1'b0, leaf_repeat};
 
   for (genvar p = 0; p < 2; p++) begin : gen_port
 
     // LANE ROUTING
     // A head group's first leaf of the port goes to the head queue, the rest to the leaf queue in lane
-    // order. Everything kept for one port leaves out bit 6 of the line, which is the port's own. The
-    // first lane of a group is dropped when it repeats one of the last two lines written to the port: an
-    // index pair that a group boundary splits points into one line, and the copy would otherwise take a
-    // port cycle only to be dropped by the filter. A head leaf is never dropped here, so that its port
-    // select does not wait for the compare, and the filter's window still catches a repeat.
+    // order. Everything kept for one port leaves out bit 6 of the line, which is the port's own. Lanes
+    // that the filter found in the port's window are dropped first, on a registered verdict, so the head
+    // leaf is the group's first line that is not a window repeat. The first lane of a group is also
+    // dropped when it repeats one of the last two lines written to the port: an index pair that a group
+    // boundary splits points into one line, and the copy would otherwise take a port cycle only to be
+    // dropped by the filter. A head leaf is never dropped by that compare, so that its port select does
+    // not wait for it, and the filter's lookup still catches a repeat.
     logic [LANES-1:0]  lane_here;
     logic [LANES-1:0]  port_lane;
     logic [LANES-1:0]  head_lane;
@@ -103,7 +108,7 @@ module ipf_request
       head_lane = '0;
       head_in   = '0;
       for (int j = 0; j < LANES; j++) begin
-        lane_here[j] = leaf_valid[j] && leaf_line[j][6] == 1'(p);
+        lane_here[j] = leaf_valid[j] && leaf_line[j][6] == 1'(p) && !lane_repeat[j];
         if (lane_here[j] && leaf_head && !found) begin
           head_lane[j] = 1'b1;
           head_in      = leaf_line[j][47:7];
