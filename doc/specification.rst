@@ -666,12 +666,12 @@ take under 40 s (about 6 s on the RTL).
      - reset in mid-traffic with credits outstanding, with and without a reset of the L2 model, and a
        fill, a miss, an observe and a configuration packet in the first cycle after reset. The L2 model's
        queue holds eight requests a port and fails the run if it overflows, and after a reset of the block
-       alone it grants only its free room
+       alone it grants only its free room. The last four leaves before an idle reset, two a port, must
+       leave again from the first lanes of a head group after it
    * - ``+test=fills``
      - back-to-back fills at full port load, one fill serving several entries, unmatched fills, one port
        without credits while the other keeps fetching index lines, and head groups on each port whose
-       first two leaves the window drops, held to the fill bound. Head groups behind three such leaves
-       are timed and printed against the bound without failing the run
+       first two or three leaves the window drops, held to the fill bound
    * - ``+test=filter``
      - a repeat-heavy leaf stream that holds the exact window guarantee, the merge within a group, the
        SRAM history across epochs, the insert drop rate, and head groups whose first three leaves are in
@@ -690,9 +690,7 @@ take under 40 s (about 6 s on the RTL).
 
 Every run that drives fills prints ``FIGURE fill_to_prefetch_cycles`` with the largest latency that it saw.
 The goals are at least 1,800 requests per kcycle in the workload and at most 10 cycles in every run.
-A bounded fill that misses the bound fails its run, except in the three-repeat groups of ``+test=fills``.
-Those are judged by the goal alone, because the mutant and gate-level checks need every run to pass. With
-the merge compare they give edge 8, like the two-repeat groups.
+A bounded fill that misses the bound fails its run.
 
 Mutants and coverage run in CI. Gate-level simulation repeats
 every run on the synthesized and on the final netlist, from random starts and from all ones, which shows

@@ -69,7 +69,6 @@ class Case:
         self.must_reissue = {}
         self.no_latency = set()
         self.bounded = set()
-        self.reported = set()
         self.reset_until = -1
         self.inputs = []
         self.frontier = {}
@@ -204,11 +203,6 @@ class Case:
         """Fills of these lines must give their first request within the fixed bound, or the bench fails."""
         self.bounded.update(lines)
 
-    def report_latency(self, lines):
-        """Fills of these lines are timed and printed against the fixed bound, but a late one does not fail
-        the run. Their latency still goes into the run's fill latency figure."""
-        self.reported.update(lines)
-
     # BENCH SETTINGS
 
     def start(self, credits=24, credit_delay=8, latency=30, spread=0, noise=True):
@@ -283,23 +277,22 @@ class Case:
         eligible = []
         productions = self.model.productions
         for line, asks in self.model.asks.items():
-            if line in self.no_latency | self.bounded | self.reported:
+            if line in self.no_latency or line in self.bounded:
                 continue
             if all(elements and all(any(kind == KIND_LEAF and productions[(kind, child)] == {ask}
                                         for kind, child in children) for children in elements)
                    for ask, elements in asks.items()):
                 eligible.append(line)
-        return rows, sorted(eligible), sorted(self.bounded), sorted(self.reported)
+        return rows, sorted(eligible), sorted(self.bounded)
 
     def write(self, folder):
         assert not self.inputs
         self.records.append(record(OP_END))
-        rows, eligible, bounded, reported = self._entries()
+        rows, eligible, bounded = self._entries()
         requests = sum(row[4] for row in rows)
         limit = self.waited + 2 * requests + 600 * self.barriers + 3000
         lines = sorted(self.memory.lines)
-        timed = len(eligible) + len(bounded) + len(reported)
-        header = record(OP_HEADER, n=len(lines), x=len(rows) + timed, y=limit)
+        header = record(OP_HEADER, n=len(lines), x=len(rows) + len(eligible) + len(bounded), y=limit)
         folder.mkdir(parents=True, exist_ok=True)
         with open(folder / "script.hex", "w") as out:
             out.write(NOTICE + "\n")
@@ -321,18 +314,16 @@ class Case:
                 out.write(f"{line | (2 << 48):048x}\n")
             for line in bounded:
                 out.write(f"{line | (3 << 48):048x}\n")
-            for line in reported:
-                out.write(f"{line | (4 << 48):048x}\n")
         assert len(self.records) + 1 <= 8192, f"{self.name}: script too long"
         assert len(lines) <= 4096, f"{self.name}: image too large"
-        assert len(rows) + timed <= 16384, f"{self.name}: too many expected lines"
+        assert len(rows) + len(eligible) + len(bounded) <= 16384, f"{self.name}: too many expected lines"
         phases = ", ".join(
             f"phase {p}: {sum(1 for r in rows if r[2] == p and r[1] == KIND_INDEX)} index, "
             f"{sum(1 for r in rows if r[2] == p and r[1] == KIND_LEAF)} leaf"
             + (" (cut by reset)" if p in self.cut else "")
             for p in sorted(self.model.expected))
         return (f"{self.name}: {len(self.records)} records, {len(lines)} image lines, {phases}, "
-                f"{timed} timed fills, {len(bounded)} of them bounded, {len(reported)} reported against the bound")
+                f"{len(eligible) + len(bounded)} timed fills, {len(bounded)} of them bounded")
 
 
 # CASE HELPERS
@@ -1212,6 +1203,33 @@ def case_reset():
     case.observe(0, fourth.pc_hash, fourth.element_addr(0))
     case.step(10)
     case.check()
+
+    # A reset empties the filter window, but the window's lines stay in their registers. The leaves that
+    # left each port last before a reset must leave again after it, in the first lanes of a head group.
+    case.next_phase()
+    target = region(18)
+    span = 0x40000
+    even = [line for line in range(span // 64) if line % 2 == 0]
+    odd = [line for line in range(span // 64) if line % 2 == 1]
+    lines = rng.sample(even, 2) + rng.sample(odd, 2)
+
+    def index_of(line):
+        return line * 16 + rng.randint(0, 15)
+
+    recent = descriptor(region(19), 16, target, span, shift=2, pc_hash=0x189, distance=4)
+    case.memory.write_array(recent.index_base, [0] + [index_of(line) for line in lines] + [0] * 11, 4)
+    case.packets(packet_write(10, recent), packet_arm(5, 10, 0))
+    case.context_loads([(0, recent, 0)], gap=60)
+    case.check()
+
+    case.reset(2)
+    case.step(2)
+    again = descriptor(region(20), 16, target, span, shift=2, pc_hash=0x18A, distance=4)
+    case.memory.write_array(again.index_base, [0] + [index_of(line) for line in reversed(lines)] + [0] * 11, 4)
+    case.packets(packet_write(11, again), packet_arm(6, 11, 0))
+    case.context_loads([(0, again, 0)], gap=60)
+    case.reissue({line + (target >> 6) for line in lines})
+    case.check()
     assert len(case.model.confirmations) == 2, case.model.confirmations
     return case
 
@@ -1247,10 +1265,10 @@ def case_fills():
 
     # Head groups whose first leaves on a port are among the last 16 that left it, so that the window drops
     # them, followed by a fresh leaf on the same port, with nothing for the other port. The fresh leaf is
-    # the first prefetch of the fill. One fill alone for each port, behind two repeats and then behind
-    # three. Each repeat costs the port a cycle. The groups behind two repeats must meet the bound. Those
-    # behind three miss it by one cycle, so they are only reported against it, and sign-off's goal judges
-    # the bound on the run's figure. A failing run would stop the mutant and gate-level checks.
+    # the first prefetch of the fill and must leave within the bound. One fill alone for each port, behind
+    # two repeats and then behind three. A repeat that reached the port would cost it a cycle, and behind
+    # three of them the fresh leaf would leave at edge 11, so the groups fail the run unless the merge
+    # with the window drops the repeats.
     target = region(12)
     span = 0x100000
     dropped = [(span >> 2) + k for k in range(16)]
@@ -1290,10 +1308,7 @@ def case_fills():
             case.next_phase()
             case.observe(0, d.pc_hash, d.element_addr(15))
             case.step(1)
-            if count == 2:
-                case.bound_latency({(d.index_base >> 6) + 1})
-            else:
-                case.report_latency({(d.index_base >> 6) + 1})
+            case.bound_latency({(d.index_base >> 6) + 1})
             case.check()
     return case
 

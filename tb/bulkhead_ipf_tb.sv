@@ -124,7 +124,6 @@ module bulkhead_ipf_tb;
   longint       parent_of [longint unsigned];
   bit           latency_parent [longint unsigned];
   bit           latency_bound [longint unsigned];
-  bit           latency_reported [longint unsigned];
   bit           requested [longint unsigned];
 
   function automatic longint unsigned request_key(int phase, int kind, logic [41:0] line);
@@ -347,10 +346,9 @@ module bulkhead_ipf_tb;
       line = expect_records[i][41:0];
       kind = int'(expect_records[i][55:48]);
       record_phase = int'(expect_records[i][63:56]);
-      if (kind >= 2 && kind <= 4) begin
+      if (kind == 2 || kind == 3) begin
         latency_parent[longint'(line)] = 1'b1;
-        if (kind >= 3) latency_bound[longint'(line)] = 1'b1;
-        if (kind == 4) latency_reported[longint'(line)] = 1'b1;
+        if (kind == 3) latency_bound[longint'(line)] = 1'b1;
         continue;
       end
       key = request_key(record_phase, kind, line);
@@ -419,15 +417,8 @@ module bulkhead_ipf_tb;
         end else begin
           latency_count++;
           if (latency > latency_max) latency_max = latency;
-          if (latency_bound.exists(parent) && latency > FILL_LATENCY_BOUND && latency_reported.exists(parent)) begin
-            // A reported fill that misses the bound is printed and goes into the figure, but does not fail
-            // the run. A failing run would stop the mutant and gate-level checks, and sign-off's goal on
-            // fill_to_prefetch_cycles judges the bound.
-            $display("bounded fill of %h: first request at edge %0d, over the bound of %0d (judged by the goal)", {parent[41:0], 6'd0}, latency, FILL_LATENCY_BOUND);
-          end else if (latency_bound.exists(parent)) begin
-            $display("bounded fill of %h: first request at edge %0d", {parent[41:0], 6'd0}, latency);
-            if (latency > FILL_LATENCY_BOUND) fail($sformatf("first request after the fill of %h at edge %0d, later than %0d", {parent[41:0], 6'd0}, latency, FILL_LATENCY_BOUND));
-          end
+          if (latency_bound.exists(parent)) $display("bounded fill of %h: first request at edge %0d", {parent[41:0], 6'd0}, latency);
+          if (latency_bound.exists(parent) && latency > FILL_LATENCY_BOUND) fail($sformatf("first request after the fill of %h at edge %0d, later than %0d", {parent[41:0], 6'd0}, latency, FILL_LATENCY_BOUND));
         end
         open_fill.delete(parent);
         open_starved.delete(parent);
