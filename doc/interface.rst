@@ -343,7 +343,10 @@ Leaf prefetches pass a recent-prefetch filter on their port:
 
 - Exact part. A leaf prefetch is dropped if its line is among the last 16 leaf lines that left its port,
   or is already waiting to leave it. Equal lines within one group are merged first. So a leaf line never
-  leaves a port while it is among the last 16 leaf lines that left that port.
+  leaves a port while it is among the last 16 leaf lines that left that port. A leaf from any lane but the
+  last is also dropped if its line was among them in the cycle in which its group's targets were
+  checked, one cycle before the group reaches the request queues, even when newer lines have pushed it
+  out by the time the leaf would leave.
 - Best-effort part. A leaf prefetch may also be dropped if its line left the same port earlier within the
   current and the last epoch of 4096 cycles, as recorded in an SRAM history of 256 lines a port. Records
   are written only in cycles that no lookup needs, and are lost when their queue is full, so the history
