@@ -179,12 +179,12 @@ is known only in the cycle after the leaf took the port. A head group whose firs
 are window repeats, with nothing surviving on the other port, was put at edge 11 from the RTL.
 ``+test=fills`` times this case behind two and behind three repeats, one fill alone for each port:
 
-- Behind two repeats both fills give their first request at edge 10. They are held to the bound and pass
-  with no cycle spare.
-- Behind three repeats both give edge 11, one past the bound. The testbench prints them against the bound
+- Behind two repeats both fills gave their first request at edge 10. They were held to the bound and
+  passed with no cycle spare.
+- Behind three repeats both gave edge 11, one past the bound. The testbench printed them against the bound
   without failing the run, because the mutant and gate-level checks need every run to pass. The run's
-  ``FIGURE fill_to_prefetch_cycles`` is 11, so sign-off's goal ``bench_max_fill_to_prefetch_cycles`` fails
-  on it, and the miss is listed in ``signoff/pending`` under that goal.
+  ``FIGURE fill_to_prefetch_cycles`` was 11, so sign-off's goal ``bench_max_fill_to_prefetch_cycles``
+  failed on it, and the miss was listed in ``signoff/pending`` under that goal.
 
 Copies of the case with zero and one repeat, run by hand and not kept, gave edges 8 and 9, so each repeat
 costs one cycle. A ranged head group's further walk lines carry no guard from the history either.
@@ -192,9 +192,10 @@ costs one cycle. A ranged head group's further walk lines carry no guard from th
 The case was closed by making the RTL follow the plan's edge 5, where the group is merged with the recent
 window. Every lane but the last is compared with the registered window in the cycle before its leaf
 reaches the request stage, and a repeat is dropped before the group is routed. Both fills behind two
-repeats and both behind three now give edge 8 in ``+test=fills``, and the run's figure is 8. A repeat of
-a line that leaves the port between the merge and the lookup still costs a cycle, as the specification
-states.
+repeats and both behind three now give edge 8 in ``+test=fills``, all four are held to the bound again,
+and the run's figure is 8. A repeat of a line that leaves the port between the merge and the lookup still
+costs a cycle, as the specification states. The merge does not meet timing after placement yet
+(runs/fill_repeat_trial.rst).
 
 Vt plan change
 --------------

@@ -443,3 +443,16 @@ six threads), and at global route setup read -358.4 and -356.8 ps and fast-corne
      - 25,026 on the tree with 6,640 of SRAMs, 68.2% of the core (183,067 cells, 17,013 of them hold
        cells); 483 transition violations on the tree
      - clock_net_split.rst
+   * - 35
+     - ``85b7379`` (the filter change and the merge of the lanes with the recent window), flow of
+       ``ee0dff1``, four threads; trial on a branch, not adopted
+     - placement and repair
+     - 135,682
+     - -114.4 placed
+     - -29.0 placed
+     - not measured
+     - not measured
+     - not measured
+     - 165,721 placed, 4.2% SLVT, core 172.800 x 276.480 um; the RTL of ``ee0dff1`` through the same
+       flow gave run 28's -36.0 ps, -0.8 ns and 159,560 cells
+     - fill_repeat_trial.rst

@@ -23,9 +23,9 @@ SRAMs in blue-grey, the pins on the left edge, and the router's violations in re
 | starting utilization | 53% | 52.88% (cells and SRAMs over the core, `make utilization`); run 28's floorplan: 52.93% (`floorplan.txt`) | run 25 (the same core since run 11); run 28 |
 | static IR drop | within 2% per rail | VDD 1.49% (10.4 mV), VSS 1.55% (10.9 mV), sign-off `ir` with the SRAM grid's halo fix; run 17 read 2.34% on VSS before it | run 25, runs/second_signoff_run.rst |
 | clock wire above the leaf level | M6 and M7 only | 25,740.6 um off M6 and M7 on 1,631 of 3,768 trunk nets, against 28,948.1 um on them (`make clock-layers`) | run 25 |
-| throughput (`FIGURE requests_per_kcycle`) | at least 1,800 | 1,897, the same with the filter change | bench `+test=workload` (`runs/signoff.csv` holds the figures of an earlier function run); sign-off's bench check passed in run 25 and on the filter change |
-| fill to first prefetch (`FIGURE fill_to_prefetch_cycles`) | at most 10 cycles | 11 cycles, from the head groups behind three window repeats in `+test=fills`, which the bench times and prints against the bound. Sign-off's goal `bench_max_fill_to_prefetch_cycles` fails on 11 and is listed in `signoff/pending`. Behind two repeats 10 cycles, in every other run 8 | sign-off `--only bench,goals` on this RTL (bench 15 of 15 passed, goals open); run 25 and the filter change gave 8 before the repeat cases were timed |
-| size | about 50,000 cells (estimate) | 130,015 cells after synthesis at `LANES` = 4 (run 28; 129,751 before the filter change), which the sign-off size check passes against the planned 100,000 (at most 1.5 times); 181,501 cells on run 28's tree, 15,432 of them hold cells (run 25: 199,667 and 34,118) | runs/runs.rst, runs 25 and 28 |
+| throughput (`FIGURE requests_per_kcycle`) | at least 1,800 | 1,873 with the merge of the lanes with the recent window (`85b7379`); 1,897 before it, the same with the filter change | bench `+test=workload` (`runs/signoff.csv` holds the figures of an earlier function run); sign-off's bench check passed in run 25 and on the filter change |
+| fill to first prefetch (`FIGURE fill_to_prefetch_cycles`) | at most 10 cycles | 8 cycles in every run with the merge of the lanes with the recent window, the head groups behind two and three window repeats in `+test=fills` included, each held to the bound. Before the merge those groups gave 10 and 11 cycles | sign-off `--only lock,design,bench,coverage,mutants,goals` on `85b7379` (runs/fill_repeat_trial.rst) |
+| size | about 50,000 cells (estimate) | 130,015 cells after synthesis at `LANES` = 4 (run 28; 129,751 before the filter change), 135,682 with the merge of the lanes with the recent window, which the sign-off size check passes against the planned 100,000 (at most 1.5 times); 181,501 cells on run 28's tree, 15,432 of them hold cells (run 25: 199,667 and 34,118) | runs/runs.rst, runs 25 and 28 |
 
 Sign-off figures come from the frozen RTL (commit `78c355a`) with the flow of commit `86cea28` (run 25).
 Run 28 is the RTL with the filter change after freeze and the current flow; it reached global route, and
@@ -77,9 +77,9 @@ its detailed route was stopped. Open items with their figures are listed in `sig
   checks and the early sign-off, and the four-state reset check). Later commits change only records, the
   README and the pending list.
 - Open: timing closure, the router's convergence, the clock layers, a full sign-off run with a verdict
-  line, the sign-off of the RTL with the filter change, and the head groups behind three window repeats,
-  which miss the fill bound by one cycle and fail sign-off's fill latency goal. The design is **not signed
-  off**.
+  line, the sign-off of the RTL with the filter change, and the placed timing of the merge of the lanes
+  with the recent window, which closes the fill bound but reads -114.4 ps after placement against -36.0 ps
+  without it (runs/fill_repeat_trial.rst). The design is **not signed off**.
 
 ## Running it
 
