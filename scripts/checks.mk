@@ -93,11 +93,32 @@ clock-layers-fails: $(ROUTED)
 		>> build/clock_layers/low_trunk.log; then echo "clock_layers.py passed a trunk on M3"; exit 1; fi
 	grep "^FAIL trunk wire off M6 and M7" build/clock_layers/low_trunk.log
 
+# RTL EQUIVALENCE
+# The synthesized netlist against the RTL. Sign-off's own equivalence check covers the final netlist
+# against this one.
+EQUIV := build/equiv
+EQUIV_SECONDS := 1800
+
+.PHONY: rtl-equiv rtl-equiv-fails
+rtl-equiv: $(OUT)/synth.v flow/rtl_equiv.tcl flow/equiv_flop.v flow/equiv_match.py
+	@mkdir -p $(EQUIV)/synth
+	EQUIV_NETLIST=$< EQUIV_OUT=$(EQUIV)/synth EQUIV_SECONDS=$(EQUIV_SECONDS) \
+		yosys -q -l $(EQUIV)/synth/yosys.log -c flow/rtl_equiv.tcl | tee $(EQUIV)/synth/result.txt
+
+# A copy of the netlist with one AND2 on a register input turned into an OR2 must fail with a difference.
+rtl-equiv-fails: $(OUT)/synth.v flow/rtl_equiv.tcl flow/equiv_flop.v flow/equiv_match.py scripts/rtl_equiv_break.py
+	@mkdir -p $(EQUIV)/broken
+	$(PYTHON) scripts/rtl_equiv_break.py $< $(EQUIV)/broken/synth.v | tee $(EQUIV)/broken/change.txt
+	if EQUIV_NETLIST=$(EQUIV)/broken/synth.v EQUIV_OUT=$(EQUIV)/broken EQUIV_SECONDS=$(EQUIV_SECONDS) \
+		yosys -q -l $(EQUIV)/broken/yosys.log -c flow/rtl_equiv.tcl > $(EQUIV)/broken/result.txt 2>&1; then \
+		echo "rtl_equiv.tcl passed a netlist with an OR2 in place of an AND2"; exit 1; fi
+	grep "^FAIL netlist differs" $(EQUIV)/broken/result.txt
+
 # SIGN-OFF
 # In a clean checkout this builds the block to GDS, then runs the command and the project's own checks.
 # Tracked files must match HEAD, so that the result belongs to one commit. Every check runs even after a
 # failure, and the target fails if any did.
-SIGNOFF_CHECKS := xprop scan-shift vt-share utilization clock-layers
+SIGNOFF_CHECKS := xprop scan-shift vt-share utilization clock-layers rtl-equiv
 
 .PHONY: signoff committed
 signoff: committed final

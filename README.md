@@ -102,11 +102,12 @@ on the placed database, and runs the four-state reset check. `.ci/run` calls it.
 | `make scan-shift` | Verilator shift through the eight chains of the netlist written from `final.odb`: each chain's length at `scan_out` and every flop's content, QN inversions included, against the chain order traced on the database reordered after the clock tree (`scripts/scan_order.py`) |
 | `make utilization` | standard-cell and SRAM area over the core area, on the macro-placed floorplan (target 53%) |
 | `make clock-layers` | clock wire of `final.odb` by layer, trunk (the `clk` net and every net feeding a repeater or clock gate) apart from leaf nets, with wire below M6 within 1 um of a pin of the net (a standard cell's outline) counted as pin access; writes the clock-layer report `clock_layers.txt` |
-| `make signoff` | from a committed tree: the flow to GDS, `signoff run signoff/bulkhead_ipf.toml` and the five scripts above (xprop, scan shift, SLVT share, utilization, clock layers) |
+| `make rtl-equiv` | proves `synth.v` equal to the RTL (Yosys and ABC), cut at every register, clock gate and SRAM, as a stand-in for sign-off's `rtl` check, which gives no result on this block (`runs/rtl_equivalence.rst`) |
+| `make signoff` | from a committed tree: the flow to GDS, `signoff run signoff/bulkhead_ipf.toml` and the six scripts above (xprop, scan shift, SLVT share, utilization, clock layers, RTL equivalence) |
 
 Each of the project's scripts has a `-fails` target that feeds it a bad input (no reset, an SLVT limit of
-1%, a swapped pin pair, a cut and a swapped scan chain, doubled cell area, M3 on the clock trunk) and
-passes only when the script fails.
+1%, a swapped pin pair, a cut and a swapped scan chain, doubled cell area, M3 on the clock trunk, an OR2
+in place of an AND2 in the netlist) and passes only when the script fails.
 
 Tools needed: the machine's `signoff` command (the project's sign-off: only `SIGNOFF PASS` signs the
 block off), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3, with the
