@@ -121,3 +121,128 @@ Neither way is adopted yet, and the flow stays as in run 28. The next step is ru
 stronger driver for the nets that took loads, and a look at the overflowing cell. Run 34, which upsizes
 those drivers from ``BUFx12`` to ``BUFx16f`` (549 of them), was stopped in its setup repair on the tree
 to give the router and the sign-off run the machine's memory, so it has no result.
+
+Run 37: dummy loads removed, and the clock layers at global route
+-----------------------------------------------------------------
+
+Run 37 starts from run 36's placement, which is run 28's, and runs the tree and global route with four
+threads. Its split report (``4_cts_split.txt``) shows what the mixed nets carry besides registers. On
+1,491 of the 1,493 nets it is a dummy load of the tree builder, a ``BUFx12``, ``INVx*`` or ``CKINVDCx*``
+with no output, so nearly all of run 33's 1,519 moved loads were dummies. Moved up, they loaded the nets
+above, which gave run 33 its transition violations on the tree. A dummy only slows its own net towards
+its neighbours, so it is now removed. Of the rest, the clock buffers of the descriptor table's and the
+detector's SRAMs move up (they sat on nets with registers), and two registers move down to a leaf net.
+
+::
+
+    dummy_loads_removed 1491 registers_down 2 loads_up 5 registers_split 0 drivers_upsized 0
+
+No net needed its registers split off a tap or a gate, and no receiving net came near the 60 ps limit
+(55.7 ps at worst), so nothing was upsized. No trunk net drives a register after the tree stage. The
+five SRAMs now see their clock at 491 to 500 ps at SS, against 527 to 536 ps in run 36.
+
+The first global route still overflowed M6 and M7 (390, against run 33's 391) and the route after the
+slew repair stopped the stage (``GRT-0116``), although almost no load had moved up. Run 36, without the
+split, overflowed there too (459 at its first global route). The overflow is therefore not the split's.
+In the guides, every cell edge over the six tracks that the 25% reservation leaves on M6 or M7 is used
+by clock nets alone (35 edges on M6 and 169 on M7, up to ten tracks). These are the root nets of
+clustered gate trees, such as the tracker's ``carry_clk`` and ``desc_clk`` gates of 16 entries, the
+request's row gates and the filter's windows, with the balance's delay buffers beside them. The tree
+builder's double spacing makes each root net take two tracks.
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M6              874641         94483           10.80%             4 /  0 / 152
+    M7              888886        105485           11.87%             1 /  4 / 237
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+We made three changes in ``flow/route.tcl``. M6 and M7, which are 11 to 12% used, are reserved by 10%
+(``CLOCK_LAYER_ADJUSTMENT``), which gives eight tracks. The tree's spacing rule is taken off before
+global route, so each root net takes one track. The incremental routes leave overflow to the detailed
+router, as the first route does. Counted on the same guides, the first two changes leave one edge over.
+The second attempt routed with no overflow in 1 min 25 s (3 min 59 s before).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS unless named)
+     - run 35
+     - run 36 (no split)
+     - run 37
+   * - tree after hold repair, setup WNS and TNS, failing endpoints
+     - -111.9 ps, -1.9 ns
+     - -112.2 ps, -1.9 ns, 65
+     - -110.6 ps, -1.8 ns, 62
+   * - hold at SS and FF on the tree
+     - -24.0 and -26.3 ps
+     - -24.0 and -26.3 ps
+     - -24.4 and -26.5 ps
+   * - port register spread on the tree, SS and FF (limit 55.5 ps)
+     - not read
+     - 25.5 and 17.2 ps
+     - 28.5 and 19.0 ps
+   * - transition violations on the tree
+     - 206
+     - 209
+     - 224
+   * - clock pins over 60 ps (over 100 ps), worst
+     - not read
+     - 307 (113), 124.2 ps
+     - 304 (115), 124.2 ps
+   * - tree buffer inputs over 60 ps (over 100 ps)
+     - not read
+     - 159 (12)
+     - 146 (11)
+   * - cells and clock tree cells, area with the SRAMs
+     - not read
+     - 181,501 and 6,007, 31,555 um2
+     - 179,894 and 4,510, 31,394 um2
+   * - trunk nets with register loads
+     - not read
+     - 1,493
+     - 0
+   * - global route overflow
+     - 0
+     - 459 (M6 and M7) at 25%, 0 with M6 and M7 unreserved
+     - 390 (M6 and M7) at 25%, 0 with the changes above
+   * - global route before its repairs: setup, hold (slow role), transition violations
+     - not read
+     - -103.2 ps, -35.2 ps, 3,221
+     - -102.5 ps, -40.3 ps, 3,140
+   * - global route after its repairs: setup WNS and TNS
+     - -137.7 ps
+     - -103.4 ps, -5.3 ns
+     - -102.7 ps, -6.3 ns
+   * - global route after its repairs: hold at SS and FF, hold cells
+     - -28.1 and -38.1 ps
+     - -22.5 and -26.1 ps, 559
+     - -27.6 and -31.1 ps, 481
+   * - transition violations after the slew repair at global route
+     - not read
+     - 94
+     - 113
+   * - trunk guides off M6 and M7 at global route (boxes over 1.5 um)
+     - not read (run 28: 37,241 um on 1,610 nets)
+     - 35,132 um on 1,534 nets, 33,256 um of it on nets with register loads
+     - 4,054 um on 121 nets, none with register loads
+
+Run 36's global-route figures are from its last attempt, with M6 and M7 unreserved and the spacing rule
+kept. Clock pin and tree buffer slews are counted on the tree's estimated wires at both corners. The
+guides are read from each ``5_1_grt.odb`` as in run 32. The extra transition violations on the tree are
+data pins of the repair's own choosing (50 new, 35 gone, two of them clock pins).
+
+The split does what runs 32 and 33 aimed at. No clock net above the leaf buffers drives a register, the
+tree's timing, hold and port spread stay as run 36's, and the off-layer trunk guides fall from 35,132 to
+4,054 um. What is left lies on M4 and M5, on trunk nets that drive no register, such as the spine
+(``clock_spine``, 68.4 um of M5), a branch and tree nets of the extraction stages. The first attempt had
+none of it. Run 36 has 1,876 um on such nets. We have not found why the router leaves the clock layers
+on them.
+
+Not run or not checked:
+
+- detailed route, so the clock-layer script on routed wire (``make clock-layers``) has no figure yet;
+- the spacing rule's removal and the 10% reservation apart: run 36 routed without overflow with the rule
+  kept and M6 and M7 unreserved, so the rule may not need to go;
+- the port register spread and clock pin slews at global route, which were read on the tree only;
+- the upsizing and the split off a tap or a gate, which did not act in this run.
