@@ -2,8 +2,8 @@ RTL against the synthesized netlist
 ===================================
 
 Sign-off's ``rtl`` check compares the final netlist with the RTL. In every full sign-off run so far it
-proved its points in about 1 h 20 min and then ran on for hours, past 40 GB, without a result, so it
-is left pending. ``make rtl-equiv`` stands in for it and proves the synthesized netlist (``synth.v``)
+proved its points within 48 minutes to 1 h 30 min and then ran on for hours, past 40 GB, without a
+result, so it is listed in ``signoff/pending`` as a fault of the command. ``make rtl-equiv`` stands in for it and proves the synthesized netlist (``synth.v``)
 equal to the RTL. Sign-off's ``equiv`` check already proves the final netlist equal to
 ``synth.v``, so the two together link the final netlist to the RTL.
 
@@ -75,8 +75,8 @@ is proved by the same run. The other removed registers stay free inputs on both 
 Run
 ---
 
-We ran ``make rtl-equiv`` on the ``synth.v`` of the flow run on commit ee0dff1, whose synthesis digest
-equals this branch's (130,015 cells, 25,665 flops, 314 clock gates and 15 SRAMs), and
+We ran ``make rtl-equiv`` on the ``synth.v`` of the flow run on commit ee0dff1, which is also run 36's
+(130,015 cells, 25,665 flops, 314 clock gates and 15 SRAMs), and
 ``make rtl-equiv-fails`` on a copy of it. ``scripts/rtl_equiv_break.py`` turns the first ``AND2x2`` in
 the file that drives a flop's D pin into an ``OR2x2``. Yosys, ``flow/equiv_match.py`` and ABC run one
 after another on one thread each.

@@ -457,3 +457,45 @@ six threads), and at global route setup read -358.4 and -356.8 ps and fast-corne
      - 181,501 cells on the tree, as run 28; 282 transition violations at global route after its slew
        repair (3,818 before)
      - fourth_flow_run.rst
+   * - 36
+     - as run 35, then flow ``b08b274`` (M6 and M7 uncut at global route) from the tree stage's database
+     - GDS and the full sign-off run (``rtl`` without a result, runs/fourth_flow_run.rst)
+     - 130,015
+     - -36.0 placed; -106.9 on the tree after the swap, -112.2 after hold repair; -103.2 at global route
+       before its repairs, -103.4 after them; -124.5 extracted (SS), met at TT and FF
+     - -0.8 placed; -1.9 on the tree; -5.3 at global route; -15.4 extracted (SS)
+     - -24.0 ps slow, -26.3 ps fast on the tree (estimated wires); -22.5 ps slow, -26.1 ps fast at
+       global route (559 cells); extracted -26.1 ps SS (5 endpoints), -20.7 ps TT (6), -27.4 ps FF (13)
+     - 0 (459 on M6 and M7 with the 25% cut on them, which stopped the first try)
+     - 62,714 router violations after pass 0; sign-off DRC and LVS fail (4,727 shorts)
+     - 181,501 cells on the tree; 7.18% SLVT in ``final.odb``; 94 transition violations at global
+       route after its slew repair
+     - fourth_flow_run.rst
+   * - 37
+     - as run 36; trial on a branch from run 36's placement: the tree builder's dummy loads on register
+       clock nets removed after the tree, other tree loads there moved up a level; not adopted yet
+     - detailed route with three passes, stopped 7 minutes into the second when swap reached 77 GB
+       beside run 36's sign-off run
+     - 130,015
+     - -110.6 on the tree after hold repair; -99.9 at global route before its repairs, -104.0 after them
+     - -1.8 on the tree; -6.6 at global route
+     - -24.4 ps slow, -26.5 ps fast on the tree (estimated wires); -27.2 ps slow, -30.6 ps fast at
+       global route (472 cells)
+     - 0
+     - 63,842 router violations after pass 0 (run 36: 62,714)
+     - 179,894 cells on the tree; 1,491 dummy loads removed; port register spread 28.5 ps (run 36:
+       25.5 ps); off-layer clock guides 2,147 um on 58 nets at global route (run 36: 35,197 um on 1,534)
+     - clock_net_split.rst
+   * - 38
+     - ``85b7379`` (the filter change and the merge of the lanes with the recent window), flow of
+       ``ee0dff1``, four threads; trial on a branch, not adopted
+     - placement and repair
+     - 135,682
+     - -114.4 placed
+     - -29.0 placed
+     - not measured
+     - not measured
+     - not measured
+     - 165,721 placed, 4.2% SLVT, core 172.800 x 276.480 um; the RTL of ``ee0dff1`` through the same
+       flow gave run 28's -36.0 ps, -0.8 ns and 159,560 cells
+     - fill_repeat_trial.rst

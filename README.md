@@ -8,78 +8,78 @@ macros. It is **not signed off**: see the targets below and `signoff/pending`.
 
 ![routed layout](runs/layout.png)
 
-Run 25 after detailed routing, drawn by `flow/layout_image.py` from its `final.odb` with the router's
+Run 36 after detailed routing, drawn by `flow/layout_image.py` from its `final.odb` with the router's
 violation report (`make layout-image LAYOUT_DATABASE=build/flow/bulkhead_ipf/final.odb
 LAYOUT_DRC=build/flow/bulkhead_ipf/5_route_drc.rpt`): registers coloured by unit, other cells grey, the
-SRAMs in blue-grey, the pins on the left edge, and the router's violations in red.
+SRAMs in blue-grey, the pins on the left edge, and the router's violations in red. The violations line up
+every 4 um, on the edges of the router's work regions after its single pass (runs/fourth_flow_run.rst).
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, aged, OCV | no violation at 1.111 ns | -374.6 ps at SS with extracted parasitics (4,111 endpoints, TNS -346.5 ns), met at TT; output setup -100.7 ps (3 endpoints). The current flow and RTL (run 28, not routed): -175.9 ps at global route (TNS -45.3 ns), against -366.3 ps for run 25 at that stage | run 25, runs/second_signoff_run.rst; run 28, runs/third_flow_run.rst |
-| hold, FF fresh and SS aged | met | -30.6 ps at SS (54 endpoints), -23.8 ps at TT (106) and -32.1 ps at FF (522) with extracted parasitics; run 28: -22.9 ps at SS and -39.0 ps at FF at global route | run 25; run 28 |
-| SLVT share | at most 32% of cells | 3.97% of the routed cells (`make vt-share` on `final.odb`); run 28: 6.1% of the cells on the tree (the flow's own count) | run 25; run 28 |
-| starting utilization | 53% | 52.88% (cells and SRAMs over the core, `make utilization`); run 28's floorplan: 52.93% (`floorplan.txt`) | run 25 (the same core since run 11); run 28 |
-| static IR drop | within 2% per rail | VDD 1.49% (10.4 mV), VSS 1.55% (10.9 mV), sign-off `ir` with the SRAM grid's halo fix; run 17 read 2.34% on VSS before it | run 25, runs/second_signoff_run.rst |
-| clock wire above the leaf level | M6 and M7 only | 25,740.6 um off M6 and M7 on 1,631 of 3,768 trunk nets, against 28,948.1 um on them (`make clock-layers`) | run 25 |
-| throughput (`FIGURE requests_per_kcycle`) | at least 1,800 | 1,897, the same with the filter change | bench `+test=workload` (`runs/signoff.csv` holds the figures of an earlier function run); sign-off's bench check passed in run 25 and on the filter change |
-| fill to first prefetch (`FIGURE fill_to_prefetch_cycles`) | at most 10 cycles | 11 cycles, from the head groups behind three window repeats in `+test=fills`, which the bench times and prints against the bound. Sign-off's goal `bench_max_fill_to_prefetch_cycles` fails on 11 and is listed in `signoff/pending`. Behind two repeats 10 cycles, in every other run 8 | sign-off `--only bench,goals` on this RTL (bench 15 of 15 passed, goals open); run 25 and the filter change gave 8 before the repeat cases were timed |
-| size | about 50,000 cells (estimate) | 130,015 cells after synthesis at `LANES` = 4 (run 28; 129,751 before the filter change), which the sign-off size check passes against the planned 100,000 (at most 1.5 times); 181,501 cells on run 28's tree, 15,432 of them hold cells (run 25: 199,667 and 34,118) | runs/runs.rst, runs 25 and 28 |
+| setup, SS 0.63 V 100 C, aged, OCV | no violation at 1.111 ns | -124.5 ps at SS with extracted parasitics (628 of 52,829 endpoints, TNS -15.4 ns), met at TT and FF; output setup -41.2 ps (2 of 96 endpoints). Run 25 read -374.6 ps (4,111 endpoints, TNS -346.5 ns) | run 36, runs/fourth_flow_run.rst; run 25, runs/second_signoff_run.rst |
+| hold, FF fresh and SS aged | met | -26.1 ps at SS (5 endpoints), -20.7 ps at TT (6) and -27.4 ps at FF (13) with extracted parasitics, the worst between context 4's restart and next registers; run 25 read 54, 106 and 522 endpoints | run 36 |
+| SLVT share | at most 32% of cells | 7.18% of the routed cells (`make vt-share` on `final.odb`) | run 36 |
+| starting utilization | 53% | 52.93% (cells and SRAMs over the core, `make utilization`) | run 36 (the same core since run 28) |
+| static IR drop | within 2% per rail | VDD 1.56% (11.0 mV), VSS 1.64% (11.5 mV), sign-off `ir` | run 36 |
+| clock wire above the leaf level | M6 and M7 only | 23,363.5 um off M6 and M7 on 1,644 of 3,710 trunk nets, against 29,563.0 um on them (`make clock-layers`), most of it on leaf nets that also drive a dummy load of the tree builder | run 36; run 37, a trial that removes those loads, took the off-layer clock guides at global route from 35,197 um to 2,147 um; its route was stopped before a figure on wire |
+| throughput (`FIGURE requests_per_kcycle`) | at least 1,800 | 1,897 | sign-off's bench check in run 36's sign-off run |
+| fill to first prefetch (`FIGURE fill_to_prefetch_cycles`) | at most 10 cycles | 11 cycles, from the head groups behind three window repeats in `+test=fills`, which the bench times and prints against the bound. Sign-off's goal `bench_max_fill_to_prefetch_cycles` fails on 11 and is listed in `signoff/pending`. Behind two repeats 10 cycles, in every other run 8. A trial that merges the lanes with the window (run 38) gives 8 in every run but reads -114.4 ps at placement, and is not taken | bench; runs/fill_repeat_trial.rst |
+| size | about 50,000 cells (estimate) | 130,015 cells after synthesis at `LANES` = 4, which the sign-off size check passes against the planned 100,000 (at most 1.5 times); 181,501 cells on the tree, 15,432 of them hold cells, and 559 more hold cells at global route | runs/runs.rst, run 36 |
 
-Sign-off figures come from the frozen RTL (commit `78c355a`) with the flow of commit `86cea28` (run 25).
-Run 28 is the RTL with the filter change after freeze and the current flow; it reached global route, and
-its detailed route was stopped. Open items with their figures are listed in `signoff/pending`.
+Sign-off figures come from run 36: the RTL with the filter change after freeze (commits `7bf78aa` and
+`d0e4cb3`) and the flow of commit `b08b274`, from synthesis on a new machine. Open items with their
+figures are listed in `signoff/pending`.
 
 ## What is closed and open
 
 - RTL freeze: the RTL is frozen at commit `78c355a`. A later RTL change needs a reason from a report, a
   review or a failing test, and is recorded in the run table. One such change has been made: the
   filter's window and write queue (commits `7bf78aa` and `d0e4cb3`), for run 25's sign-off setup report,
-  whose worst paths ended on the window's clock gate enables (runs/filter_spare_slots.rst). The bench
-  gives the same figures, and sign-off's design, bench, coverage and mutant checks pass on it.
-- Run 25 is the second full pass: synthesis to GDS with the committed flow of `86cea28`, then
-  `signoff run signoff/bulkhead_ipf.toml` in full and the five scripts of `make signoff` on the routed
-  database (runs/second_signoff_run.rst). The full sign-off run was started again on the same database
-  at the start of two later sessions, so that its long checks could end. Both times every check but `rtl`
-  ended, with the same items and figures (routing last, after 4 h 9 min the second time). `rtl` proves
-  every point 1 h 20 to 1 h 30 min in, and then runs on for four hours and more without a result, so no run
-  has a verdict line yet. It passes the function, logic, placement, grid,
-  parasitics, corner, mutant, power, macro, IR, exception, constraint and SDC checks, and fails setup and hold,
-  slew, clock pin slew, routing, DRC and LVS, each listed in `signoff/pending`.
-- Run 28 takes the filter change and three flow changes (runs/third_flow_run.rst): the scan chains are
-  reordered by leaf clock net after the tree (hold cells 34,118 to 15,432), the cells of failing paths are
-  swapped to SLVT on the tree (runs/vt_swap.rst, run 27), and slew and hold are repaired again on
-  global-route parasitics. Placement reads -36.0 ps (run 25: -91.5 ps), the tree -111.9 ps (-341.2 ps)
-  and global route -175.9 ps (-366.3 ps). Its detailed route, beside the sign-off run, was stopped at 80%
-  of the first pass (43,091 violations then) when memory and swap ran out.
-- The worst setup paths now end on the tracker's carry and allocation clock gates, from the extraction's
-  `front` registers, whose clock pins are reached about 150 ps before the launching registers'. Three
-  trials have not fixed this, and none is adopted. Splitting each clock gate's registers into parts of
-  at most 16 with a gate copy each (run 29) read -146.2 ps at global route with hold met, but 1,704
-  transition violations, and parts of at most 12 (run 30) read worse on the tree (runs/gate_clone.rst).
-  Moving the late part of three gates' write conditions onto the registers' data (run 31) turned each
-  select into a buffer tree and read -192.7 ps already at placement (runs/clock_gate_data_select.rst).
-- Detailed routing is the longest stage, and one pass leaves 43,000 to 69,000 violations, which account
-  for the routing, DRC and LVS failures. Run 28's detailed route was started again beside the third
-  sign-off run, and had no result when these records were written. A full route did not end within a session in run 15 (three
-  passes, 11,475 violations left). The router and the sign-off run's `rtl` check do not fit in memory side
-  by side (about 48 and 55 GB).
-- The clock-layer script fails, and most of the off-layer wire is on leaf nets that also drive a clock
-  gate or a tree buffer: the global router routes any net that drives a register clock pin on every layer.
-  Two trials split such nets after the tree (runs/clock_net_split.rst). Moving the registers to a buffer
-  of their own (run 32) took the off-layer guides at global route from 37,241 to 5,264 um but broke the
-  port registers' spread (64.2 ps against 55.5 ps). Moving the gates and tree buffers up a level (run 33)
-  kept the spread and the tree's slack, but overflowed M6 and M7 in one cell of the line buffer at global
-  route. Neither is adopted yet.
-- CI (`make ci`) on a clean checkout of `d616500`, with the fill-bound bench cases, passed: 3 passed,
-  0 failed (the lock, design, bench, coverage and mutant checks, the flow through placement with its
-  checks and the early sign-off, and the four-state reset check). Later commits change only records, the
-  README and the pending list.
+  whose worst paths ended on the window's clock gate enables (runs/filter_spare_slots.rst).
+- Run 36 is the third full pass: synthesis to GDS with the committed flow, `signoff run
+  signoff/bulkhead_ipf.toml` in full and the scripts of `make signoff` on the routed database
+  (runs/fourth_flow_run.rst).
+  It passes the function, logic, placement, grid, macro, power, IR, corner, parasitic, crossing,
+  exception, constraint and SDC checks, and fails setup and hold, slew, clock pin slew, routing, DRC and
+  LVS, each listed in `signoff/pending`. Setup at SS reads -124.5 ps on 628 endpoints (run 25: -374.6 ps
+  on 4,111). The `rtl` check and the project checks (goals, faults, levels and record) had not
+  reported when these records were written, three hours after the start.
+- Sign-off's `rtl` check has not given a result in any run. It proves every point within about an hour,
+  and then runs on for hours without a line in its log, past 50 GB with swap, so no run has a verdict
+  line. This is listed in `signoff/pending` as a fault of the command (`tool:`). In its place,
+  `make rtl-equiv` proves the synthesized netlist equal to the RTL at all 53,647 compared points
+  (runs/rtl_equivalence.rst), and sign-off's `equiv` check proves the final netlist equal to the
+  synthesized one.
+- Global route: run 36's first global route overflowed M6 and M7, the only layers of the nets above the
+  leaf buffers, where the capacity cut meant for pin access on the lower layers also applied. The cut now
+  leaves M6 and M7 alone (`b08b274`). The route then has no overflow and reads -103.4 ps after its
+  repairs, against -137.7 ps in run 35, the same code before the fix.
+- The worst setup paths end on the tracker's carry and allocation clock gates and a context's element
+  gate, from the extraction's `front` registers. The gate's clock pin is reached about 160 ps before the
+  launching register's, since the gate sits above the tree of its own registers. Three trials have not
+  fixed this, and none is adopted. Splitting each clock gate's registers into parts of at most 16 with a
+  gate copy each (run 29) read -146.2 ps at global route with hold met, but 1,704 transition violations,
+  and parts of at most 12 (run 30) read worse on the tree (runs/gate_clone.rst). Moving the late part of
+  three gates' write conditions onto the registers' data (run 31) turned each select into a buffer tree
+  and read -192.7 ps already at placement (runs/clock_gate_data_select.rst).
+- Detailed routing runs one pass, which leaves 44,000 to 69,000 violations and accounts for the routing,
+  DRC and LVS failures. In run 36 over half of them lie on the edges of the router's work regions, which
+  later passes move, so the next step is a route with more passes. Run 37's route with three passes, beside the sign-off run,
+  was stopped in its second pass when swap ran out (63,842 violations after the first).
+- The clock-layer script fails. Most of the off-layer wire is on leaf nets that also drive a dummy load
+  or a tree buffer: the global router routes any net that drives a register clock pin on every layer.
+  Run 37 removes the tree builder's dummy loads after the tree, which leaves no clock net above the leaf
+  buffers with a register load, and takes the off-layer clock guides at global route from 35,197 to
+  2,147 um with the same timing (runs/clock_net_split.rst). Its commit, `1bf5e4b`, goes into the flow
+  with the next routed run.
+- CI (`make ci`) on a clean checkout of `d616500` passed: 3 passed, 0 failed (the lock, design, bench,
+  coverage and mutant checks, the flow through placement with its checks and the early sign-off, and the
+  four-state reset check). Sign-off's bench, coverage and mutant checks pass again in run 36's run.
 - Open: timing closure, the router's convergence, the clock layers, a full sign-off run with a verdict
-  line, the sign-off of the RTL with the filter change, and the head groups behind three window repeats,
-  which miss the fill bound by one cycle and fail sign-off's fill latency goal. The design is **not signed
-  off**.
+  line, and the head groups behind three window repeats, which miss the fill bound by one cycle and fail
+  sign-off's fill latency goal. The design is **not signed off**.
 
 ## Running it
 
