@@ -54,6 +54,10 @@ CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable \
 	-sink_clustering_size 12 -sink_clustering_max_diameter 25 -repair_clock_nets
 CTS_BUFFER = BUFx12_ASAP7_75t_L
+# A tree buffer whose net takes the gates and buffers of a register net below it is sized up to this cell
+# when one of its loads sees a transition over CTS_SPLIT_SLEW_PS (flow/cts.tcl).
+CTS_SPLIT_BUFFER = BUFx16f_ASAP7_75t_L
+CTS_SPLIT_SLEW_PS = 60
 CTS_BALANCE_STEPS_PS = 25 20
 # Timing repair on the built tree. Hold is repaired by flow/hold_fix.tcl with chains of HOLD_CELL,
 # whose delays at the two corners (slow, fast) size the chains. Setup repair (add "setup") works only on

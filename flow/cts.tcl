@@ -114,6 +114,161 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
+# TREE LOADS OFF THE REGISTER NETS
+# The router keeps a clock net on M6 and M7 only while it drives no register clock pin. The tree builder
+# leaves dummy loads on nets that clock registers, and a few SRAM clock buffers hang on such nets too.
+# Dummy loads on such nets are removed. They only slow their own net down to its neighbours, and moved up
+# they would slow every branch of the net above (run 33). A register that the tree builder left beside
+# leaf buffers joins the nearest of their nets, so that it arrives with its neighbours. Other gates and
+# buffers go up to the input net of the buffer that drives the net, and where a tap or a gate drives it,
+# its registers go to a buffer of their own.
+proc clock_load_kind {iterm} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set cell [$master getName]
+    if {[string match ICG* $cell]} {
+        return [expr {[[$iterm getMTerm] getName] eq "CLK" ? "tree" : "other"}]
+    }
+    if {[$master isBlock] || [$master isSequential]} {
+        return register
+    }
+    if {[regexp {^(BUF|INV|CKINV|HB|CLKBUF)} $cell]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [llength [$output getITerms]] < 2} {
+            return dummy
+        }
+        return tree
+    }
+    return other
+}
+
+proc clock_loads {net} {
+    set loads [dict create register {} tree {} dummy {} other {}]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            dict lappend loads [clock_load_kind $iterm] $iterm
+        }
+    }
+    return $loads
+}
+
+set clock_nets {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend clock_nets $net
+    foreach iterm [dict get [clock_loads $net] tree] {
+        set inst [$iterm getInst]
+        set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+        if {[$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+        }
+    }
+}
+
+set report [open $out/4_cts_split.txt w]
+set removed 0
+set moved_up 0
+set moved_down 0
+set split 0
+set receivers {}
+while {[llength $clock_nets]} {
+    set clock_nets [lassign $clock_nets net]
+    set loads [clock_loads $net]
+    set registers [dict get $loads register]
+    if {![llength $registers]} {
+        continue
+    }
+    foreach iterm [dict get $loads dummy] {
+        odb::dbInst_destroy [$iterm getInst]
+        incr removed
+    }
+    set tree [dict get $loads tree]
+    if {![llength $tree]} {
+        continue
+    }
+
+    set leaves {}
+    foreach iterm $tree {
+        set inst [$iterm getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]] && ![string match clock_* [$inst getName]] &&
+                [llength [dict get [clock_loads [[$inst findITerm Y] getNet]] register]]} {
+            lappend leaves $inst
+        }
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {[llength $leaves] == [llength $tree] && [llength $registers] < [llength $leaves]} {
+        foreach iterm $registers {
+            lassign [$iterm getAvgXY] found x y
+            set best {}
+            foreach leaf $leaves {
+                lassign [$leaf getLocation] leaf_x leaf_y
+                set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+                if {$best eq {} || $distance < $best_distance} {
+                    set best $leaf
+                    set best_distance $distance
+                }
+            }
+            $iterm disconnect
+            $iterm connect [[$best findITerm Y] getNet]
+            incr moved_down
+            puts $report [format "%s register %s down to %s %.1f um" [$net getName] [[$iterm getInst] getName] \
+                [[[$best findITerm Y] getNet] getName] [expr {$best_distance / double($dbu)}]]
+        }
+    } elseif {[regexp {^BUF} [[$driver getMaster] getName]] && ![string match clock_* [$driver getName]]} {
+        set parent [[$driver findITerm A] getNet]
+        foreach iterm $tree {
+            $iterm disconnect
+            $iterm connect $parent
+            incr moved_up
+            puts $report [format "%s load %s up to %s" [$net getName] [[$iterm getInst] getName] [$parent getName]]
+        }
+        dict set receivers [$parent getName] 1
+        lappend clock_nets $parent
+    } else {
+        set pins {}
+        set x 0.0
+        set y 0.0
+        foreach iterm $registers {
+            lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set x [expr {$x + $pin_x}]
+            set y [expr {$y + $pin_y}]
+        }
+        set count [llength $pins]
+        insert_buffer -buffer_cell $::env(CTS_BUFFER) -load_pins $pins \
+            -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
+            -buffer_name clock_split_[incr split] -net_name clock_split_$split
+        puts $report [format "%s registers %d to clock_split_%d" [$net getName] $count $split]
+    }
+}
+estimate_parasitics -placement
+
+# The driver of a net that took loads is sized up when one of its loads sees more than CTS_SPLIT_SLEW_PS.
+set upsized 0
+set stronger [[ord::get_db] findMaster $::env(CTS_SPLIT_BUFFER)]
+dict for {name _} $receivers {
+    set net [$block findNet $name]
+    set worst 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set action kept
+    if {$worst > $::env(CTS_SPLIT_SLEW_PS) && [regexp {^BUFx12_} [[$driver getMaster] getName]]} {
+        $driver swapMaster $stronger
+        set action "[$driver getName] upsized"
+        incr upsized
+    }
+    puts $report [format "%s slew_ps %.1f %s" $name $worst $action]
+}
+puts $report "dummy_loads_removed $removed registers_down $moved_down loads_up $moved_up registers_split $split drivers_upsized $upsized"
+close $report
+estimate_parasitics -placement
+
 # LATENCY BALANCE
 # The tree under each register tap and under each clock gate is built on its own, so the groups arrive up
 # to a few buffers apart. A group whose registers arrive early on average gets buffers at its root, near
