@@ -371,6 +371,38 @@ of the area left beside the macros. Should the cells grow by a quarter through s
 tree, utilization reaches 59%. The outline is recomputed from the first scan netlist and frozen at RTL
 freeze.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The estimate above sized the first floorplans. The outline is now fixed from the frozen netlist, which
+synthesizes to 17,904.4 um2 of cells (``floorplan.txt`` of runs 36 and 39). With the SRAMs' 6,640.0 um2 the
+placed area at the start is 24,544.4 um2, so 53% starting utilization needs a core of 46,310 um2.
+
+The die is exactly 1.6:1. Its width must be a whole number of 0.432 um steps (the site and the M5 track
+period) and its height a whole number of 0.27 um rows. Both hold together only when the width is a
+multiple of 25 steps (10.8 um), with the height at 64 rows (17.28 um) for each. The largest such die
+within the die-area goal of 48,400 um2 has 16 of these units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 172.800 x 276.480 um (400 steps by 1,024 rows), 47,775.7 um2, height over width 1.6000
+   * - core ring
+     - 1.728 um at the left and right (4 steps), 1.620 um at the bottom and top (6 rows)
+   * - core
+     - 169.344 x 273.240 um, 46,271.6 um2
+   * - starting utilization
+     - 24,544.4 / 46,271.6 = 53.04%
+
+Run 36 had a ring of 2.16 um on every side and a die of 174.528 x 276.750 um (1.586:1). The ring here is
+a little narrower, so that the fixed die still gives 53%. The outline is set in ``flow/config.mk`` and does not
+follow later netlists. ``make check-floorplan`` holds the die to 1.6:1 and 48,400 um2 and reports a
+starting utilization more than half a point off 53% as a failure, which is then recorded as a finding
+rather than met by moving the outline.
+
 Every pin sits on the left edge, in the L2 controller's bit order from the bottom, alternating between M4
 and M6.
 

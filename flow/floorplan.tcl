@@ -10,7 +10,7 @@ foreach lib [concat $::env(SYNTH_LIBS) $::env(MACRO_LIBS)] {
 read_verilog $::env(OUT)/synth.v
 link_design $::env(DESIGN)
 
-# CORE SIZE
+# CELL AREA
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
@@ -23,25 +23,38 @@ foreach inst [[ord::get_db_block] getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
 
-# The width is a whole number of 0.432 um steps (sites and M5 tracks), the height a whole number of rows.
-set width [expr {0.432 * round(sqrt($core_area / $::env(CORE_ASPECT)) / 0.432)}]
-set height [expr {0.27 * round($width * $::env(CORE_ASPECT) / 0.27)}]
-set margin $::env(CORE_MARGIN_UM)
+# OUTLINE
+# The die and core are fixed numbers (flow/config.mk), set at RTL freeze from the frozen netlist; the area
+# above only records what this netlist takes of them. The die's sides are whole numbers of 0.432 um (sites
+# and M5 tracks) and of 0.27 um rows, and so are the core ring's widths.
+set die_w $::env(DIE_WIDTH_UM)
+set die_h $::env(DIE_HEIGHT_UM)
+set margin_x $::env(CORE_MARGIN_X_UM)
+set margin_y $::env(CORE_MARGIN_Y_UM)
+foreach {value step} [list $die_w 0.432 $margin_x 0.432 $die_h 0.27 $margin_y 0.27] {
+    if {abs($value / $step - round($value / $step)) > 1e-6} {
+        error "outline figure $value is not a whole number of $step um steps"
+    }
+}
+set width [expr {$die_w - 2 * $margin_x}]
+set height [expr {$die_h - 2 * $margin_y}]
 initialize_floorplan \
     -site $::env(SITE) \
-    -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
-    -core_area [list $margin $margin [expr {$width + $margin}] [expr {$height + $margin}]]
+    -die_area [list 0 0 $die_w $die_h] \
+    -core_area [list $margin_x $margin_y [expr {$die_w - $margin_x}] [expr {$die_h - $margin_y}]]
 source $::env(MAKE_TRACKS)
 
 # RECORD
 set report [open $::env(OUT)/floorplan.txt w]
 puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
+puts $report [format "die_width_um %.3f" $die_w]
+puts $report [format "die_height_um %.3f" $die_h]
+puts $report [format "die_area_um2 %.1f" [expr {$die_w * $die_h}]]
 puts $report [format "core_width_um %.3f" $width]
 puts $report [format "core_height_um %.3f" $height]
-puts $report [format "aspect %.4f" [expr {$height / $width}]]
+puts $report [format "die_aspect %.4f" [expr {$die_h / $die_w}]]
 puts $report [format "utilization %.4f" [expr {($cell_area + $macro_area) / ($width * $height)}]]
 close $report
 

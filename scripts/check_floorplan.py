@@ -10,6 +10,7 @@ database, config_file, order_file = sys.argv[1:4]
 # TARGETS
 UTILIZATION = 0.53
 ASPECT = 1.6
+DIE_AREA_MAX_UM2 = 48400.0
 EDGE_MIN_UM = 14.0
 CHANNEL_MIN_UM = 14.0
 HALO_MIN_UM = 2.0
@@ -42,17 +43,21 @@ die = block.getDieArea()
 width, height = core.dx() / dbu, core.dy() / dbu
 
 # FLOORPLAN
-measure("utilization setting", settings.get("CORE_UTILIZATION"),
-        abs(float(settings.get("CORE_UTILIZATION", 0)) - UTILIZATION) < 1e-9)
 record = {}
 with open(os.path.join(os.path.dirname(database), "floorplan.txt")) as floorplan:
     for line in floorplan:
         key, value = line.split()
         record[key] = float(value)
+die_w, die_h = die.dx() / dbu, die.dy() / dbu
+for key in ("DIE_WIDTH_UM", "DIE_HEIGHT_UM"):
+    measure(f"{key} setting against the database", settings.get(key),
+            abs(float(settings.get(key, 0)) - (die_w if key == "DIE_WIDTH_UM" else die_h)) < 1e-6)
+measure("die aspect (height over width)", f"{die_h / die_w:.6f} ({die_w:.3f} x {die_h:.3f} um)",
+        abs(die_h - ASPECT * die_w) < 1e-6)
+measure("die area", f"{die_w * die_h:.1f} um2", die_w * die_h <= DIE_AREA_MAX_UM2)
 start = (record["cell_area_um2"] + record["macro_area_um2"]) / (width * height)
-measure("starting utilization", f"{start:.4f}", abs(start - UTILIZATION) <= 0.005)
-measure("aspect (height over width)", f"{height / width:.4f} ({width:.2f} x {height:.2f} um)",
-        abs(height / width - ASPECT) <= 0.01 * ASPECT)
+measure("starting utilization", f"{start:.4f} (core {width:.3f} x {height:.3f} um)",
+        abs(start - UTILIZATION) <= 0.005)
 
 # PINS
 ports = [bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")]

@@ -87,3 +87,9 @@ min = 1800
 [[goal]]
 figure = "bench_max_fill_to_prefetch_cycles"
 max = 10
+
+# OUTLINE AT RTL FREEZE
+# 53% starting utilization of the frozen netlist and its SRAMs, with the core's margin ring.
+[[goal]]
+figure = "die_area_um2"
+max = 48400
