@@ -188,7 +188,7 @@ layout-image: $(LAYOUT_DATABASE)
 	$(OPENROAD_PYTHON) flow/layout_image.py $< runs/layout.png $(LAYOUT_DRC)
 
 # CLOCK TRUNK, TREE AND REPAIR
-export ROUTE_THREADS DRT_END_ITER
+export ROUTE_THREADS DRT_END_ITER ROUTE_ALLOCATOR
 export CLOCK_TRUNK_BUFFER CLOCK_TAP_BUFFER CLOCK_TAPS_PER_BRANCH CLOCK_TAP_MIN_SINKS CLOCK_GATE_CELL CTS_ARGS CTS_BUFFER CTS_SPLIT_BUFFER CTS_SPLIT_SLEW_PS CTS_BALANCE_STEPS_PS CTS_SETUP_TNS_PCT VT_SWAP_MARGIN_PS VT_SWAP_BUDGET_PCT VT_SWAP_ROUNDS CTS_HOLD_MARGIN_PS CTS_REPAIR HOLD_CELL HOLD_CELL_DELAYS_PS
 
 .PHONY: trunk tree reorder cts
@@ -251,10 +251,13 @@ $(OUT)/5_1_grt.odb: $(OUT)/5_1_grt.digest
 # The router's log goes to standard output, which the logger flushes line by line, so that its progress
 # and memory can be read while it runs; a -log file is written in 4 kB blocks.
 $(OUT)/5_route.digest: $(OUT)/5_1_grt.odb flow/detail_route.tcl flow/clock_load.tcl flow/clock_layers.tcl FORCE
-	$(call digest,$(ROUTE_THREADS) $(DRT_END_ITER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call digest,$(ROUTE_THREADS) $(DRT_END_ITER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ALLOCATOR))
 
+# The router runs under jemalloc, which returns each batch's memory when the batch ends (make setup
+# installs it). The log gives each pass's memory and peak.
 $(OUT)/5_route.odb: $(OUT)/5_route.digest
-	openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl > $(LOGS)/5_route.log 2>&1
+	@test -f $(ROUTE_ALLOCATOR) || { echo "$(ROUTE_ALLOCATOR) is missing: run make setup"; exit 1; }
+	LD_PRELOAD=$(ROUTE_ALLOCATOR) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl > $(LOGS)/5_route.log 2>&1
 	cat $(OUT)/5_route_summary.txt
 
 # FINAL VIEWS
@@ -300,6 +303,11 @@ handoff: $(OUT)/final.gds $(OUT)/bulkhead_ipf_aged.lib $(OUT)/bulkhead_ipf_fresh
 	cp $(SDC) flow/pin_order.txt $(HANDOFF)/
 	$(MAKE) --no-print-directory clock-layers
 	cp $(OUT)/clock_layers.txt $(HANDOFF)/
+
+.PHONY: setup
+setup:
+	@test -f $(ROUTE_ALLOCATOR) || { apt-get update -qq && DEBIAN_FRONTEND=noninteractive apt-get install -y -qq libjemalloc2; }
+	@test -f $(ROUTE_ALLOCATOR)
 
 .PHONY: clean-flow
 clean-flow:

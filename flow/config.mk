@@ -96,12 +96,15 @@ GRT_HOLD_ROUNDS = 2
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 SUPPLY_LAYERS = M8 M9
-# The router's threads. It routes its tiles in batches of up to 1,024 and keeps a batch's results until
-# the batch ends, so its memory follows the batch more than the thread count: run 10's router held about
-# 36 GB at eight threads. It runs alone, on all but one core.
-ROUTE_THREADS = 14
-# The router stops after its first pass. In run 15 its passes took 39, 67 and 52 minutes and left 59,801,
-# 14,059 and 11,475 violations, so a full route does not end within a working day on this floorplan; the
-# first pass gives a routed database whose violations the sign-off routing check lists. The router counts
-# its last pass from 0: -droute_end_iter 1 runs two.
-DRT_END_ITER = 0
+# The router's threads. It routes its tiles in checkerboard batches and keeps a batch's results until the
+# batch ends, so its memory follows the batch, not the thread count. Under glibc's allocator the memory of
+# an ended batch was not returned, and run 36's first pass reached 46 GB. Under jemalloc it is returned at
+# each batch's end: on run 36's global route at four threads the first quarter of the first pass peaked
+# at 28.8 GB and fell to 6.9 GB when the batch ended (runs/router_memory.rst). Three cores are left for
+# other work.
+ROUTE_THREADS = 12
+ROUTE_ALLOCATOR = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+# Passes of the router, counted from 0. Run 15's passes took 39, 67 and 52 minutes and left 59,801,
+# 14,059 and 11,475 violations, so the route stops after four passes and writes each pass's violations
+# (5_route_drc.rpt-N.rpt) for the placement fixes that must come before a route that ends.
+DRT_END_ITER = 3

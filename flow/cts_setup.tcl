@@ -8,7 +8,10 @@ report_tns -digits 1 >> $out/4_cts_before_repair.txt
 report_worst_slack -min -digits 1 >> $out/4_cts_before_repair.txt
 
 # ELECTRICAL REPAIR
+# The scan enable nets are repaired too, with their constant lifted.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # SETUP REPAIR BY THRESHOLD SWAP
 # Cells on the paths that fail by more than the margin take their SLVT twins (flow/vt_swap.tcl).

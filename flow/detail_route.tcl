@@ -15,8 +15,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route \
     -droute_end_iter $::env(DRT_END_ITER) \
     -output_drc $out/5_route_drc.rpt \
-    -output_maze $out/5_route_maze.log \
-    -drc_report_iter_step 5 \
+    -drc_report_iter_step 1 \
     -verbose 1
 
 # FILL

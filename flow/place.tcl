@@ -23,9 +23,13 @@ repair_timing -setup -repair_tns 100 -max_utilization 85
 detailed_placement
 
 # ELECTRICAL CLEAN-UP
-# Sizing and legalization leave some nets over the transition limit, so repair_design runs once more.
+# Sizing and legalization leave some nets over the transition limit, so repair_design runs once more. The
+# scan enable's case analysis is lifted for it as well: the gate copies made by the setup repair hang on
+# the scan enable nets, which a constant leaves unrepaired (349 ps at their SE pins in run 36).
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 

@@ -35,7 +35,9 @@ source flow/hold_fix.tcl
 set ::hold_cells 0
 if {"slew" in $::env(GRT_REPAIR)} {
     global_route -start_incremental
+    unset_case_analysis [get_ports scan_en]
     repair_design -verbose
+    set_case_analysis 0 [get_ports scan_en]
     detailed_placement
     global_route -end_incremental -congestion_report_file $out/5_1_congestion_slew.rpt
     estimate_parasitics -global_routing

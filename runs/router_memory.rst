@@ -1,0 +1,66 @@
+Router memory: the allocator
+============================
+
+Run 36's router held 46.2 GB at its peak in the first pass at 14 threads, so the route needed swap on a
+48 GB machine. Its log shows the memory growing with the share of tiles done, not with time, and staying
+up after the pass:
+
+::
+
+    Completing 10% with 0 violations.      memory = 17643.77 (MB)
+    Completing 20% with 0 violations.      memory = 30623.54 (MB)
+    Completing 100% with 50200 violations. memory = 45478.73 (MB)
+    [INFO DRT-0267] cpu time = 05:57:05, elapsed time = 00:29:10, memory = 45191.79 (MB), peak = 46213.88 (MB)
+
+The installed router builds the tiles of one checkerboard colour as a batch, routes them, and keeps
+every tile's results until the whole batch ends. The memory of a pass therefore follows the size of a
+batch, a quarter of the die here, and not the thread count. When a batch ends its tiles are freed, but
+glibc's allocator kept the pages.
+
+Probes
+------
+
+We ran the router's first pass on run 36's ``5_1_grt.odb`` three times side by side at four threads, with
+the flow's other settings, and stopped each about 28 minutes in. Only the allocator and the maze log
+(``-output_maze``, which the flow never read) differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - pin access
+     - after track assignment
+     - 10% of pass 0
+     - 20% of pass 0
+     - after the first batch (28 min)
+     - peak
+   * - glibc, maze log
+     - 17 min 04 s
+     - 4,449 MB
+     - stopped in pass 0's first minute
+     -
+     -
+     -
+   * - glibc, no maze log
+     - 17 min 06 s
+     - 4,479 MB
+     - 15,157 MB
+     - 26,372 MB
+     - 30.6 GB resident
+     - 31.3 GB and rising
+   * - jemalloc, no maze log
+     - 13 min 13 s
+     - 2,042 MB
+     - 14,330 MB
+     - 26,440 MB
+     - 6.9 GB resident
+     - 28.8 GB
+
+A batch takes about the same memory under both allocators, but jemalloc returns it when the batch ends,
+so the pass's peak is one batch (28.8 GB) and not the sum that glibc kept. Pin access was also 23% faster
+under jemalloc. The maze log changed nothing before the pass, and it is no longer written.
+
+The flow now runs the router alone with ``LD_PRELOAD`` of Debian's ``libjemalloc2``, which ``make setup``
+installs, at 12 threads. The thread count does not change a batch's size, so three cores are left for
+other work. The probes were stopped, so this record has no figure for a whole pass or for later passes.
+Run 39 gives those (runs/runs.rst).
