@@ -391,14 +391,16 @@ within the die-area goal of 48,400 um2 has 16 of these units.
    * - die
      - 172.800 x 276.480 um (400 steps by 1,024 rows), 47,775.7 um2, height over width 1.6000
    * - core ring
-     - 1.728 um at the left and right (4 steps), 1.620 um at the bottom and top (6 rows)
+     - 1.296 um at the left and right (3 steps), 2.160 um at the bottom and top (8 rows)
    * - core
-     - 169.344 x 273.240 um, 46,271.6 um2
+     - 170.208 x 272.160 um, 46,324.6 um2
    * - starting utilization
-     - 24,544.4 / 46,271.6 = 53.04%
+     - 24,544.4 / 46,324.6 = 52.98%
 
-Run 36 had a ring of 2.16 um on every side and a die of 174.528 x 276.750 um (1.586:1). The ring here is
-a little narrower, so that the fixed die still gives 53%. The outline is set in ``flow/config.mk`` and does not
+The SRAMs on the core's bottom edge have their M4 pins on the track grid only if that edge lies on a
+whole number of 0.048 um M4 tracks as well as of rows, and 2.16 um is the first height that is both. The
+sides then take what is left of the width. Run 36 had a ring of 2.16 um on every side and a die of
+174.528 x 276.750 um (1.586:1), with the same core width. The outline is set in ``flow/config.mk`` and does not
 follow later netlists. ``make check-floorplan`` holds the die to 1.6:1 and 48,400 um2 and reports a
 starting utilization more than half a point off 53% as a failure, which is then recorded as a finding
 rather than met by moving the outline.

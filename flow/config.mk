@@ -14,14 +14,15 @@ TIELO = TIELOx1_ASAP7_75t_$(SYNTH_VT) L
 
 # FLOORPLAN
 # The outline is fixed at RTL freeze (doc/specification.rst, "Outline at RTL freeze"): a die of exactly
-# 1.6:1, 400 sites of 0.432 um by 1,024 rows of 0.27 um, and a core ring of four 0.432 um steps at the
-# sides and six rows at the bottom and top, which gives 53.04% starting utilization to the frozen
-# netlist and its SRAMs. A later netlist does not move it; scripts/check_floorplan.py reports a
+# 1.6:1, 400 steps of 0.432 um by 1,024 rows of 0.27 um, and a core ring of three 0.432 um steps at the
+# sides and 2.16 um at the bottom and top, which gives 52.98% starting utilization to the frozen netlist
+# and its SRAMs. The SRAMs that stand on the core's bottom edge need it on the M4 track grid as well as
+# on a row, and 2.16 um is the first height that is both. A later netlist does not move it; scripts/check_floorplan.py reports a
 # starting utilization more than half a point off 53%.
 DIE_WIDTH_UM = 172.800
 DIE_HEIGHT_UM = 276.480
-CORE_MARGIN_X_UM = 1.728
-CORE_MARGIN_Y_UM = 1.620
+CORE_MARGIN_X_UM = 1.296
+CORE_MARGIN_Y_UM = 2.160
 SITE = asap7sc7p5t
 
 # PINS

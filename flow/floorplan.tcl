@@ -27,12 +27,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 # OUTLINE
 # The die and core are fixed numbers (flow/config.mk), set at RTL freeze from the frozen netlist; the area
 # above only records what this netlist takes of them. The die's sides are whole numbers of 0.432 um (sites
-# and M5 tracks) and of 0.27 um rows, and so are the core ring's widths.
+# and M5 tracks) and of 0.27 um rows, and so are the core ring's widths. The bottom ring is on the M4
+# tracks too, for the SRAMs that stand on the core's edge.
 set die_w $::env(DIE_WIDTH_UM)
 set die_h $::env(DIE_HEIGHT_UM)
 set margin_x $::env(CORE_MARGIN_X_UM)
 set margin_y $::env(CORE_MARGIN_Y_UM)
-foreach {value step} [list $die_w 0.432 $margin_x 0.432 $die_h 0.27 $margin_y 0.27] {
+foreach {value step} [list $die_w 0.432 $margin_x 0.432 $die_h 0.27 $margin_y 0.27 $margin_y 0.048] {
     if {abs($value / $step - round($value / $step)) > 1e-6} {
         error "outline figure $value is not a whole number of $step um steps"
     }
