@@ -4,7 +4,7 @@ Interface of bulkhead_ipf
 bulkhead_ipf watches retired index loads and L2 misses of one four-core cluster, learns or is told where
 indirect arrays live, and asks the L2 controller for the lines that the indices point to. This note gives
 what is seen at the ports and what the block does with each transfer, fully enough to write a testbench
-from. The plan of the design is in doc/specification.rst.
+from. The plan of the design is in the Specification of bulkhead_ipf.
 
 All ports are synchronous to the rising edge of ``clk``. Addresses are 48-bit physical byte addresses.
 A line is 64 bytes, and a line address is bits 47 to 6 of a byte address. A word is 32 bits, so a line
@@ -124,6 +124,7 @@ first cycle after reset is therefore handled as at any other time. SRAM contents
 is used before it is written again, so no value from before reset reaches an output.
 
 The block's credit counters restart from zero, so the L2 must hand out its free room again, and no more.
+A credit pulse at an edge at which ``rst_n`` is low is not counted.
 While ``rst_n`` is low the L2 returns no credits. At the first edge at which it sees ``rst_n`` high, it
 grants one credit for each entry of the port's queue that is free at that edge, and after that one credit
 as each request that it held across the reset drains. The credits in circulation then never exceed the
@@ -136,8 +137,9 @@ Request ports and credits
 A request is transferred at every rising edge at which ``reqN_valid`` is high. Each port has its own credit
 counter, which is cleared in reset, incremented by each edge at which ``reqN_credit`` is high, and
 decremented by each request. The block never issues a request on a port whose counter is zero, and issues
-at most one request a cycle on each port. The counter holds up to 31 credits, and the L2 must not grant
-more than that.
+at most one request a cycle on each port. A credit sampled at edge E can admit a request whose
+``reqN_valid`` is high from edge E+2. The counter holds up to 31 credits, and the L2 must not grant more
+than that.
 
 The port is chosen by the line address: a request for a line with address bit 6 clear leaves on port 0, one
 with bit 6 set on port 1. This follows the L2's bank interleave, and keeps the two filter banks apart.
@@ -283,9 +285,11 @@ written descriptor.
 
 A packet that rewrites a descriptor in use does not change work that has already started. A context keeps
 the index-array fields (``index_base``, ``index_bound``, ``elem64``, ``pc_hash``, ``distance``) that it
-read when it was armed. Every tracker entry reads the rest of its descriptor when it is allocated, the
-context's own level-0 lines included, and keeps those fields until it is served. A rewrite therefore
-applies to every index line asked for after it, and to every later arming. An invalidated descriptor is no
+read when it was armed. Every tracker entry reads the rest of its descriptor in the first cycle after its
+allocation in which no packet and no detector write holds the table, the context's own level-0 lines
+included, and keeps those fields until it is served. A rewrite therefore applies to every index line asked
+for after it, and to every later arming. A line asked for in the few cycles before the packet, or while
+packets arrive on consecutive cycles, can take either version. An invalidated descriptor is no
 longer armed or followed to a next level, but a context that is already running on it goes on, since its
 row is unchanged. Software that changes a context's index array arms the context again.
 
@@ -312,6 +316,11 @@ the last one asked for, so the rest of a line is asked for in a later request on
 passed it. Elements of one line go in one index-line request at level 0, whose bitmap has a bit for each element
 asked for. A context whose request finds the tracker busy or full waits, and loses nothing.
 
+Count the edge that samples an arm or disarm packet as edge 0. The context handles a load sampled at edge 0
+or earlier as it stood before the packet, drops the loads sampled at edges 1 and 2, and takes the loads
+sampled from edge 3 on under the new arming, or not at all after a disarm. A learned arming drops its
+context's loads in the same way, around the cycle of the detector's write, which the ports do not show.
+
 Tracker and fills
 -----------------
 
@@ -321,11 +330,13 @@ ranged pair that straddles two lines. A 64-bit element is asked for by the bit o
 
 A new index-line request for a line, descriptor and level that an entry already holds is merged into that
 entry (its bitmap bits are added) and sends nothing. Otherwise it takes a free entry, and its request goes
-to the port. With no free entry, the request waits. An entry that is not filled within 1024 cycles of its
-request is freed, and a fill that comes later finds no entry and is ignored.
+to the port. With no free entry, the request waits. Counting the edge at which the L2 takes the request as
+edge 0, a fill sampled up to edge 1,021 serves the entry. At edge 1,022 the entry is freed, so a later
+fill finds no entry and is ignored.
 
-A fill of kind 0 or 1 is compared with every entry in the cycle after it is sampled. Every entry with the
-same line address is served by that fill, and freed. The line is kept in the line buffer until each
+An entry waits for its fill from its allocation on, which comes before its request reaches the port. A
+fill of kind 0 or 1 is compared with every waiting entry in the cycle after it is sampled. Every entry with
+the same line address is served by that fill, and freed. The line is kept in the line buffer until each
 served entry has been extracted. Entries with the same line but other descriptors or levels are each
 served, so two descriptors over one index array both see the line. The entry with the lowest number is
 served first. A fill that matches no entry is ignored, so a second fill of the same line after the first
@@ -393,6 +404,167 @@ It writes descriptors 60 to 63 and arms contexts 12 to 15 in turn, each context 
 writes another descriptor or arms another context. Where several shifts confirm in one pairing, the lowest wins. Learning samples the traffic: it takes one pairing every two cycles, so a load
 with ``n`` misses in its window keeps it busy for at most ``2n`` cycles, a load with an empty window does
 not make it busy, a load that arrives while the detector is busy is not paired, and it never holds any port
-back. The learned context is armed within 8 cycles of the confirming pairing, one cycle later for each
+back. Where loads of several cores qualify in one cycle, the lowest port's load is paired and the others are
+not. A pairing uses the page size and the learned distance that the control register holds when its load
+is taken. The learned context is armed within 8 cycles of the confirming pairing, one cycle later for each
 configuration packet that arrives in that time (two for an arm or disarm). Software that
 uses learning keeps to descriptors 0 to 59 and contexts 0 to 11.
+
+Meeting points
+--------------
+
+The table gives the outcome wherever two transfers, or two units acting for them, meet on one line, entry,
+descriptor, context, port or counter, or says that their order is free. Edges are counted as in the
+sections above. The last column names the bench run (``+test=...``), the phase as the bench prints it
+(``phase N checked``) and the check in ``tb/bulkhead_ipf_tb.sv`` that shows the outcome. The phase check
+compares the requests of a phase with the model's: every expected line at least its minimum number of
+times, none beyond its maximum, and no request that the model does not give. Where no phase sets the
+meeting up, the entry says so, and the miss is listed under the open points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - meeting point
+     - outcome
+     - bench
+   * - a fill compared in the cycle in which an entry for its line is allocated
+     - The fill does not serve the new entry, which waits for a later fill. A fill sampled after the
+       allocation serves the entry even when its request has not left yet. The request is sent all the
+       same, and the L2's return of it finds no entry and is ignored
+     - ``config`` phase 9 (a demand fill of one index line at each of the 14 edges from its load on),
+       phase check: every leaf of the line exactly once
+   * - one fill and several entries of its line
+     - Every entry of the line (other descriptors or levels) is served from one line-buffer slot, the
+       lowest entry first, and that entry gives the head group
+     - ``config`` phase 3 (three descriptors and two levels on one line), ``chain`` phase 2,
+       ``edges`` phase 3 (other fills on the next cycles), phase check
+   * - a request merged into an entry in the cycle in which the entry's fill is compared
+     - The merged bitmap bits are served by that fill with the rest
+     - none
+   * - a fill at the timeout of its entry
+     - A fill sampled at edge 1,021 after the L2 took the request, the entry's last cycle, serves it. One
+       sampled at edge 1,022 finds no entry and is ignored
+     - ``config`` phase 10 (fills held to edges 1,021 and 1,022), phase check: the first line's leaves
+       are expected and any leaf of the second is unexpected. ``config`` phase 4 (sixteen timeouts)
+   * - a request for the line, descriptor and level of an entry in that entry's last cycle
+     - The entry takes no merge, so the request takes a new entry and is sent again
+     - none
+   * - a fill while its entry's descriptor read is held back
+     - The entry is served and the line kept. Extraction starts when the read lands, and the fill bound
+       does not hold for it
+     - ``config`` phase 7 (a fill during 60 packets on consecutive cycles), phase check
+   * - two index-line requests for one line, descriptor and level
+     - They share one entry and one request while the entry waits. Once it is served, a new request takes
+       a new entry and is sent again
+     - ``single`` phase 5 (the rest of a line asked for while the line is out), ``chain`` phase 1 (an
+       edge line shared by two rows), phase check. The check allows one request for each, so it shows
+       that nothing is lost, not that the two merged
+   * - context, extraction and walk requests for the tracker in one cycle
+     - The extraction's request is taken first, then the walk's. The context's waits, and nothing is lost
+     - ``chain`` phases 0 to 5, ``mix_1`` phase 0, phase check
+   * - a new line's head group and an older line at the lanes
+     - The head group takes the lanes, and the older line resumes in the next cycle
+     - ``fills`` phases 2, 3, 5 and 6 and ``filter`` phases 4 and 5, each fill timed against edge 10
+   * - a line-buffer write and a drain read in one cycle
+     - The fill's write takes all eight banks and the read waits a cycle. A fill is written only to a free
+       slot and read only from a slot that a served entry holds, and a slot given back is free from the
+       next edge, so a write and a read never meet on one row
+     - ``workload`` phase 0 and ``fills`` phase 0 (fills on consecutive cycles while lines drain), phase
+       check: a wrong row gives unexpected requests
+   * - two request ports and one line
+     - Bit 6 of the line address picks the port, so a line always leaves on the same port and the ports
+       never ask for one line
+     - every run: the port of each request against its bit 6
+   * - an index-line request and a leaf prefetch of one line
+     - Both leave on the line's port, in either order. The filter holds only leaves, so neither drops the
+       other
+     - none
+   * - two leaf prefetches of one line at a port
+     - Equal lines in one group are merged. A leaf is judged against the window as it stands in the cycle
+       after its lookup, which holds the leaf issued just before it, so of two equal leaves on consecutive
+       cycles the second is dropped
+     - ``filter`` phase 0 (a repeat-heavy stream), and in every run the window check: no leaf leaves a
+       port while among its last 16 leaf lines
+   * - a history insert and a lookup on one filter bank
+     - The lookup takes the bank. The insert waits in the queue of four and takes a cycle without a
+       lookup, and a full queue drops its oldest line. The queue holds the port's newest issues, which the
+       window also holds, so a lookup need not search it
+     - ``filter`` phases 0 to 2, the window check, and ``FIGURE filter_leaf_drops`` and
+       ``filter_repeats_issued``
+   * - an epoch turn and a history access in one cycle
+     - The row bits of the parity that begins are cleared at the turn's edge, before a lookup of that
+       cycle is judged, so such a row no longer hits. An insert in an epoch's last cycle is recorded in
+       that epoch, and can hit through the next
+     - ``filter`` phases 1 and 2 and ``edges`` phases 5 and 6 show the history across epochs. No phase
+       puts an access at the turn's edge
+   * - a packet and a tracker read of one descriptor
+     - The packet takes the table first and the read waits, so the packet reaches an entry whose read had
+       not landed, even when the entry was allocated first. Seen from the ports the order is free for
+       lines asked for in the few cycles before the packet
+     - ``config`` phase 1 (a rewrite 10 edges after the request does not reach it), ``config`` phase 6
+       (rewrites under running contexts), phase check. No phase holds back the read of the descriptor
+       being rewritten
+   * - packets on consecutive cycles
+     - They take effect in the order in which they arrive. An arm in the cycle after a write of its
+       descriptor arms from the written descriptor
+     - ``config`` phase 0, ``config`` phase 6 (a write of descriptor 18 and an arm from it on the next
+       cycle), phase check
+   * - a packet and a detector write to one descriptor (60 to 63) or one context (12 to 15)
+     - The packet goes first. The detector holds its write and arming while a packet is in the table stage
+       or an arm or disarm is under way, so its write lands after every packet that arrived before it and
+       its version stays. A later packet overwrites it
+     - none
+   * - an arm or disarm packet and a load on the context's core
+     - As given under Contexts: edges 0 and before the old state, edges 1 and 2 dropped, edge 3 on the new
+       arming
+     - none. The model keeps loads of the old and the new PC hash at least five edges after such a packet
+   * - a control packet and a load for the detector
+     - A load is judged against the control register as it stands when the load is taken, within the 4
+       cycles of the packet rule
+     - none at the packet's edge. ``learn`` phase 2 changes the register between pairings
+   * - loads of several cores for the detector in one cycle
+     - The lowest port's load is paired, the others are not
+     - none. The model rejects such stimulus
+   * - a miss and a load of one core in one cycle
+     - The miss is not in that load's window
+     - none. The model keeps each miss three edges ahead of the load
+   * - a miss and a fill of one line
+     - They do not meet. Misses go only to the detector's windows, and the tracker and the line buffer see
+       only fills
+     - ``config`` phase 9 (a miss of the index line with each demand fill, learning off), phase check
+   * - a credit and a request at one edge
+     - The counter is raised by the credit and lowered by the request at the same edge, and keeps its value
+     - ``workload`` phase 0 and ``mix_1`` phase 0 (three credits a port), and in every run the credit
+       check (no request without a credit by the bench's own count) and the L2 queue check
+   * - a credit and a reset edge
+     - A credit at an edge at which ``rst_n`` is low is not counted. One at the first edge at which
+       ``rst_n`` is high is counted
+     - ``reset`` phases 1, 3 and 4, whose L2 grants from the second edge at which ``rst_n`` is high. No
+       phase returns a credit at the first
+   * - a reset in mid-traffic
+     - As given under Reset. A request in the output register at the first low edge is taken, everything
+       sampled at a low edge is ignored, and work in flight is dropped
+     - ``reset`` phases 0 to 4: ``reqN_valid`` low after a reset edge, the L2 queue check, and the phase
+       checks of phases 1, 3 and 4, each with inputs in the first cycle after the reset
+
+Open points
+-----------
+
+These meeting points have no bench phase: a merge in the cycle of its entry's fill, a request for an entry
+in its last cycle, an index-line request and a leaf of one line, an access at an epoch turn, a held-back
+read of the descriptor that a packet rewrites, a packet and a detector write to one descriptor or context,
+an arm or disarm packet against a load of its context, a control packet against a load, loads of several
+cores for the detector in one cycle, a miss and a load in one cycle, and a credit at the first edge after
+a reset. Their outcomes above come from the RTL.
+
+Weaknesses of the RTL as it stands:
+
+- An entry's age runs while its descriptor read is held back, but the entry times out only once the read
+  has landed. When packets or detector writes hold the table for more than 1,021 cycles after a request,
+  the age wraps, and the entry stays another 1,024 cycles before it is freed.
+- Packets on every cycle hold back the tracker's descriptor reads and the detector's writes with no limit.
+  Lines served meanwhile wait, the fill bound does not hold for them, and learning stops.
+- A fill that serves an entry before its request leaves does not stop the request, so the L2 fetches the
+  line again and its return is ignored. A demand fill in the cycle of the allocation is not used, and the
+  entry waits for its own return.

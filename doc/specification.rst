@@ -690,7 +690,9 @@ take under 40 s (about 6 s on the RTL).
        between groups with a single leaf on the port
    * - ``+test=config``
      - every packet operation, packets on consecutive cycles, an unknown operation, arming from an invalid
-       descriptor, a descriptor rewritten while in use, the control register
+       descriptor, a descriptor rewritten while in use, the control register, a demand fill of an index
+       line on every cycle around its entry's allocation, and fills at the last and the first late edge of
+       an entry's timeout
    * - ``+test=mix +seed=1``
      - random descriptors and chains with few credits and L2 returns out of order
    * - ``+test=edges``
