@@ -30,11 +30,12 @@ follow later netlists.
    * - run 36, for comparison
      - die 174.528 x 276.750 um with a ring of 2.16 um on every side
 
-The abstract obstructs every layer that the block uses over the whole outline, M1 to M9 (the LEF is
-written with ``write_abstract_lef -bloat_occupied_layers``), so the top places and routes nothing inside
-it. The pins are on horizontal layers (M4 and M6) along a vertical edge, so a copy must keep its long side
-vertical. It may be mirrored about the vertical axis to face an L2 controller on its left. A mirror about
-the horizontal axis reverses the bit order from the bottom, and the L2 side must then follow it.
+The abstract obstructs every layer that the block uses over the whole outline, M1 to M9 (the LEF is written
+with ``write_abstract_lef -bloat_occupied_layers``), so the top places and routes nothing inside it. The
+pins are on horizontal layers (M4 and M6) along a vertical edge, so a copy must keep its long side vertical.
+It may be mirrored about the vertical axis, which moves the pins to the right edge for an L2 controller on
+that side. A mirror about the horizontal axis reverses the bit order from the bottom, and the L2 side must
+then follow it.
 
 Pins
 ----
