@@ -189,6 +189,49 @@ the RTL. ``+test=fills`` times this case behind two and behind three repeats, on
 Copies of the case with zero and one repeat, run by hand and not kept, gave edges 8 and 9, so each repeat
 costs one cycle. A ranged head group's further walk lines carry no guard from the history either.
 
+Fill bound change
+-----------------
+
+A change to the filter was proposed to close the fill-to-prefetch bound and was reviewed before any RTL
+was written, by reading the proposal against the requirements, the specification and the RTL, and by
+probe cases on the unchanged RTL. The probes were run by hand and are not kept. The change was not made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Back-to-back fills on one port, which no bench run drove. A repeat followed by a fresh group gives
+       its first request at edge 13, and with a second fresh group 17. Three groups of three repeats and
+       a fresh lane in a row give 19, 15 and 11, because new head leaves go ahead of an older group whose
+       head was dropped late.
+     - serious
+     - Proposed: lanes 0 to 2 of every head group compared with their port's window, the leaf in the
+       filter stage and the group ahead, one stage before the request stage, with 172 copy registers.
+       Not taken, because it needs about 1,110 um2 where the fixed outline leaves about 230 um2 before the
+       starting utilization moves half a point, and the die cannot grow within the die-area goal.
+     - open. The cases go into ``+test=fills``, printed against the bound and counted into
+       ``FIGURE fill_to_prefetch_cycles`` (``signoff/pending``)
+   * - F2
+     - A next-level head group behind newer leaf head groups on its port. The port select ranks ready
+       heads, then head fronts, then index heads, so a next-level group after one leaf group gives edge
+       11, and after three leaf groups edge 21. Alone it gives 9, and with its index line on the other
+       port 9. The proposed change leaves this logic as it is.
+     - serious
+     - None yet. The port's head order has to let an older head group of any kind go first.
+     - open, as F1
+   * - F3
+     - A head group in which every lane on a port is a window repeat has no surviving leaf, so no
+       request can be traced back to its fill. The interface does not bound that case.
+     - minor
+     - None yet. The interface should state that such a fill gives no request.
+     - not shown by a bench run
+
 Vt plan change
 --------------
 

@@ -95,6 +95,7 @@ on the placed database, and runs the four-state reset check. `.ci/run` calls it.
 | `make route` | global route, slew repair and two rounds of hold chains on global-route parasitics, each with an incremental global route, one pass of detailed route, then fillers (no decaps: see `flow/detail_route.tcl`) |
 | `make final` | net names, extracted parasitics, DEF, netlists, abstract LEF and the GDS |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, netlist, SPEF, SDC, aged and fresh Liberty, pin order, clock-layer report |
+| `make setup` | installs `libjemalloc2` for the detailed router when it is missing |
 | `make cases` | rewrites the bench cases in `tests/cases/` from the reference model |
 | `make xprop` | four-state Icarus run: no control output is unknown after reset |
 | `make vt-share` | SLVT share of the placed cells |
@@ -111,9 +112,11 @@ in place of an AND2 in the netlist) and passes only when the script fails.
 
 Tools needed: the machine's `signoff` command (the project's sign-off: only `SIGNOFF PASS` signs the
 block off), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3, with the
-ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Build output goes to `build/`. Detailed
-routing held 42 to 48 GB in runs 15 and 17, with up to 24 GB more in swap in later passes, so the machine
-needs about 70 GB of memory and swap together.
+ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `libjemalloc2`, which `make setup`
+installs. Build output goes to `build/`. The detailed router runs under jemalloc, which returns each
+batch of routed tiles to the system when the batch ends; under glibc's allocator run 36's first pass
+held 46 GB, and under jemalloc a batch peaks at about 29 GB (runs/router_memory.rst). The flow is meant to
+run on 48 GB without swap.
 
 ## Layout of the repository
 
