@@ -1298,6 +1298,81 @@ def case_fills():
             else:
                 case.report_latency({(d.index_base >> 6) + 1})
             case.check()
+
+    # Fills on consecutive cycles whose head groups share one port, first on port 0 and then mirrored on
+    # port 1. A head leaf dropped by the window leaves its group's next leaf behind every later head group
+    # and its further leaves, so the earlier fill loses a port cycle to each leaf that passes it. A
+    # next-level head group's index-line request waits in the same way behind the leaf head groups that
+    # follow it. These fills miss the bound, so they are reported against it like the three-repeat groups.
+    target = region(16)
+    pools = [rng.sample(range(port, span // 64, 2), 48) for port in (0, 1)]
+    slots = iter(range(10, 60))
+    regions = iter(range(18, 60))
+    level_one_lines = [iter(range(port, 64, 2)) for port in (0, 1)]
+
+    def armed(values, context, target_base, **fields):
+        slot = next(slots)
+        d = descriptor(region(next(regions)), len(values), target_base, span, shift=2, pc_hash=0x1C0 + slot,
+                       **fields)
+        case.memory.write_array(d.index_base, values, 4)
+        return d, [packet_write(slot, d), packet_arm(context, slot, 0)]
+
+    # Level-1 array of the next-level head groups, never armed
+    level_one_slot = next(slots)
+    level_one = descriptor(region(17), 4096, target, span, shift=2)
+    case.packets(packet_write(level_one_slot, level_one))
+
+    for port in (0, 1):
+
+        # Leaf head groups, r a window repeat and f a fresh leaf
+        for groups in (("rf", "ffff"), ("rf", "ffff", "ffff"), ("rrrf", "rrrf", "rrrf")):
+            repeats = [pools[port].pop() for _ in range(sum(group.count("r") for group in groups))]
+            case.next_phase()
+            case.batch(1)
+            values = [0] * 16 + [index_of(line) for line in repeats] + dropped[:16 - len(repeats)]
+            issued, setup = armed(values, 10, target, distance=16)
+            case.packets(*setup)
+            case.observe(0, issued.pc_hash, issued.element_addr(15))
+            case.step(1)
+            case.check()
+
+            case.next_phase()
+            case.batch(len(groups))
+            values = [0] * 16
+            for group in groups:
+                lanes = [index_of(repeats.pop(0) if kind == "r" else pools[port].pop()) for kind in group]
+                values += lanes + dropped[:16 - len(lanes)]
+            burst, setup = armed(values, 11, target, distance=16 * len(groups))
+            case.packets(*setup)
+            case.observe(0, burst.pc_hash, burst.element_addr(15))
+            case.step(1)
+            case.report_latency({(burst.index_base >> 6) + 1 + k for k in range(len(groups))})
+            case.check()
+
+        # Next-level head group N beside leaf head groups L of four fresh leaves, one context a fill
+        for order in ("LN", "NLLL"):
+            case.next_phase()
+            case.batch(len(order))
+            heads = []
+            setup = []
+            for context, kind in enumerate(order, start=10):
+                if kind == "L":
+                    values = [0] * 16 + [index_of(pools[port].pop()) for _ in range(4)] + dropped[:12]
+                    d, packets = armed(values, context, target, distance=16)
+                else:
+                    element = 16 * next(level_one_lines[port])
+                    case.memory.write_array(level_one.element_addr(element), [index_of(pools[port].pop())], 4)
+                    values = [0] * 16 + [element] + dropped[:15]
+                    d, packets = armed(values, context, level_one.index_base, distance=16, next_valid=True,
+                                       next=level_one_slot)
+                heads.append(d)
+                setup += packets
+            case.packets(*setup)
+            for d in heads:
+                case.observe(0, d.pc_hash, d.element_addr(15))
+                case.step(1)
+            case.report_latency({(d.index_base >> 6) + 1 for d in heads})
+            case.check()
     return case
 
 
