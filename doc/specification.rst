@@ -256,6 +256,15 @@ nothing of the group survives on the other port, each repeat delays its first su
 cycle. Behind two repeats that leaf reaches the output register at edge 10, the bound itself, and behind
 three at edge 11, one past it. The three-repeat case is open.
 
+Fills on consecutive cycles make this worse. A new head group goes ahead of the leaves that older head
+groups left at the front of the leaf queue, so a group whose head leaf the window dropped waits behind
+every later head group on its port and loses a port cycle to each of their leaves. The port select also
+takes head leaves and the front of the leaf queue before a next-level head group's index-line request, so
+that request waits behind the leaf head groups that follow it. The testbench measures up to 19 cycles for
+the first case and 21 for the second, and both are open. A head group whose leaves on its port are all
+window repeats has no surviving request, so the bound, as the interface states it, does not apply to its
+fill.
+
 Learning
 --------
 
@@ -681,9 +690,12 @@ take under 40 s (about 6 s on the RTL).
    * - ``+test=fills``
      - back-to-back fills at full port load, one fill serving several entries, unmatched fills, one port
        without credits while the other keeps fetching index lines, and head groups on each port whose
-       first two leaves the window drops, held to the fill bound. Head groups behind three such leaves
-       are timed and printed against the bound without failing the run, and their edge of 11 sets the
-       run's ``FIGURE fill_to_prefetch_cycles``
+       first two leaves the window drops, held to the fill bound. Timed and printed against the bound
+       without failing the run, on each port: head groups behind three such leaves (edge 11), and fills
+       on consecutive cycles whose head groups share the port. These are a group led by one repeat and
+       passed by one or two groups of four fresh leaves (13 and 17), three groups of three repeats and a
+       fresh leaf (19, 15 and 11), and a next-level head group after one leaf head group (11) and ahead
+       of three (21). The last sets the run's ``FIGURE fill_to_prefetch_cycles``
    * - ``+test=filter``
      - a repeat-heavy leaf stream that holds the exact window guarantee, the merge within a group, the
        SRAM history across epochs, the insert drop rate, and head groups whose first three leaves are in
@@ -704,9 +716,9 @@ take under 40 s (about 6 s on the RTL).
 
 Every run that drives fills prints ``FIGURE fill_to_prefetch_cycles`` with the largest latency that it saw.
 The goals are at least 1,800 requests per kcycle in the workload and at most 10 cycles in every run.
-A bounded fill that misses the bound fails its run, except in the three-repeat groups of ``+test=fills``.
-Those are judged by the goal alone, because the mutant and gate-level checks need every run to pass. Their
-figure of 11 fails the goal, and the miss is listed in ``signoff/pending``.
+A bounded fill that misses the bound fails its run, except for the fills of ``+test=fills`` that are
+printed against it. Those are judged by the goal alone, because the mutant and gate-level checks need every
+run to pass. Their figure of 21 fails the goal, and the miss is listed in ``signoff/pending``.
 
 Mutants and coverage run in CI. Gate-level simulation repeats
 every run on the synthesized and on the final netlist, from random starts and from all ones, which shows
