@@ -189,6 +189,11 @@ the RTL. ``+test=fills`` times this case behind two and behind three repeats, on
 Copies of the case with zero and one repeat, run by hand and not kept, gave edges 8 and 9, so each repeat
 costs one cycle. A ranged head group's further walk lines carry no guard from the history either.
 
+Fills on consecutive cycles, added to ``+test=fills`` later and printed against the bound in the same way,
+miss it further. A head group led by a repeat is passed by the head groups of later fills on its port and
+by their further leaves (up to edge 19), and a next-level head group's index-line request waits behind the
+leaf head groups that follow it (edge 21). The run's figure is now 21.
+
 Vt plan change
 --------------
 

@@ -25,7 +25,7 @@ every 4 um, on the edges of the router's work regions after its single pass (run
 | static IR drop | within 2% per rail | VDD 1.56% (11.0 mV), VSS 1.64% (11.5 mV), sign-off `ir` | run 36 |
 | clock wire above the leaf level | M6 and M7 only | 23,363.5 um off M6 and M7 on 1,644 of 3,710 trunk nets, against 29,563.0 um on them (`make clock-layers`), most of it on leaf nets that also drive a dummy load of the tree builder | run 36; run 37, a trial that removes those loads, took the off-layer clock guides at global route from 35,197 um to 2,147 um; its route was stopped before a figure on wire |
 | throughput (`FIGURE requests_per_kcycle`) | at least 1,800 | 1,897 | sign-off's bench check in run 36's sign-off run |
-| fill to first prefetch (`FIGURE fill_to_prefetch_cycles`) | at most 10 cycles | 11 cycles, from the head groups behind three window repeats in `+test=fills`, which the bench times and prints against the bound. Sign-off's goal `bench_max_fill_to_prefetch_cycles` fails on 11 and is listed in `signoff/pending`. Behind two repeats 10 cycles, in every other run 8. A trial that merges the lanes with the window (run 38) gives 8 in every run but reads -114.4 ps at placement, and is not taken | bench; runs/fill_repeat_trial.rst |
+| fill to first prefetch (`FIGURE fill_to_prefetch_cycles`) | at most 10 cycles | 21 cycles in `+test=fills`, from a next-level head group followed on the next cycles by three leaf head groups on its port. Head groups led by window repeats and passed by later fills give up to 19, one head group alone behind three repeats 11, and every other run 8. The bench prints these fills against the bound, and sign-off's goal `bench_max_fill_to_prefetch_cycles` fails on 21 and is listed in `signoff/pending`. A trial that merges the lanes with the window (run 38) reads -114.4 ps at placement, and is not taken. On this bench it gives 8 on every leaf head group but still 21 on the next-level case | sign-off's bench check on `bc7032c`; runs/fill_repeat_trial.rst |
 | size | about 50,000 cells (estimate) | 130,015 cells after synthesis at `LANES` = 4, which the sign-off size check passes against the planned 100,000 (at most 1.5 times); 181,501 cells on the tree, 15,432 of them hold cells, and 559 more hold cells at global route | runs/runs.rst, run 36 |
 
 Sign-off figures come from run 36: the RTL with the filter change after freeze (commits `7bf78aa` and
