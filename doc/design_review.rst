@@ -220,7 +220,7 @@ probe cases on the unchanged RTL. The probes were run by hand and are not kept. 
        filter stage and the group ahead, one stage before the request stage, with 172 copy registers.
        Not taken, because it needs about 1,110 um2 where the fixed outline leaves about 230 um2 before the
        starting utilization moves half a point, and the die cannot grow within the die-area goal.
-     - open. The cases go into ``+test=fills``, printed against the bound and counted into
+     - open. ``+test=fills`` phases 8 to 12 and 16 to 20, printed against the bound and counted into
        ``FIGURE fill_to_prefetch_cycles`` (``signoff/pending``)
    * - F2
      - A next-level head group behind newer leaf head groups on its port. The port select ranks ready
@@ -229,7 +229,7 @@ probe cases on the unchanged RTL. The probes were run by hand and are not kept. 
        port 9. The proposed change leaves this logic as it is.
      - serious
      - None yet. The port's head order has to let an older head group of any kind go first.
-     - open, as F1
+     - open. ``+test=fills`` phases 13, 14, 21 and 22, as F1
    * - F3
      - A head group in which every lane on a port is a window repeat has no surviving leaf, so no
        request can be traced back to its fill. The interface does not bound that case.
