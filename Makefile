@@ -280,26 +280,125 @@ $(OUT)/final.gds: $(OUT)/final.odb $(OUT)/klayout.lyt
 		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/final_gds.log 2>&1
 
 # HAND-OFF VIEWS
-# GDS, abstract, netlist, SPEF, SDC, the aged and fresh timing models, the pin order and the clock-layer
-# report.
+# Every view is taken from the routed database and its extraction. Each timing model is written in an
+# openroad session that holds its own corner only. RUN names the run of the database in the manifest
+# and the models' headers: make handoff RUN=39.
 HANDOFF := build/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_DATABASE := $(OUT)/final.odb
+HANDOFF_SPEF := $(OUT)/final.spef
+HANDOFF_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+HANDOFF_PYTHON := openroad -python -no_splash -threads 4 -exit
+TYPICAL_LIBS := $(call libs,TT,R $(VT_REPAIR))
+MODEL_VIEWS := SS_aged TT_fresh FF_fresh
+MODEL_LIBS_SS_aged := $(SLOW_LIBS)
+MODEL_LIBS_TT_fresh := $(TYPICAL_LIBS)
+MODEL_LIBS_FF_fresh := $(FAST_LIBS)
+MODEL_ROLE_SS_aged := slow
+MODEL_ROLE_TT_fresh := typical
+MODEL_ROLE_FF_fresh := fast
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/bulkhead_ipf,.gds .lef .v _lvs.v _func.sdc _shift.sdc _pins.txt \
+	$(foreach corner,SS TT FF,_$(corner).spef) $(foreach view,$(MODEL_VIEWS),_$(view).lib _$(view)_early.lib))
+HANDOFF_REPORTS := $(HANDOFF)/pin_order_check.txt $(HANDOFF)/clock_layers.txt \
+	$(foreach view,$(MODEL_VIEWS),$(HANDOFF)/model_check_$(view).txt)
 
-$(OUT)/bulkhead_ipf_aged.lib: $(OUT)/final.odb flow/timing_model.tcl $(SLOW_LIBS)
-	MODEL_CORNER=aged MODEL_LIBS="$(SLOW_LIBS)" $(OPENROAD) -log $(LOGS)/model_aged.log flow/timing_model.tcl > /dev/null
+export HANDOFF HANDOFF_DATABASE HANDOFF_SPEF
 
-$(OUT)/bulkhead_ipf_fresh.lib: $(OUT)/final.odb flow/timing_model.tcl $(FAST_LIBS)
-	MODEL_CORNER=fresh MODEL_LIBS="$(FAST_LIBS)" $(OPENROAD) -log $(LOGS)/model_fresh.log flow/timing_model.tcl > /dev/null
+$(HANDOFF)/provenance.txt: FORCE
+	@test -n "$(RUN)" || { echo "name the run of $(HANDOFF_DATABASE): make handoff RUN=N"; exit 1; }
+	@mkdir -p $(@D)
+	@echo "run $(RUN), commit $$(git describe --always --dirty --abbrev=7)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# LAYOUT, ABSTRACT AND PARASITICS
+# The kit has one set of extraction rules, so the three corners' SPEF files are the same extraction.
+$(HANDOFF)/bulkhead_ipf.gds: $(OUT)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/bulkhead_ipf.lef: $(HANDOFF_DATABASE)
+	@mkdir -p $(@D)
+	cp $(OUT)/final.lef $@
+
+$(HANDOFF)/bulkhead_ipf_SS.spef: $(HANDOFF_DATABASE) $(HANDOFF_SPEF)
+	@mkdir -p $(@D)
+	cp $(HANDOFF_SPEF) $@
+
+$(HANDOFF)/bulkhead_ipf_TT.spef $(HANDOFF)/bulkhead_ipf_FF.spef: $(HANDOFF)/bulkhead_ipf_SS.spef
+	ln -f $< $@
+
+# CONSTRAINTS AND NETLISTS
+$(HANDOFF)/bulkhead_ipf_func.sdc $(HANDOFF)/bulkhead_ipf.v $(HANDOFF)/bulkhead_ipf_lvs.v &: $(HANDOFF_DATABASE) \
+		$(HANDOFF_SPEF) flow/handoff_views.tcl $(SDC) $(SLOW_LIBS)
+	@mkdir -p $(HANDOFF_WORK)
+	HANDOFF_MODE=func $(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/views_func.log flow/handoff_views.tcl > /dev/null
+
+$(HANDOFF)/bulkhead_ipf_shift.sdc: $(HANDOFF_DATABASE) $(HANDOFF_SPEF) flow/handoff_views.tcl $(SDC) $(SLOW_LIBS)
+	@mkdir -p $(HANDOFF_WORK)
+	HANDOFF_MODE=shift $(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/views_shift.log flow/handoff_views.tcl > /dev/null
+
+# TIMING MODELS
+# write_timing_model leaves the derates out, so its values are replaced by the derated figures of the
+# same session (flow/timing_model.tcl). The late view times setup and the early view hold.
+$(HANDOFF_WORK)/tool_%.lib $(HANDOFF_WORK)/figures_%.tsv $(HANDOFF_WORK)/latency_%.txt: $(HANDOFF_DATABASE) $(HANDOFF_SPEF) \
+		flow/timing_model.tcl $(SDC) $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)
+	@mkdir -p $(HANDOFF_WORK)
+	MODEL_CORNER=$* MODEL_ROLE=$(MODEL_ROLE_$*) MODEL_LIBS="$(MODEL_LIBS_$*)" MODEL_DIR=$(HANDOFF_WORK) \
+		$(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/model_$*.log flow/timing_model.tcl > /dev/null
+
+# Each model is read back by OpenSTA in a wrapper, with the flat arrivals and required times on its
+# ports (flow/model_check.tcl). openroad links no netlist without a technology.
+$(HANDOFF_WORK)/check_tool_%.tsv: $(HANDOFF_WORK)/tool_%.lib flow/model_wrapper.py flow/model_check.tcl
+	$(PYTHON) flow/model_wrapper.py $< $(HANDOFF_WORK)/wrapper_tool_$*.v
+	CHECK_MODEL=$< CHECK_WRAPPER=$(HANDOFF_WORK)/wrapper_tool_$*.v CHECK_FIGURES=$(HANDOFF_WORK)/figures_$*.tsv \
+		CHECK_OUT=$@ sta -no_init -no_splash -exit flow/model_check.tcl > $(HANDOFF_WORK)/check_tool_$*.log
+
+MODEL_INPUTS = $(addprefix $(HANDOFF_WORK)/,tool_$*.lib figures_$*.tsv check_tool_$*.tsv latency_$*.txt)
+.PRECIOUS: $(HANDOFF_WORK)/tool_%.lib $(HANDOFF_WORK)/figures_%.tsv $(HANDOFF_WORK)/latency_%.txt $(HANDOFF_WORK)/check_tool_%.tsv
+
+$(HANDOFF)/bulkhead_ipf_%.lib: $(HANDOFF_WORK)/check_tool_%.tsv flow/timing_model_derate.py $(HANDOFF)/provenance.txt
+	$(PYTHON) flow/timing_model_derate.py $(MODEL_INPUTS) $@ --library bulkhead_ipf_$* \
+		--comment "$$(cat $(HANDOFF)/provenance.txt), $* late view, flow/timing_model.tcl"
+
+$(HANDOFF)/bulkhead_ipf_%_early.lib: $(HANDOFF_WORK)/check_tool_%.tsv flow/timing_model_derate.py $(HANDOFF)/provenance.txt
+	$(PYTHON) flow/timing_model_derate.py $(MODEL_INPUTS) $@ --library bulkhead_ipf_$*_early --early \
+		--comment "$$(cat $(HANDOFF)/provenance.txt), $* early view, flow/timing_model.tcl"
+
+$(HANDOFF)/model_check_%.txt: $(HANDOFF)/bulkhead_ipf_%.lib $(HANDOFF)/bulkhead_ipf_%_early.lib flow/model_wrapper.py \
+		flow/model_check.tcl scripts/model_check.py
+	$(PYTHON) flow/model_wrapper.py $< $(HANDOFF_WORK)/wrapper_$*.v
+	CHECK_MODEL=$< CHECK_EARLY_MODEL=$(HANDOFF)/bulkhead_ipf_$*_early.lib CHECK_WRAPPER=$(HANDOFF_WORK)/wrapper_$*.v \
+		CHECK_FIGURES=$(HANDOFF_WORK)/figures_$*.tsv CHECK_OUT=$(HANDOFF_WORK)/check_$*.tsv \
+		sta -no_init -no_splash -exit flow/model_check.tcl > $(HANDOFF_WORK)/check_$*.log
+	$(PYTHON) scripts/model_check.py $(HANDOFF_WORK)/figures_$*.tsv $(HANDOFF_WORK)/check_$*.tsv \
+		$(HANDOFF_WORK)/check_tool_$*.tsv $@ --corner $* > /dev/null
+
+# PIN ORDER AND CLOCK LAYERS
+$(HANDOFF)/bulkhead_ipf_pins.txt: $(HANDOFF_DATABASE) flow/pin_order.py flow/pin_order.txt
+	@mkdir -p $(@D)
+	$(HANDOFF_PYTHON) flow/pin_order.py $< flow/pin_order.txt $@
+
+$(HANDOFF)/pin_order_check.txt: $(HANDOFF)/bulkhead_ipf_pins.txt $(HANDOFF)/bulkhead_ipf.lef scripts/pin_order_lef.py
+	$(PYTHON) scripts/pin_order_lef.py $(HANDOFF)/bulkhead_ipf_pins.txt $(HANDOFF)/bulkhead_ipf.lef > $@.new
+	mv $@.new $@
+
+# The report goes with the views whatever its verdict, which the manifest repeats. A run that ends
+# without a verdict line stops the hand-off.
+$(HANDOFF)/clock_layers.txt: $(HANDOFF_DATABASE) scripts/clock_layers.py
+	@mkdir -p $(HANDOFF_WORK)
+	status=0; $(HANDOFF_PYTHON) scripts/clock_layers.py $< $@ > $(HANDOFF_WORK)/clock_layers.log 2>&1 || status=$$?; \
+	if [ $$status = 0 ]; then grep -q "^PASS" $@; else grep -q "^FAIL" $@; fi
+
+# MANIFEST
+$(HANDOFF)/MANIFEST: $(HANDOFF)/provenance.txt $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) scripts/handoff_manifest.py
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF)/provenance.txt $(HANDOFF_DATABASE) > $@.new
+	mv $@.new $@
 
 .PHONY: gds handoff
 gds: $(OUT)/final.gds
 
-handoff: $(OUT)/final.gds $(OUT)/bulkhead_ipf_aged.lib $(OUT)/bulkhead_ipf_fresh.lib
-	@mkdir -p $(HANDOFF)
-	cp $(OUT)/final.gds $(OUT)/final.lef $(OUT)/final.v $(OUT)/final.spef $(HANDOFF)/
-	cp $(OUT)/bulkhead_ipf_aged.lib $(OUT)/bulkhead_ipf_fresh.lib $(HANDOFF)/
-	cp $(SDC) flow/pin_order.txt $(HANDOFF)/
-	$(MAKE) --no-print-directory clock-layers
-	cp $(OUT)/clock_layers.txt $(HANDOFF)/
+handoff: $(HANDOFF)/MANIFEST
+	cat $<
 
 .PHONY: clean-flow
 clean-flow:

@@ -137,3 +137,20 @@ signoff: committed final
 
 committed:
 	@git diff --quiet HEAD -- || { echo "tracked files differ from HEAD: commit them before sign-off"; exit 1; }
+
+# PIN ORDER
+# The hand-off pin order against the pin positions of the hand-off abstract.
+PIN_ORDER := $(HANDOFF)/bulkhead_ipf_pins.txt
+ABSTRACT := $(HANDOFF)/bulkhead_ipf.lef
+
+.PHONY: pin-order pin-order-fails
+pin-order: $(PIN_ORDER) $(ABSTRACT)
+	$(PYTHON) scripts/pin_order_lef.py $(PIN_ORDER) $(ABSTRACT)
+
+# The same file with two neighbouring pins swapped must fail.
+pin-order-fails: $(PIN_ORDER) $(ABSTRACT)
+	@mkdir -p build/pin_order
+	awk 'NR == 6 { held = $$0; next } NR == 7 { print; print held; next } { print }' $(PIN_ORDER) > build/pin_order/swapped.txt
+	if $(PYTHON) scripts/pin_order_lef.py build/pin_order/swapped.txt $(ABSTRACT) > build/pin_order/check.log 2>&1; then \
+		echo "pin_order_lef.py passed a swapped pin pair"; exit 1; fi
+	grep "^FAIL pin order" build/pin_order/check.log
