@@ -94,7 +94,8 @@ on the placed database, and runs the four-state reset check. `.ci/run` calls it.
 | `make cts` | the clock trunk, the tree below its taps and clock gates, the latency balance, the scan chains reordered by leaf clock net (`flow/scan_reorder.py`), slew repair, the SLVT swap of the cells on failing paths (`flow/vt_swap.tcl`; and setup repair of the worst endpoint when `CTS_REPAIR` names it), hold repair by buffer chains (`flow/hold_fix.tcl`) with each corner read under its own derates, and the tree's reports |
 | `make route` | global route, slew repair and two rounds of hold chains on global-route parasitics, each with an incremental global route, one pass of detailed route, then fillers (no decaps: see `flow/detail_route.tcl`) |
 | `make final` | net names, extracted parasitics, DEF, netlists, abstract LEF and the GDS |
-| `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, netlist, SPEF, SDC, aged and fresh Liberty, pin order, clock-layer report |
+| `make handoff RUN=N` | the hand-off views of the routed database in `build/handoff/`, with a `MANIFEST` that names run N, the commit and each file's checksum: GDS, abstract LEF, netlists without and with fillers (`bulkhead_ipf.v`, `bulkhead_ipf_lvs.v`), SPEF for SS, TT and FF, SDC for `func` and `shift`, Liberty models at SS aged and at TT and FF fresh (a late view for setup and an early one for hold, each corner in its own session, `flow/timing_model.tcl`), the pin order with its comparison against the LEF, the clock-layer report, and each model against the flat timing of its corner (`runs/handoff_views.rst`) |
+| `make pin-order` | the hand-off pin order (`flow/pin_order.py`, from the routed database) against the pin positions of the hand-off LEF |
 | `make cases` | rewrites the bench cases in `tests/cases/` from the reference model |
 | `make xprop` | four-state Icarus run: no control output is unknown after reset |
 | `make vt-share` | SLVT share of the placed cells |
@@ -106,11 +107,11 @@ on the placed database, and runs the four-state reset check. `.ci/run` calls it.
 | `make signoff` | from a committed tree: the flow to GDS, `signoff run signoff/bulkhead_ipf.toml` and the six scripts above (xprop, scan shift, SLVT share, utilization, clock layers, RTL equivalence) |
 
 Each of the project's scripts has a `-fails` target that feeds it a bad input (no reset, an SLVT limit of
-1%, a swapped pin pair, a cut and a swapped scan chain, doubled cell area, M3 on the clock trunk, an OR2
+1%, a swapped pin pair in the floorplan and in the hand-off pin order, a cut and a swapped scan chain, doubled cell area, M3 on the clock trunk, an OR2
 in place of an AND2 in the netlist) and passes only when the script fails.
 
 Tools needed: the machine's `signoff` command (the project's sign-off: only `SIGNOFF PASS` signs the
-block off), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3, with the
+block off), OpenROAD and its OpenSTA (`sta`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3, with the
 ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Build output goes to `build/`. Detailed
 routing held 42 to 48 GB in runs 15 and 17, with up to 24 GB more in swap in later passes, so the machine
 needs about 70 GB of memory and swap together.
