@@ -106,6 +106,6 @@ SUPPLY_LAYERS = M8 M9
 ROUTE_THREADS = 12
 ROUTE_ALLOCATOR = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 # Passes of the router, counted from 0. Run 15's passes took 39, 67 and 52 minutes and left 59,801,
-# 14,059 and 11,475 violations, so the route stops after four passes and writes each pass's violations
+# 14,059 and 11,475 violations, so the route stops after three passes and writes each pass's violations
 # (5_route_drc.rpt-N.rpt) for the placement fixes that must come before a route that ends.
-DRT_END_ITER = 3
+DRT_END_ITER = 2
