@@ -82,6 +82,11 @@ def centre(inst):
     return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
 
 
+def distance(inst, port):
+    (x, y), box = centre(inst), port.getBBox()
+    return abs(x - (box.xMin() + box.xMax()) // 2) + abs(y - (box.yMin() + box.yMax()) // 2)
+
+
 def links(paths):
     same = 0
     length = 0
@@ -127,17 +132,18 @@ for chain, path in enumerate(old_paths):
         groups.setdefault(clock_net(inst).getId(), []).append(inst)
     order = list(groups.values())
 
-    # A chain must not end on an output register, whose QN net already carries a functional port. The
-    # last group that holds another flop goes to the end with that flop last, so that no group is split.
-    for index in range(len(order) - 1, -1, -1):
-        free = [inst for inst in order[index] if not drives_port(inst)]
-        if free:
-            group = order.pop(index)
-            group.remove(free[-1])
-            order.append(group + [free[-1]])
-            break
-    else:
+    # The last QN drives scan_out, which has an output delay in the functional mode, so the chain ends on
+    # its flop nearest that pin. Its group goes to the end with that flop last, so that no group is split.
+    # A chain must not end on an output register, whose QN net already carries a functional port.
+    free = [inst for inst in path if not drives_port(inst)]
+    if not free:
         sys.exit(f"every flop of chain {chain} drives a port")
+    scan_out = block.findBTerm(f"scan_out[{chain}]")
+    last = min(free, key=lambda inst: (distance(inst, scan_out), inst.getName()))
+    group = next(group for group in order if last in group)
+    order.remove(group)
+    group.remove(last)
+    order.append(group + [last])
     new_paths.append([inst for group in order for inst in group])
 
 # RECONNECT
@@ -215,8 +221,12 @@ while left:
 
 # REPORT
 lines = []
+dbu = block.getDbUnitsPerMicron()
 for chain, path in enumerate(new_paths):
     lines.append(f"chain {chain} flops {len(path)} first {path[0].getName()} last {path[-1].getName()}")
+    before = distance(old_paths[chain][-1], block.findBTerm(f"scan_out[{chain}]")) / dbu
+    after = distance(path[-1], block.findBTerm(f"scan_out[{chain}]")) / dbu
+    print(f"chain {chain} last flop {after:.1f} um from scan_out[{chain}], {before:.1f} um before")
 with open(report_file, "w") as report:
     for line in lines:
         report.write(line + "\n")

@@ -22,9 +22,34 @@ def centre(inst):
     box = inst.getBBox()
     return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
 
+def distance(inst, port):
+    (x, y), box = centre(inst), port.getBBox()
+    return abs(x - (box.xMin() + box.xMax()) // 2) + abs(y - (box.yMin() + box.yMax()) // 2)
+
+# LAST FLOPS
+# In the functional mode scan_out carries an output delay, so the last QN of a chain is a timed path to
+# its pin. Every scan pin sits at the top of the left edge, so each chain ends on a flop taken from
+# beside its own scan_out pin, and the long link up the edge lands on the shift path instead. A chain
+# must not end on an output register, whose QN net already carries a functional port.
+def drives_port(inst):
+    net = inst.findITerm("QN").getNet()
+    return net is not None and bool(list(net.getBTerms()))
+
+free = [inst for inst in flops if not drives_port(inst)]
+last = []
+for chain in range(chains):
+    scan_out = block.findBTerm(f"scan_out[{chain}]")
+    if scan_out is None or not scan_out.getBPins():
+        sys.exit(f"scan_out[{chain}] is not a placed port")
+    taken = {inst.getId() for inst in last}
+    last.append(min((inst for inst in free if inst.getId() not in taken),
+                    key=lambda inst: (distance(inst, scan_out), inst.getName())))
+
 # ORDER BY LOCATION
-# The flops are cut into eight horizontal bands of equal count, one chain each. Within a band the chain runs
-# along an even number of strips, left to right and back, so it starts and ends at the pin edge.
+# The other flops are cut into eight horizontal bands of equal count, one chain each. Within a band the
+# chain runs along an even number of strips, left to right and back, so it starts and ends at the pin edge.
+taken = {inst.getId() for inst in last}
+flops = [inst for inst in flops if inst.getId() not in taken]
 flops.sort(key=lambda inst: (centre(inst)[1], centre(inst)[0], inst.getName()))
 ordered = []
 for chain in range(chains):
@@ -37,13 +62,7 @@ for chain in range(chains):
         members = [inst for inst in band if min(int((centre(inst)[1] - low) / height), strips - 1) == strip]
         members.sort(key=lambda inst: (centre(inst)[0], inst.getName()), reverse=strip % 2 == 1)
         path += members
-    # A chain must not end on an output register, whose QN net already carries a functional port.
-    for index in range(len(path) - 1, -1, -1):
-        net = path[index].findITerm("QN").getNet()
-        if net is None or not list(net.getBTerms()):
-            path.append(path.pop(index))
-            break
-    ordered.append(path)
+    ordered.append(path + [last[chain]])
 
 # STITCH
 def net_of(iterm, name):
