@@ -639,11 +639,15 @@ Scan
 
 The block has full scan in eight chains of equal length on the one clock port. ``scan_en``,
 ``scan_in[7:0]`` and ``scan_out[7:0]`` stand in the RTL, with ``scan_out`` tied low, and are listed as
-inserted in the sign-off configuration. An OpenDB script swaps every flop for SDFH after the floorplan, and
-stitches the chains by location after global placement. Once the clock tree is built, each chain keeps its
-flops but is reordered by leaf clock net, so that most shift paths join two flops of one leaf, which seldom
-need hold buffers. SDFH has only QN, so the chains invert. A chain holds an eighth of the flops, and its
-length is recorded with the first scan netlist. Our own shift simulation flushes every chain.
+inserted in the sign-off configuration. An OpenDB script swaps every flop for SDFH after the floorplan,
+and stitches the chains by location after global placement. Once the clock tree is built, each chain keeps
+its flops but is reordered by leaf clock net, so that most shift paths join two flops of one leaf, which
+seldom need hold buffers. In the functional mode ``scan_out`` carries an output delay like any other
+output, so the last QN of a chain is a timed path to its pin. Every scan pin sits at the top of the pin
+edge, and each chain therefore ends on a flop taken from beside its own ``scan_out`` pin, which the
+reorder keeps last. The long link up the edge to that flop is then on the shift path. SDFH has only QN, so
+the chains invert. A chain holds an eighth of the flops, and its length is recorded with the first scan
+netlist. Our own shift simulation flushes every chain.
 
 Verification
 ------------

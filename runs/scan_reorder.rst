@@ -126,3 +126,140 @@ with 490 ps of slew at its far end). The extra scan wire round it is the likely 
 that was not shown. The reorder is adopted in run
 28's flow, together with slew and hold repair on global-route parasitics, which reach such nets before
 detailed routing (runs/third_flow_run.rst).
+
+Chain ends at the scan_out pins
+-------------------------------
+
+Run 36's sign-off read output setup of -41.2 ps at SS on ``scan_out[0]``, from
+``u_fill_in.data_q[135]_reg``. In the functional mode every ``scan_out`` port carries the 555 ps output
+delay, and the chain's last flop drives it from its QN. All eight scan pins sit at the top of the pin edge
+(y = 272.7 to 274.2 um), while the stitch cuts the flops into eight horizontal bands from the bottom of
+the die up. Each chain therefore ended at the top-left corner of its own band, up to 246 um below its
+pin, and the reorder kept a flop of that band last.
+
+Ordering within a chain cannot cure this, because a chain below the top band holds no flop near the pins.
+We ran the reorder alone, choosing each chain's last flop as its free flop nearest the pin, on a copy of
+run 39's ``4_2_tree.odb``. Chain 0 then ends 236.5 um from its pin, against 237.6 um in run 39.
+
+Change
+~~~~~~
+
+``flow/scan_stitch.py`` now takes the eight free flops nearest the scan pins first, one for each chain,
+nearest its own ``scan_out``, and cuts the other flops into bands as before. Each chain runs through its
+band and ends on its reserved flop. The one long link up the edge is then a shift path from the band's
+last QN to that flop's SI. ``flow/scan_reorder.py`` ends each chain on its free flop nearest the pin and
+moves that flop's leaf group to the end, so no group is split and the stitch's choice is kept. Output
+registers are never chosen, as before. The reorder prints each chain's last-flop distance to its pin.
+
+Result
+~~~~~~
+
+We ran the new stitch on a copy of run 39's ``3_1_global_place.odb``, and then ``3_place``,
+``4_1_trunk``, ``4_2_tree`` and ``4_2_reorder`` of the same commit, in a separate build folder. The eight
+chains now end on ``u_context.gen_context[3].base[20]`` to ``[27]``, about 4 um right of the pins.
+Distances are Manhattan, from the flop's centre to the pin's centre, on ``4_2_reorder.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - run 39, last flop
+     - distance (um)
+     - new stitch and reorder
+     - distance (um)
+   * - 0
+     - ``u_fill_in.data_q[155]``
+     - 237.6
+     - ``base[21]``
+     - 4.8
+   * - 1
+     - ``u_fill_in.data_q[310]``
+     - 204.6
+     - ``base[24]``
+     - 3.8
+   * - 2
+     - ``u_fill_in.data_q[486]``
+     - 165.6
+     - ``base[25]``
+     - 4.5
+   * - 3
+     - ``u_observe_in.obs_addr_q[11]``
+     - 128.3
+     - ``base[27]``
+     - 4.3
+   * - 4
+     - ``u_observe_in.obs_value_q[11]``
+     - 105.6
+     - ``base[26]``
+     - 4.4
+   * - 5
+     - ``u_observe_in.obs_value_q[144]``
+     - 69.3
+     - ``base[23]``
+     - 5.1
+   * - 6
+     - ``u_observe_in.obs_value_q[218]``
+     - 34.5
+     - ``base[22]``
+     - 5.8
+   * - 7
+     - ``u_context.gen_context[1].demand[18]``
+     - 9.3
+     - ``base[20]``
+     - 5.8
+
+The reorder's summary is close to run 39's:
+
+::
+
+    run 39: chains 8, lengths 3208 to 3209, 25665 flops, same-clock SI links 6216 before and 22414 after
+    of 25657, 19299 pins moved, 115 buffers and 115 nets removed, scan wire 80323 to 101481 um
+    new:    chains 8, lengths 3208 to 3209, 25665 flops, same-clock SI links 6221 before and 22408 after
+    of 25657, 19284 pins moved, 107 buffers and 107 nets removed, scan wire 81331 to 102293 um
+
+Placement is unchanged in effect (``3_place_timing.txt``: WNS -130.8 ps on both, TNS -58.51 against
+-58.59 ns, 159,967 cells against 159,966), and so is the tree's latency balance (mean 464.2 ps, target
+474.9 ps, 183 cells inserted on both).
+
+Output setup to ``scan_out`` at SS, aged, on ``4_2_reorder.odb`` with placement-estimated wires and
+before any repair, read with ``report_checks -to`` in a session loaded as ``flow/clock_load.tcl`` does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - run 39, arrival and slack (ps)
+     - new, arrival and slack (ps)
+   * - ``scan_out[0]``
+     - 963.9, 32.5
+     - 593.3, 403.1
+   * - ``scan_out[1]``
+     - 924.1, 72.3
+     - 599.2, 397.2
+   * - ``scan_out[2]``
+     - 843.4, 153.0
+     - 599.6, 396.8
+   * - ``scan_out[3]`` to ``[7]``
+     - 608.6 to 773.6, 222.8 to 387.8
+     - 592.3 to 602.0, 394.4 to 404.2
+
+In run 39 the flop's QN drives the long wire to ``scan_out[0]`` (44.0 fF, 264.5 ps, 551.7 ps of slew),
+and the port buffer takes another 210.4 ps from that slew. Run 36's -41.2 ps was read on extracted parasitics after
+repair, so the two figures are not comparable one to one.
+
+Checks
+~~~~~~
+
+- ``scripts/scan_order.py`` traces all eight chains on the new ``4_2_reorder.odb`` from ``scan_in`` to
+  ``scan_out``, with the same lengths, first and last flops as the reorder's own list. On run 39's
+  ``4_2_tree.odb`` with the reorder alone it does the same.
+- ``scripts/check_floorplan.py`` on the new ``3_2_scan_chains.odb`` meets every target, with chain
+  balance 3,208 to 3,209 flops and all 25,665 flops on chains.
+- A trace of each chain's last QN net through buffers finds no port other than ``scan_out``, on both
+  databases.
+
+Not checked: the repair stages after the reorder were started and stopped after five minutes, because
+the machine's free memory had fallen to about 200 MB beside a detailed route, so there is no figure after
+slew, setup and hold repair. The functional load of the eight long links on the band's last QN nets,
+timing with extracted parasitics, shift-mode hold on the new links, ``make scan-shift`` and sign-off
+will come from the next full run.

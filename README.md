@@ -91,7 +91,7 @@ on the placed database, and runs the four-state reset check. `.ci/run` calls it.
 |---|---|
 | `make ci` | everything that continuous integration runs |
 | `make place` | synthesis, floorplan, pins, SRAM placement, taps, power grid, scan, placement and repair |
-| `make cts` | the clock trunk, the tree below its taps and clock gates, the latency balance, the scan chains reordered by leaf clock net (`flow/scan_reorder.py`), slew repair, the SLVT swap of the cells on failing paths (`flow/vt_swap.tcl`; and setup repair of the worst endpoint when `CTS_REPAIR` names it), hold repair by buffer chains (`flow/hold_fix.tcl`) with each corner read under its own derates, and the tree's reports |
+| `make cts` | the clock trunk, the tree below its taps and clock gates, the latency balance, the scan chains reordered by leaf clock net, each ending on its flop nearest its `scan_out` pin (`flow/scan_reorder.py`), slew repair, the SLVT swap of the cells on failing paths (`flow/vt_swap.tcl`; and setup repair of the worst endpoint when `CTS_REPAIR` names it), hold repair by buffer chains (`flow/hold_fix.tcl`) with each corner read under its own derates, and the tree's reports |
 | `make route` | global route, slew repair and two rounds of hold chains on global-route parasitics, each with an incremental global route, one pass of detailed route, then fillers (no decaps: see `flow/detail_route.tcl`) |
 | `make final` | net names, extracted parasitics, DEF, netlists, abstract LEF and the GDS |
 | `make handoff RUN=N` | the hand-off views of the routed database in `build/handoff/`, with a `MANIFEST` that names run N, the commit and each file's checksum: GDS, abstract LEF, netlists without and with fillers (`bulkhead_ipf.v`, `bulkhead_ipf_lvs.v`), SPEF for SS, TT and FF, SDC for `func` and `shift`, Liberty models at SS aged and at TT and FF fresh (a late view for setup and an early one for hold, each corner in its own session, `flow/timing_model.tcl`), the pin order with its comparison against the LEF, the clock-layer report, and each model against the flat timing of its corner (`runs/handoff_views.rst`) |
