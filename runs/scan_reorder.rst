@@ -258,8 +258,12 @@ Checks
 - A trace of each chain's last QN net through buffers finds no port other than ``scan_out``, on both
   databases.
 
-Not checked: the repair stages after the reorder were started and stopped after five minutes, because
-the machine's free memory had fallen to about 200 MB beside a detailed route, so there is no figure after
-slew, setup and hold repair. The functional load of the eight long links on the band's last QN nets,
-timing with extracted parasitics, shift-mode hold on the new links, ``make scan-shift`` and sign-off
-will come from the next full run.
+- Each long link hangs on the QN net of the flop that ends its band, which also drives functional
+  logic. On the same estimated wires, the worst setup path through each of those eight QN pins has
+  349.6 ps of slack or more (the least on ``u_context.gen_context[3].base[19]``, which ends chain 7's
+  band, to its context's element gate).
+
+Not checked: ``4_3_setup`` was started twice after the reorder and stopped both times within five
+minutes, because the machine's available memory had fallen to about 1 GB beside a detailed route, so
+there is no figure after slew, setup and hold repair. Timing with extracted parasitics, shift-mode hold
+on the new links, ``make scan-shift`` and sign-off will come from the next full run.
