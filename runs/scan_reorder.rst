@@ -263,7 +263,7 @@ Checks
   349.6 ps of slack or more (the least on ``u_context.gen_context[3].base[19]``, which ends chain 7's
   band, to its context's element gate).
 
-Not checked: ``4_3_setup`` was started twice after the reorder and stopped both times within five
-minutes, because the machine's available memory had fallen to about 1 GB beside a detailed route, so
-there is no figure after slew, setup and hold repair. Timing with extracted parasitics, shift-mode hold
-on the new links, ``make scan-shift`` and sign-off will come from the next full run.
+Not checked: ``4_3_setup`` was started twice after the reorder and stopped both times within five minutes,
+because the machine's available memory had fallen to 0.2 and 1.3 GB beside a detailed route, so there is
+no figure after slew, setup and hold repair. Timing with extracted parasitics, shift-mode hold on the new
+links, ``make scan-shift`` and sign-off will come from the next full run.
