@@ -60,7 +60,29 @@ A batch takes about the same memory under both allocators, but jemalloc returns 
 so the pass's peak is one batch (28.8 GB) and not the sum that glibc kept. Pin access was also 23% faster
 under jemalloc. The maze log changed nothing before the pass, and it is no longer written.
 
-The flow now runs the router alone with ``LD_PRELOAD`` of Debian's ``libjemalloc2``, which ``make setup``
-installs, at 12 threads. The thread count does not change a batch's size, so three cores are left for
-other work. The probes were stopped, so this record has no figure for a whole pass or for later passes.
-Run 39 gives those (runs/runs.rst).
+The flow now runs the router with ``LD_PRELOAD`` of Debian's ``libjemalloc2``, which ``make setup``
+installs, at 12 threads. The thread count does not change a batch's size.
+
+Run 39
+------
+
+Run 39's first route ran under jemalloc with swap turned off and with two other flow runs of four threads
+beside it. The memory of the first pass rose and fell with its batches:
+
+::
+
+    Completing 20% with 0 violations.      memory = 28759.80 (MB)
+    Completing 30% with 14476 violations.  memory = 12451.32 (MB)
+    Completing 50% with 14476 violations.  memory = 35194.74 (MB)
+    Completing 60% with 27305 violations.  memory = 22353.88 (MB)
+    Completing 70% with 27305 violations.  memory = 38436.19 (MB)
+
+Its third batch was still growing at 42.7 GB resident, with 48.3 GB in use on the machine, when the
+kernel killed it 27 minutes into the pass (``Out of memory: Killed process 1879 (openroad.bin)
+total-vm:50654608kB, anon-rss:42776396kB``). The batches are not alike, and the third, the largest seen,
+came close to the machine's 47 GB on its own. The allocator removed the sum of
+batches that glibc kept, but not the size of the largest batch, so the memory target of a route on 48 GB
+without swap is not met. The route was started again with the swap files of earlier runs on, as a guard,
+and its figures are in runs/fifth_flow_run.rst. What makes a tile's results this large has not been
+traced. A batch holds a quarter of the die's tiles, and the installed router has no setting for the batch
+size.
