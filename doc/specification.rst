@@ -133,6 +133,15 @@ winner's fields, about 13 gate levels including the buffering of ``fill_addr`` t
 fill address registers sit beside the tracker, and the tracker sits at the fill control pins, so none of
 this path crosses the block.
 
+A new index-line request is compared with the entries for a merge in the cycle in which it is offered,
+and the result decides the allocation and the writes of the entry's registers. There are two such
+compares. One takes the walk generator's output register, and the other takes the extraction request or,
+when there is none, the context request. The extraction request's valid is registered in the tracker, so
+the second compare's operand select starts from a local register, and the walk's valid only picks
+between the two hit vectors. A single compare behind the full three-way select set the enables of the
+allocation and carry clock gates, whose clock arrives about 160 ps ahead of the registers' clock
+(runs/tracker_enables.rst).
+
 Each tracker entry holds the descriptor fields that extraction needs, read from the table when the entry
 is allocated: target base and bound, shift, element size, type, page fields and next level (109 bits). No
 table read lies on the fill path, and a descriptor rewritten after allocation does not reach work in
@@ -403,7 +412,8 @@ sides then take what is left of the width. Run 36 had a ring of 2.16 um on every
 174.528 x 276.750 um (1.586:1), with the same core width. The outline is set in ``flow/config.mk`` and does not
 follow later netlists. ``make check-floorplan`` holds the die to 1.6:1 and 48,400 um2 and reports a
 starting utilization more than half a point off 53% as a failure, which is then recorded as a finding
-rather than met by moving the outline.
+rather than met by moving the outline. The tracker's second merge compare, added after freeze, raises the
+cells to 18,108.2 um2 and the starting utilization to 53.42% on the same outline (runs/tracker_enables.rst).
 
 Every pin sits on the left edge, in the L2 controller's bit order from the bottom, alternating between M4
 and M6.

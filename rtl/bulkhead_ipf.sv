@@ -237,7 +237,7 @@ module bulkhead_ipf
   logic                      match_any;
   logic [N-1:0]              match_winner;
   logic [6:0]                fill_slot;
-  logic                      xreq_valid;
+  logic                      xreq_valid_next;
   logic [47:6]               xreq_line;
   logic [5:0]                xreq_number;
   logic [1:0]                xreq_level;
@@ -315,7 +315,7 @@ module bulkhead_ipf
     .read_data_valid  (read_data_valid),
     .read_desc_ok     (read_desc_ok),
     .read_desc        (read_desc),
-    .xreq_valid       (xreq_valid),
+    .xreq_valid_next  (xreq_valid_next),
     .xreq_line        (xreq_line),
     .xreq_number      (xreq_number),
     .xreq_level       (xreq_level),
@@ -468,7 +468,7 @@ module bulkhead_ipf
     .read_slot        (drain_read_slot),
     .read_grant       (drain_read_grant),
     .drain_line       (drain_line),
-    .xreq_valid       (xreq_valid),
+    .xreq_valid_next  (xreq_valid_next),
     .xreq_line        (xreq_line),
     .xreq_number      (xreq_number),
     .xreq_level       (xreq_level),

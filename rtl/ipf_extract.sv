@@ -65,7 +65,7 @@ module ipf_extract
   input  logic [511:0]                        drain_line,
 
   // EXTRACTION REQUESTS
-  output logic                                xreq_valid,
+  output logic                                xreq_valid_next, // registered in the tracker
   output logic [47:6]                         xreq_line,
   output logic [5:0]                          xreq_number,
   output logic [1:0]                          xreq_level,
@@ -202,7 +202,6 @@ module ipf_extract
   logic [15:0]                 s5_bitmap;
   logic [63:0]                 s5_carry;
   logic                        s5_line_end;       // straddle past the last line of the address space
-  logic                        s5_request;        // an index-line request for the tracker
   logic [5:0]                  s5_number;
   logic [1:0]                  s5_level;
   logic [3:0]                  s5_entry;
@@ -1295,11 +1294,9 @@ module ipf_extract
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      s5_valid   <= 1'b0;
-      s5_request <= 1'b0;
+      s5_valid <= 1'b0;
     end else begin
-      s5_valid   <= s4_valid && (|s4_target || s4_straddle);
-      s5_request <= s4_valid && (s4_straddle ? !s4_next_line[48] : !s4_leaf && keep[0]);
+      s5_valid <= s4_valid && (|s4_target || s4_straddle);
     end
   end
 
@@ -1326,7 +1323,9 @@ module ipf_extract
 
   // EXTRACTION REQUESTS
   // A straddling pair asks for the next line through its own entry, which it has held since selection.
-  assign xreq_valid       = s5_request;
+  // The request's valid is registered in the tracker, where it selects the merge compare's operand, so
+  // that the select does not cross from here in the cycle of the compare.
+  assign xreq_valid_next  = s4_valid && (s4_straddle ? !s4_next_line[48] : !s4_leaf && keep[0]);
   assign xreq_line        = s5_line[0];
   assign xreq_number      = s5_number;
   assign xreq_level       = s5_level;

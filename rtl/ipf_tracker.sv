@@ -29,7 +29,7 @@ module ipf_tracker
   input  ipf_desc_t                          read_desc,
 
   // EXTRACTION REQUESTS
-  input  logic                               xreq_valid,
+  input  logic                               xreq_valid_next, // valid of the next cycle's request
   input  logic [47:6]                        xreq_line,
   input  logic [5:0]                         xreq_number,
   input  logic [1:0]                         xreq_level,
@@ -168,7 +168,14 @@ module ipf_tracker
   endfunction
 
   // REQUEST SELECT
-  // Extraction requests hold a reserved entry or reuse their own, so they are never refused.
+  // Extraction requests hold a reserved entry or reuse their own, so they are never refused. The extraction
+  // and context requests are selected on the extraction request's valid alone, ahead of the walk output,
+  // so that their merge compare does not wait for the walk output's valid. That valid is registered here
+  // rather than in extraction, beside the 50 selects that it drives.
+  logic          xreq_valid;
+  logic [47:6]   direct_line;            // extraction or context request
+  logic [5:0]    direct_number;
+  logic [1:0]    direct_level;
   logic          req_valid;
   logic [47:6]   req_line;
   logic [5:0]    req_number;
@@ -197,19 +204,28 @@ module ipf_tracker
 
   assign req_valid = xreq_valid || wreq_valid || (request_valid && request_ready);
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      xreq_valid <= 1'b0;
+    end else begin
+      xreq_valid <= xreq_valid_next;
+    end
+  end
+
+  assign direct_line   = xreq_valid ? xreq_line : request_line;
+  assign direct_number = xreq_valid ? xreq_number : request_number;
+  assign direct_level  = xreq_valid ? xreq_level : 2'd0;
+
   always_comb begin
-    req_line        = request_line;
-    req_number      = request_number;
-    req_level       = 2'd0;
+    req_line        = direct_line;
+    req_number      = direct_number;
+    req_level       = direct_level;
     req_bitmap      = request_bitmap;
     req_head        = 1'b0;
     req_reserved    = 1'b0;
     req_carry_valid = 1'b0;
     req_reuse       = 1'b0;
     if (xreq_valid) begin
-      req_line        = xreq_line;
-      req_number      = xreq_number;
-      req_level       = xreq_level;
       req_bitmap      = xreq_bitmap;
       req_head        = xreq_head;
       req_reserved    = xreq_reserved;
@@ -226,7 +242,15 @@ module ipf_tracker
 
   // MERGE COMPARE AND ALLOCATION
   // An entry about to time out takes no merge, so that a merged request is never lost with it.
+  // The walk output is compared with the entries straight from its own registers, beside the compare of
+  // the extraction or context request, and the walk output's valid only picks one of the two hit vectors.
+  // A single compare behind the full select had that valid, its crossing from extraction and the
+  // select's fanout ahead of 800 compare inputs, and that path set the allocation and carry gate enables.
   logic [N-1:0]  expiring;
+  logic [N-1:0]  hit_direct;
+  logic [N-1:0]  hit_walk;
+  logic          take_direct;
+  logic          take_walk;
   logic [N-1:0]  merge_hit;
   logic          merge;
   logic [N-1:0]  first_free;
@@ -235,12 +259,20 @@ module ipf_tracker
   logic [N-1:0]  hold_release;
   logic          consume;
 
+  assign take_direct = xreq_valid || (request_valid && request_ready);
+  assign take_walk   = wreq_valid && !xreq_valid;
+
   for (genvar e = 0; e < N; e++) begin : gen_merge
     assign reuse_onehot[e] = xreq_entry == 4'(e);
     assign hold_release[e] = reuse_onehot[e] && ((xreq_valid && xreq_reuse) || hold_free);
-    assign expiring[e]  = st_wait[e] && st_loaded[e] && age[e] == 10'(TIMEOUT_CYCLES - 1);
-    assign merge_hit[e] = req_valid && st_wait[e] && !expiring[e] && e_line[e] == req_line
-                          && e_number[e] == req_number && e_level[e] == req_level;
+    assign expiring[e]     = st_wait[e] && st_loaded[e] && age[e] == 10'(TIMEOUT_CYCLES - 1);
+
+    assign hit_direct[e] = e_line[e] == direct_line && e_number[e] == direct_number
+                           && e_level[e] == direct_level;
+    assign hit_walk[e]   = e_line[e] == wreq_line && e_number[e] == wreq_number && e_level[e] == wreq_level;
+
+    assign merge_hit[e] = st_wait[e] && !expiring[e]
+                          && ((take_direct && hit_direct[e]) || (take_walk && hit_walk[e]));
   end
 
   assign first_free = lowest(free);

@@ -35,9 +35,12 @@ figures are listed in `signoff/pending`.
 ## What is closed and open
 
 - RTL freeze: the RTL is frozen at commit `78c355a`. A later RTL change needs a reason from a report, a
-  review or a failing test, and is recorded in the run table. One such change has been made: the
+  review or a failing test, and is recorded in the run table. Two such changes have been made: the
   filter's window and write queue (commits `7bf78aa` and `d0e4cb3`), for run 25's sign-off setup report,
-  whose worst paths ended on the window's clock gate enables (runs/filter_spare_slots.rst).
+  whose worst paths ended on the window's clock gate enables (runs/filter_spare_slots.rst), and the
+  tracker's merge compare, split from its source select for the tracker's gate enables in runs 36 and 39
+  (runs/tracker_enables.rst). The second keeps every register's value in every cycle, and raises the
+  starting utilization to 53.42% on the same outline.
 - Run 36 is the third full pass: synthesis to GDS with the committed flow, `signoff run
   signoff/bulkhead_ipf.toml` in full and the scripts of `make signoff` on the routed database
   (runs/fourth_flow_run.rst).
@@ -63,7 +66,12 @@ figures are listed in `signoff/pending`.
   gate copy each (run 29) read -146.2 ps at global route with hold met, but 1,704 transition violations,
   and parts of at most 12 (run 30) read worse on the tree (runs/gate_clone.rst). Moving the late part of
   three gates' write conditions onto the registers' data (run 31) turned each select into a buffer tree
-  and read -192.7 ps already at placement (runs/clock_gate_data_select.rst).
+  and read -192.7 ps already at placement (runs/clock_gate_data_select.rst). A second merge compare in
+  the tracker, for the walk output, and the extraction request's valid registered in the tracker take
+  the placed WNS from -130.8 to -84.7 ps and TNS from -58.6 to -19.9 ns against run 39, and the carry
+  gates' enables from -94.6 to -14.7 ps with ideal clocks. No tree has been built on it yet, and the
+  allocation gates (-59.5 ps with ideal clocks) are estimated to still miss on the tree
+  (runs/tracker_enables.rst).
 - Detailed routing runs one pass, which leaves 44,000 to 69,000 violations and accounts for the routing,
   DRC and LVS failures. In run 36 over half of them lie on the edges of the router's work regions, which
   later passes move, so the next step is a route with more passes. Run 37's route with three passes, beside the sign-off run,
