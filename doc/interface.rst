@@ -457,8 +457,10 @@ meeting up, the entry says so, and the miss is listed under the open points.
    * - two index-line requests for one line, descriptor and level
      - They share one entry and one request while the entry waits. Once it is served, a new request takes
        a new entry and is sent again
-     - ``single`` phase 5 (the rest of a line asked for while the line is out), ``chain`` phase 1 (an
-       edge line shared by two rows), phase check. The check allows one request for each, so it shows
+     - ``ranged`` phase 5 (two walks that overlap by nine lines, fills held): the check allows one request
+       for each shared line, so it shows the merge of eight walk requests and one extraction request.
+       ``single`` phase 5 (the rest of a line asked for while the line is out), ``chain`` phase 1 (an
+       edge line shared by two rows), phase check. These allow one request for each ask, so they show
        that nothing is lost, not that the two merged
    * - context, extraction and walk requests for the tracker in one cycle
      - The extraction's request is taken first, then the walk's. The context's waits, and nothing is lost

@@ -673,7 +673,8 @@ take under 40 s (about 6 s on the RTL).
        late fill
    * - ``+test=ranged``
      - ranged pairs, walks up to the 16-line limit, empty pairs, a pair that straddles two lines at a
-       streamed and at a chained ranged level
+       streamed and at a chained ranged level, and two walks of a chained ranged level that overlap by
+       nine lines while the fills are held, where each shared line must be requested exactly once
    * - ``+test=bounds``
      - an index beyond the target bound, a -1 sentinel, a carry past bit 47, a learned target in another
        page, the index array bound, a paged descriptor whose base lies below its array's offset (the sum

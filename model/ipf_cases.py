@@ -73,6 +73,7 @@ class Case:
         self.no_latency = set()
         self.bounded = set()
         self.reported = set()
+        self.once = {}
         self.reset_until = -1
         self.inputs = []
         self.frontier = {}
@@ -207,6 +208,11 @@ class Case:
         """Fills of these lines must give their first request within the fixed bound, or the bench fails."""
         self.bounded.update(lines)
 
+    def merged(self, lines):
+        """Index lines that are asked for again while their tracker entry still waits, so each of them must be
+        requested exactly once in this phase, however often the model asks for it."""
+        self.once.setdefault(self.phase, set()).update(lines)
+
     def report_latency(self, lines):
         """Fills of these lines are timed and printed against the fixed bound, but a late one does not fail
         the run. Their latency still goes into the run's fill latency figure."""
@@ -278,8 +284,9 @@ class Case:
                     minimum = 0
                 elif kind == KIND_LEAF and seen_leaf.get(line) == epoch and line not in reissue:
                     minimum = 0
+                maximum = 1 if kind == KIND_INDEX and line in self.once.get(phase, ()) else entry.maximum
                 parent = entry.parents
-                rows.append((line, kind, phase, minimum, entry.maximum, next(iter(parent)) if len(parent) == 1 else None))
+                rows.append((line, kind, phase, minimum, maximum, next(iter(parent)) if len(parent) == 1 else None))
             for (kind, line), entry in self.model.expected[phase].items():
                 if kind == KIND_LEAF and entry.maximum:
                     seen_leaf[line] = epoch
@@ -761,6 +768,25 @@ def case_ranged():
     case.memory.write_array(wide_pairs.index_base, values, 4)
     case.packets(packet_write(7, wide_pairs), packet_arm(5, 7, 1))
     case.context_loads([(1, wide_pairs, 0)], gap=200)
+    case.check()
+
+    # Two pairs of one ranged level over ten lines of the next level each, one line apart, with the fills
+    # held. The context asks from the element after its demand, so the first pair is words 1 and 2. The
+    # second pair's walk asks for eight lines that the first pair's walk already holds in the tracker, and
+    # each of those must be merged and requested once.
+    case.next_phase()
+    rows_base, edges_base, leaves_base = region(14), region(15), region(16)
+    case.memory.write_array(rows_base, [0, 0, 160, 16, 176, 176, 176, 176], 4)
+    case.memory.write_array(edges_base, random_indices(rng, 176, 0x40000, 3), 4)
+    overlap = descriptor(rows_base, 8, edges_base, 176 * 4, shift=2, ranged=True, pc_hash=0x147, distance=7,
+                         next_valid=True, next=9)
+    overlap_edges = descriptor(edges_base, 176, leaves_base, 0x40000, shift=3)
+    case.packets(packet_write(9, overlap_edges), packet_write(8, overlap), packet_arm(6, 8, 2))
+    for k in range(11):
+        case.hold((edges_base >> 6) + k, 400)
+    case.merged([(edges_base >> 6) + k for k in range(1, 10)])
+    case.context_loads([(2, overlap, 0)], gap=40)
+    case.step(600)
     case.check()
     return case
 
