@@ -41,20 +41,34 @@ as expected on a copy with the walk's hit vector removed. The extraction side wa
 register's input is the expression that it had in extraction, with the same reset. A check of the whole
 block with Yosys stopped on an internal assertion in ``equiv_make`` and gave no result.
 
-Sign-off's function checks pass with the figures of run 36's sign-off run:
+The walk output's compare is new logic that the bench hardly reached. With a counter in a copy of the
+tracker, the twelve runs made one walk merge in all (``chain``), against 161 extraction and 337 context
+merges. A copy with the walk's hit vector forced to zero passed all twelve runs, because a phase check
+allows one request for every ask of a line, so a request sent again instead of merged stays within it.
+``ranged`` phase 5 is added for this (``model/ipf_cases.py``, cases regenerated with ``make cases``):
+two walks of a chained ranged level overlap by nine lines while their fills are held 400 cycles, and
+each shared line is allowed one request. The committed RTL passes it with eight walk merges and one
+extraction merge, and the forced copy fails it:
+
+::
+
+    BENCH FAIL edge 4313 phase 5: index line 01000f000080 requested 2 times, at most 1 expected
+
+Sign-off's function checks pass with the new phase, with the figures of run 36's sign-off run:
 
 ::
 
     signoff run signoff/bulkhead_ipf.toml --only lock,design,bench,coverage,mutants --out build/signoff/func -j 4
     N/A   lock         there is no ../shared/lock, so nothing was compared
-    PASS  design       14 of 14 items passed, 9 s
-    PASS  bench        15 of 15 items passed, 50 s
-    PASS  coverage     3 of 3 items passed, 60 s
-    PASS  mutants      2 of 2 items passed, 1052 s
+    PASS  design       14 of 14 items passed, 8 s
+    PASS  bench        15 of 15 items passed, 53 s
+    PASS  coverage     3 of 3 items passed, 64 s
+    PASS  mutants      2 of 2 items passed, 1076 s
     figures: bench_requests_per_kcycle=1897 bench_fill_to_prefetch_cycles=8 bench_cycles=2779 ...
 
 The mutant check caught 28 of 30 over all modules and 20 of 20 in control logic, with the two survivors
-of earlier runs (runs/mutant_survivors.rst). None of its 30 draws fell on the new compare lines.
+of earlier runs (runs/mutant_survivors.rst). None of its draws fell on the new compare lines. The same
+checks passed before the new phase too (1,052 s for the mutants).
 
 A third compare for the context request was synthesized too: 18,294.4 um2 of cells, 53.83% starting
 utilization, over the 53.5% that ``make check-floorplan`` accepts. It was not placed.
@@ -115,6 +129,10 @@ endpoint figures come from ``3_place_timing.txt``, the gate enables from ``repor
      - -12.6 and 0.0 ps
      - -13.8 and -11.6 ps
 
+On the placed change, ``make check-constraints`` and ``make check-floorplan`` (starting utilization
+0.5342) pass, and ``make early`` passes sign-off's placement, exception, constraint and SDC checks.
+``check-floorplan-fails`` was not run.
+
 The first form moved the worst tracker path to the extraction request's valid (``u_extract.s5_request``),
 which crossed the block and then drove the shared compare's 50 selects, and gained 26 ps. With the
 valid registered in the tracker the compare inputs settle at 442 ps (run 39: 527 ps), and the worst
@@ -139,6 +157,9 @@ Not checked
   measured), so the enables still miss on the tree.
 - The contexts' element gates (``u_context.gen_context[*].u_element_gate``) are not changed. Their enable
   waits for the 46-bit base and bound compares of the observe copy, and is the next item.
-- The placed figures carry the flow's spread between runs, which was 1 to 2 ps at global route for
-  equal netlists (runs 19 and 20) and is larger for different netlists. The detector's and filter's
-  worst endpoints moved by 5 to 54 ps without a change there.
+- The placed figures carry the flow's spread between runs, which was 1.6 ps at global route for equal
+  placements (runs 19 and 20) and is larger for different netlists. The detector's and filter's worst
+  endpoints moved by 5 to 54 ps without a change there.
+- The allocation gates could take an early enable (a request, and the entry that it would take) if the
+  line, number and level of a free entry are never read. That looks so from the RTL but was not shown,
+  and it would change register values, so it was not tried.
