@@ -131,6 +131,88 @@ for inst in block.getInsts():
         inst.swapMaster(gate_master)
         resized += 1
 
+# GATE COPIES
+# A gate above a tree of its own is clocked a whole tree earlier than its flops, and the enable loses that
+# time (160 ps at SS in run 36). Each gate's flops are therefore cut into parts of at most
+# CLOCK_GATE_PART_REGISTERS within CLOCK_GATE_PART_UM in x and in y, by halving the longer side of their
+# bounding box. The gate takes the first part and a copy with the same enable and test enable takes each
+# other one, placed at the centre of its flops. A part larger than a leaf is cut again into leaves of at
+# most CLOCK_GATE_LEAF_REGISTERS within CLOCK_GATE_LEAF_UM, each driven by a buffer of its own, so every
+# gate is at most one buffer above its flops. The gates are sinks of the register taps.
+part_registers = int(os.environ["CLOCK_GATE_PART_REGISTERS"])
+part_span = round(float(os.environ["CLOCK_GATE_PART_UM"]) * dbu)
+leaf_registers = int(os.environ["CLOCK_GATE_LEAF_REGISTERS"])
+leaf_span = round(float(os.environ["CLOCK_GATE_LEAF_UM"]) * dbu)
+leaf_master = master(os.environ["CLOCK_GATE_LEAF_BUFFER"])
+
+def parts(points, limit, span):
+    xs = [x for _, x, _ in points]
+    ys = [y for _, _, y in points]
+    width, height = max(xs) - min(xs), max(ys) - min(ys)
+    if len(points) <= limit and width <= span and height <= span:
+        return [points]
+    axis = 1 if width >= height else 2
+    points = sorted(points, key=lambda point: point[axis])
+    middle = len(points) // 2
+    return parts(points[:middle], limit, span) + parts(points[middle:], limit, span)
+
+def move_to(inst, points):
+    x = sum(point[1] for point in points) // len(points)
+    y = sum(point[2] for point in points) // len(points)
+    inst.setLocation(x - inst.getMaster().getWidth() // 2, y - inst.getMaster().getHeight() // 2)
+    inst.setPlacementStatus("PLACED")
+
+def drive(net, points):
+    for iterm, _, _ in points:
+        iterm.disconnect()
+        iterm.connect(net)
+
+copies = 0
+split_gates = 0
+leaf_buffers = 0
+for gate in [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("ICG")]:
+    output = gate.findITerm("GCLK").getNet()
+    flops = []
+    for iterm in output.getITerms():
+        cell = iterm.getInst().getMaster()
+        if iterm.isInputSignal() and cell.isSequential() and not cell.isBlock():
+            found, x, y = iterm.getAvgXY()
+            if not found:
+                x, y = center(iterm.getInst())
+            flops.append((iterm, x, y))
+    if not flops:
+        continue
+    groups = parts(flops, part_registers, part_span)
+    if len(groups) > 1:
+        split_gates += 1
+    for index, group in enumerate(groups):
+        if index == 0:
+            part_gate, part_net = gate, output
+        else:
+            part_gate = odb.dbInst_create(block, gate_master, f"{gate.getName()}_copy_{index}")
+            for pin in ("CLK", "ENA", "SE"):
+                part_gate.findITerm(pin).connect(gate.findITerm(pin).getNet())
+            part_net = odb.dbNet_create(block, f"{output.getName()}_copy_{index}")
+            part_net.setSigType("CLOCK")
+            part_gate.findITerm("GCLK").connect(part_net)
+            part_gate.setSourceType("TIMING")
+            copies += 1
+        move_to(part_gate, group)
+        leaves = parts(group, leaf_registers, leaf_span)
+        if len(leaves) == 1:
+            drive(part_net, group)
+            continue
+        for leaf in leaves:
+            leaf_buffers += 1
+            buffer_inst = odb.dbInst_create(block, leaf_master, f"clock_gate_leaf_{leaf_buffers}")
+            leaf_net = odb.dbNet_create(block, f"clock_gate_leaf_{leaf_buffers}")
+            leaf_net.setSigType("CLOCK")
+            buffer_inst.findITerm("A").connect(part_net)
+            buffer_inst.findITerm("Y").connect(leaf_net)
+            buffer_inst.setSourceType("TIMING")
+            drive(leaf_net, leaf)
+            move_to(buffer_inst, leaf)
+
 # SINKS
 clock_net = block.findBTerm("clk").getNet()
 sinks = [iterm for iterm in clock_net.getITerms() if iterm.isInputSignal() or iterm.getSigType() == "CLOCK"]
@@ -178,7 +260,6 @@ for side, members in (("low", [f for f in branch_fractions if f < entry_fraction
 
 # TAPS
 taps = []
-gate_taps = []
 for index, fraction, branch_net in sorted(branch_nets, key=lambda item: item[0]):
     y = bottom + round(fraction * height)
     for column in range(taps_per_branch):
@@ -209,31 +290,13 @@ while True:
         break
     del active[min(small, key=lambda name: loads[name])]
 
-# Clock gates get a tap of their own beside the register tap, which drives them without a tree. A gated
-# register then sees the tap, the gate and its own tree, and a free register the tap and its tree, so the
-# two arrive close together.
+# Gates, flops and SRAMs share the register taps, so the tree below each tap puts the gates among the
+# leaves of the free flops.
 nets = {tap_net.getName(): tap_net for _, tap_net in taps}
-gate_nets = {}
-for tap, tap_net in list(taps):
-    name = tap_net.getName()
-    gates = [iterm for iterm, tap_name in assignment.items()
-             if tap_name == name and iterm.getInst().getMaster().getName().startswith("ICG")]
-    if not gates:
-        continue
-    x, y = center(tap)
-    gate_tap, gate_net = buffer(name.replace("clock_tap", "clock_gate_tap"), tap_master, x, y,
-                                tap.findITerm("A").getNet())
-    gate_taps.append(gate_tap)
-    for iterm in gates:
-        gate_nets[iterm] = gate_net
-
 loads = collections.Counter()
 for iterm, name in assignment.items():
-    if iterm in gate_nets:
-        iterm.connect(gate_nets[iterm])
-    else:
-        iterm.connect(nets[name])
-        loads[name] += 1
+    iterm.connect(nets[name])
+    loads[name] += 1
 
 # Taps over an SRAM, in a corner with no sink near them, or merged above are taken out again.
 empty = [(tap, tap_net) for tap, tap_net in taps if loads[tap_net.getName()] == 0]
@@ -257,13 +320,14 @@ with open(report_file, "w") as report:
     report.write("# Generated by flow/clock_trunk.py: the trunk buffers and the clock sinks on each tap.\n")
     report.write(f"sinks {len(sinks)}: " + ", ".join(f"{kinds[k]} {k}" for k in sorted(kinds)) + "\n")
     report.write(f"clock gates resized to {gate_master.getName()}: {resized}\n")
+    report.write(f"gates split {split_gates}, copies added {copies}, leaf buffers {leaf_buffers}\n")
     report.write(f"spine x {spine_x / dbu:.2f} um, entry y {entry_y / dbu:.2f} um\n")
     report.write("buffer cell x_um y_um loads\n")
-    for inst in trunk + [tap for tap, _ in taps] + gate_taps:
+    for inst in trunk + [tap for tap, _ in taps]:
         x, y = center(inst)
         output = inst.findITerm("Y").getNet()
         count = len(list(output.getITerms())) - 1
         report.write(f"{inst.getName()} {inst.getMaster().getName()} {x / dbu:.2f} {y / dbu:.2f} {count}\n")
-print(f"trunk {len(trunk)} buffers, {len(taps)} register taps, {len(gate_taps)} gate taps, {len(sinks)} sinks, "
+print(f"trunk {len(trunk)} buffers, {len(taps)} register taps, {len(sinks)} sinks, {copies} gate copies, "
       f"{len(empty)} taps removed")
 design.writeDb(target)

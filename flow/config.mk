@@ -57,14 +57,28 @@ CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 CLOCK_TAP_BUFFER = BUFx12f_ASAP7_75t_L
 CLOCK_TAPS_PER_BRANCH = 6
 CLOCK_TAP_MIN_SINKS = 40
-CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+CLOCK_GATE_CELL = ICGx5_ASAP7_75t_L
+# Each gate or gate copy takes a part of its flops, and a part larger than a leaf gets a buffer for each
+# leaf (flow/clock_trunk.py).
+CLOCK_GATE_PART_REGISTERS = 12
+CLOCK_GATE_PART_UM = 20
+CLOCK_GATE_LEAF_REGISTERS = 12
+CLOCK_GATE_LEAF_UM = 20
+CLOCK_GATE_LEAF_BUFFER = BUFx12_ASAP7_75t_L
+# The clock gates are the tree builder's macro sinks. Its own clusters for them are four within 102 um,
+# and they are clustered within 25 um here, as the flops are.
 CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable \
-	-sink_clustering_size 12 -sink_clustering_max_diameter 25 -repair_clock_nets
+	-sink_clustering_size 12 -sink_clustering_max_diameter 25 -macro_clustering_size 6 \
+	-macro_clustering_max_diameter 25 -repair_clock_nets
 CTS_BUFFER = BUFx12_ASAP7_75t_L
 # A tree buffer whose net takes the gates and buffers of a register net below it is sized up to this cell
 # when one of its loads sees a transition over CTS_SPLIT_SLEW_PS (flow/cts.tcl).
 CTS_SPLIT_BUFFER = BUFx16f_ASAP7_75t_L
 CTS_SPLIT_SLEW_PS = 60
+# Any other tree buffer is sized up the same way when one of its clock pins sees more than this, which
+# leaves 10 ps of the 60 ps limit to the routed wire.
+CTS_PIN_SLEW_PS = 50
+CTS_SIDE_STEP_PS = 30
 CTS_BALANCE_STEPS_PS = 25 20
 # Timing repair on the built tree. Hold is repaired by flow/hold_fix.tcl with chains of HOLD_CELL,
 # whose delays at the two corners (slow, fast) size the chains. Setup repair (add "setup") works only on
@@ -82,10 +96,11 @@ VT_SWAP_MARGIN_PS = 30
 VT_SWAP_BUDGET_PCT = 25
 VT_SWAP_ROUNDS = 3
 CTS_HOLD_MARGIN_PS = 15
-# Budgets of the built tree at SS, checked by scripts/clock_budget.tcl (make clock-budget).
-CLOCK_LATENCY_BUDGET_PS = 300
-CLOCK_SPREAD_BUDGET_PS = 100
-CLOCK_GATE_OFFSET_BUDGET_PS = 80
+# Budgets of the built tree at SS (doc/specification.rst, "Insertion delay and skew budget"), checked
+# by scripts/clock_budget.tcl (make clock-budget).
+CLOCK_LATENCY_BUDGET_PS = 320
+CLOCK_SPREAD_BUDGET_PS = 75
+CLOCK_GATE_OFFSET_BUDGET_PS = 50
 
 # ROUTING
 # Global-route capacity is cut by ROUTE_ADJUSTMENT on M2 to M5, for pin access, and by

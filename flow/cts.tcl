@@ -14,20 +14,21 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
-# Below the trunk, every tap net and every clock gate's output gets a tree of its own. A gate whose only
-# load was an SRAM has nothing to build. The gate taps' trees keep the clock pins of distant gates within
-# the transition limit.
-set tree_nets {}
-foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {[string match clock_tap_* [$inst getName]] || [string match clock_gate_tap_* [$inst getName]]} {
-        lappend tree_nets [[$inst findITerm Y] getNet]
-    } elseif {[string match ICG* $name]} {
-        lappend tree_nets [[$inst findITerm GCLK] getNet]
-    }
-}
+# Below the trunk, every tap net gets a tree of its own. The clock gates are sinks of those trees and
+# drive their flops directly or through their own leaf buffers, so they need no tree unless a gate has more
+# loads than a leaf. A gate whose only load was an SRAM has nothing to build.
 set tree_names {}
-foreach net $tree_nets {
+foreach inst [$block getInsts] {
+    if {[string match clock_tap_* [$inst getName]]} {
+        set net [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm GCLK] getNet]
+        if {[llength [$net getITerms]] <= $::env(CLOCK_GATE_LEAF_REGISTERS) + 1} {
+            continue
+        }
+    } else {
+        continue
+    }
     if {[llength [$net getITerms]] > 1} {
         lappend tree_names [$net getName]
     }
@@ -269,11 +270,103 @@ puts $report "dummy_loads_removed $removed registers_down $moved_down loads_up $
 close $report
 estimate_parasitics -placement
 
+# GATED AND FREE SIDES OF EACH TAP
+# Below a tap the tree builder gives the clock gates a tree of their own beside the flops' tree, and the
+# gated flops came out 30 to 90 ps ahead of the free flops beside them, which broke the port registers'
+# limit (runs/clock_budget.rst). Each load of a tap whose flops arrive early against the tap's latest
+# load is delayed by buffers ahead of it, so that gated and free flops arrive together.
+proc flop_arrivals_below {iterm} {
+    set found {}
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    if {[$iterm isInputSignal] && [[$inst getMaster] isSequential] && ![string match ICG* $cell]} {
+        return [list [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]]
+    }
+    set output [$inst findITerm [expr {[string match ICG* $cell] ? "GCLK" : "Y"}]]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        return {}
+    }
+    foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            lappend found {*}[flop_arrivals_below $load]
+        }
+    }
+    return $found
+}
+
+set side_buffers 0
+set report [open $out/4_cts_sides.txt w]
+foreach tap [$block getInsts] {
+    if {![string match clock_tap_* [$tap getName]]} {
+        continue
+    }
+    set means {}
+    foreach load [[[$tap findITerm Y] getNet] getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        set arrivals [flop_arrivals_below $load]
+        if {[llength $arrivals]} {
+            dict set means $load [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        }
+    }
+    if {[dict size $means] < 2} {
+        continue
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set groups {}
+    dict for {load mean} $means {
+        set added [expr {round(($latest - $mean) / $::env(CTS_SIDE_STEP_PS))}]
+        if {$added > 0} {
+            dict lappend groups $added $load
+        }
+    }
+    dict for {added loads} $groups {
+        set pins {}
+        set x 0.0
+        set y 0.0
+        foreach load $loads {
+            lappend pins [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]
+            lassign [$load getAvgXY] found load_x load_y
+            set x [expr {$x + $load_x}]
+            set y [expr {$y + $load_y}]
+        }
+        set location [list [expr {$x / [llength $loads] / $dbu}] [expr {$y / [llength $loads] / $dbu}]]
+        for {set index 0} {$index < $added} {incr index} {
+            incr side_buffers
+            insert_buffer -buffer_cell $::env(CTS_BUFFER) -load_pins $pins -location $location \
+                -buffer_name clock_side_$side_buffers -net_name clock_side_$side_buffers
+        }
+        puts $report [format "%s %d loads buffers %d" [$tap getName] [llength $loads] $added]
+    }
+}
+puts $report "inserted $side_buffers"
+close $report
+estimate_parasitics -placement
+
 # LATENCY BALANCE
-# The tree under each register tap and under each clock gate is built on its own, so the groups arrive up
-# to a few buffers apart. A group whose registers arrive early on average gets buffers at its root, near
-# the tap or the gate, until its mean is within half a buffer of the target. The target is the mean that
-# the block will have once the early groups are raised to it. SRAMs count as registers here.
+# The tree under each register tap and under each clock gate with a tree is built on its own, so the
+# groups arrive up to a few buffers apart. A group whose flops arrive early on average gets buffers at its
+# root, near the tap or ahead of the gate, until its mean is within half a buffer of the target. The
+# target is the mean that the block will have once the early groups are raised to it. SRAMs count as
+# registers here.
+
+# A gate that drives its flops directly, or through its own leaf buffers, counts with the group above it.
+# Balanced on its own, each gate was raised towards the latest ones, which took 3,151 buffers, moved the
+# target from 345 to 370 ps and lost setup (runs/clock_budget.rst).
+proc gate_without_tree {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isSequential]} {
+            continue
+        }
+        if {![string match clock_gate_leaf_* [$inst getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc group_root {net} {
     global roots
     if {[dict exists $roots $net]} {
@@ -284,7 +377,9 @@ proc group_root {net} {
     if {$driver ne "NULL"} {
         set inst [$driver getInst]
         set cell [[$inst getMaster] getName]
-        if {[string match ICG* $cell] || [string match clock_tap_* [$inst getName]]} {
+        if {[string match ICG* $cell] && [gate_without_tree $net]} {
+            set root [group_root [[$inst findITerm CLK] getNet]]
+        } elseif {[string match ICG* $cell] || [string match clock_tap_* [$inst getName]]} {
             set root $net
         } elseif {[string match BUF* $cell]} {
             set root [group_root [[$inst findITerm A] getNet]]
@@ -364,6 +459,34 @@ foreach step $::env(CTS_BALANCE_STEPS_PS) {
     estimate_parasitics -placement
 }
 close $report
+
+# CLOCK PIN TRANSITION
+# Where the tree builder clusters clock gates with flops, a leaf of twelve gates carries 26 fF of clock
+# pins and reached 60.3 ps (runs/clock_budget.rst). A tree buffer whose loads see more than
+# CTS_PIN_SLEW_PS is sized up.
+set upsized 0
+foreach inst [$block getInsts] {
+    if {![regexp {^BUFx12_} [[$inst getMaster] getName]] || ![regexp {^(clkbuf|clock_)} [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set worst 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    if {$worst > $::env(CTS_PIN_SLEW_PS)} {
+        $inst swapMaster $stronger
+        incr upsized
+    }
+}
+puts "clock buffers upsized for transition $upsized"
+estimate_parasitics -placement
 
 # LEGALIZATION
 detailed_placement
