@@ -269,6 +269,51 @@ foreach inst [concat $flops $gates $srams] {
 note [format "FIGURE clock_pin_slew_ps %.1f at %s (%d pins over %s ps)" $worst $worst_pin $over $slew_limit]
 verdict [expr {$over == 0}] [format "clock pin transition %.1f ps against the SDC's %s ps" $worst $slew_limit]
 
+# TRUNK NETS WITH REGISTER LOADS
+# The router keeps a clock net on M6 and M7 only while it drives no register clock pin, so a net that
+# drives both tree cells and registers must not exist.
+set mixed {}
+set clock_nets 0
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} {
+        continue
+    }
+    incr clock_nets
+    set registers 0
+    set tree 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match ICG* [$master getName]]} {
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+                incr tree
+                lappend pending [[$inst findITerm GCLK] getNet]
+            }
+        } elseif {[$master isBlock] || [$master isSequential]} {
+            incr registers
+        } elseif {[regexp {^(BUF|INV|CKINV|HB|CLKBUF)} [$master getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+                incr tree
+                lappend pending $output
+            }
+        }
+    }
+    if {$registers && $tree} {
+        lappend mixed [$net getName]
+    }
+}
+note [format "FIGURE trunk_nets_with_register_loads %d of %d clock nets" [llength $mixed] $clock_nets]
+foreach name [lrange $mixed 0 4] {
+    note "  $name"
+}
+verdict [expr {[llength $mixed] == 0}] [format "%d clock nets drive both tree cells and registers" [llength $mixed]]
+
 # HOLD CELLS
 set hold_cells 0
 set route_hold_cells 0
