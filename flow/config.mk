@@ -58,13 +58,10 @@ CLOCK_TAP_BUFFER = BUFx12f_ASAP7_75t_L
 CLOCK_TAPS_PER_BRANCH = 6
 CLOCK_TAP_MIN_SINKS = 40
 CLOCK_GATE_CELL = ICGx5_ASAP7_75t_L
-# Each gate or gate copy takes a part of its flops, and a part larger than a leaf gets a buffer for each
-# leaf (flow/clock_trunk.py).
+# Each gate and gate copy drives at most this many flops within this span, without a tree
+# (flow/clock_trunk.py).
 CLOCK_GATE_PART_REGISTERS = 12
 CLOCK_GATE_PART_UM = 20
-CLOCK_GATE_LEAF_REGISTERS = 12
-CLOCK_GATE_LEAF_UM = 20
-CLOCK_GATE_LEAF_BUFFER = BUFx12_ASAP7_75t_L
 # The clock gates are the tree builder's macro sinks. Its own clusters for them are four within 102 um,
 # and they are clustered within 25 um here, as the flops are.
 CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable \

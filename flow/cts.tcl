@@ -15,15 +15,15 @@ foreach inst [$block getInsts] {
 
 # TREE
 # Below the trunk, every tap net gets a tree of its own. The clock gates are sinks of those trees and
-# drive their flops directly or through their own leaf buffers, so they need no tree unless a gate has more
-# loads than a leaf. A gate whose only load was an SRAM has nothing to build.
+# drive their flops without one, unless a gate has more flops than a part may hold. A gate whose only load
+# was an SRAM has nothing to build.
 set tree_names {}
 foreach inst [$block getInsts] {
     if {[string match clock_tap_* [$inst getName]]} {
         set net [[$inst findITerm Y] getNet]
     } elseif {[string match ICG* [[$inst getMaster] getName]]} {
         set net [[$inst findITerm GCLK] getNet]
-        if {[llength [$net getITerms]] <= $::env(CLOCK_GATE_LEAF_REGISTERS) + 1} {
+        if {[llength [$net getITerms]] <= $::env(CLOCK_GATE_PART_REGISTERS) + 1} {
             continue
         }
     } else {
@@ -351,16 +351,12 @@ estimate_parasitics -placement
 # target is the mean that the block will have once the early groups are raised to it. SRAMs count as
 # registers here.
 
-# A gate that drives its flops directly, or through its own leaf buffers, counts with the group above it.
-# Balanced on its own, each gate was raised towards the latest ones, which took 3,151 buffers, moved the
-# target from 345 to 370 ps and lost setup (runs/clock_budget.rst).
+# A gate that drives its flops without a tree counts with the group above it. Balanced on its own, each
+# gate was raised towards the latest ones, which took 3,151 buffers, moved the target from 345 to 370 ps
+# and lost setup (runs/clock_budget.rst).
 proc gate_without_tree {net} {
     foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || [[$inst getMaster] isSequential]} {
-            continue
-        }
-        if {![string match clock_gate_leaf_* [$inst getName]]} {
+        if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
             return 0
         }
     }
