@@ -42,9 +42,9 @@ Change
 Trials
 ------
 
-Every trial starts from run 39's ``3_place.odb``, whose stage digests match those of run 39's build, and runs the tree
-stage with ``make build/flow/bulkhead_ipf/4_cts.odb NUM_THREADS=4``. The clock figures come from
-``make clock-budget``, the timing from the stage's own reports.
+Every trial starts from run 39's ``3_place.odb``, whose stage digests match those of run 39's build,
+and runs the tree stage with ``make build/flow/bulkhead_ipf/4_cts.odb NUM_THREADS=4``. The clock
+figures come from ``make clock-budget``, the timing from the stage's own reports.
 
 - A: the copies, with gates counted in their tap's balance group.
 - B: A with the tap sides balanced and the gates clustered within 25 um.
@@ -55,6 +55,9 @@ stage with ``make build/flow/bulkhead_ipf/4_cts.odb NUM_THREADS=4``. The clock f
 - E: B with the transition upsizing. This is the committed flow. The leaf buffers of C were taken out of
   the script afterwards, and the trunk that it writes on run 39's placement stayed the same (2,611
   copies on 45 taps).
+- F: E with every gate moved, after the tree, from the tree builder's gate tree to the input net of the
+  nearest leaf buffer of flops, so that the gates are clocked with the flops' tree. Stopped after the
+  tree step (below).
 
 Figures at SS are late arrivals with the aged derate, on the tree's estimated wires. Hold cells are
 those of the tree stage's repair.
@@ -150,6 +153,18 @@ those of the tree stage's repair.
 The clock figures of B and C were read on ``4_2_tree.odb`` (before the setup and hold stages, which
 touch no clock net). C and D were stopped to make room for E, so neither has a figure after hold
 repair. Each trial's tree stage took about 18 minutes on four threads, and E's global route 15.
+
+F moved 2,925 gates onto the flops' tree and took out 580 cells of the gates' own tree, but the nearest
+leaf-buffer input took up to tens of gates at 2.1 fF each. Those nets slowed, the mean register clock
+rose from 345 to 458 ps before the balance, and the balance raised its target to 597 and then 665 ps:
+
+::
+
+    registers 25680 mean_ps 457.5 target_ps 596.7 groups 46
+    inserted 285
+    registers 25680 mean_ps 606.3 target_ps 665.0 groups 46
+
+A version that spreads the gates over the leaf-buffer inputs by load was not tried.
 
 Global route
 ------------
