@@ -58,6 +58,8 @@ figures come from ``make clock-budget``, the timing from the stage's own reports
 - F: E with every gate moved, after the tree, from the tree builder's gate tree to the input net of the
   nearest leaf buffer of flops, so that the gates are clocked with the flops' tree. Stopped after the
   tree step (below).
+- G: E with every gate's flops as a balance group of their own and a single balance step of 25 ps.
+  Stopped in hold repair.
 
 Figures at SS are late arrivals with the aged derate, on the tree's estimated wires. Hold cells are
 those of the tree stage's repair.
@@ -165,6 +167,10 @@ rose from 345 to 458 ps before the balance, and the balance raised its target to
     registers 25680 mean_ps 606.3 target_ps 665.0 groups 46
 
 A version that spreads the gates over the leaf-buffer inputs by load was not tried.
+
+G balanced every gate's flops as a group of their own, as D did, but with one step of 25 ps, so that
+the target stayed at 350 ps (773 buffers). After the SLVT swap it read -238.8 ps and TNS -48.8 ns,
+the same as E (-237.5 ps, -49.0 ns), and it was stopped in hold repair.
 
 Global route
 ------------
