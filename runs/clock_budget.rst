@@ -156,9 +156,11 @@ The clock figures of B and C were read on ``4_2_tree.odb`` (before the setup and
 touch no clock net). C and D were stopped to make room for E, so neither has a figure after hold
 repair. Each trial's tree stage took about 18 minutes on four threads, and E's global route 15.
 
-F moved 2,925 gates onto the flops' tree and took out 580 cells of the gates' own tree, but the nearest
-leaf-buffer input took up to tens of gates at 2.1 fF each. Those nets slowed, the mean register clock
-rose from 345 to 458 ps before the balance, and the balance raised its target to 597 and then 665 ps:
+F moved 2,925 gates onto the inputs of the leaf buffers that drive free flops, at 2.1 fF of clock pin
+each, and took out 580 cells of the gates' own tree. The number of gates on each net was not limited,
+and those nets slowed (44 tree buffers were sized up for transition afterwards). The mean register
+clock rose from 345 to 458 ps before the balance, and the balance raised its target to 597 and then
+665 ps:
 
 ::
 
@@ -177,9 +179,9 @@ Global route
 
 E went on to global route with ``make -o build/flow/bulkhead_ipf/4_cts.odb
 build/flow/bulkhead_ipf/5_1_grt.odb NUM_THREADS=4``, since comments in the tree scripts had been
-edited after E's tree stage. Figures are the stage's own
-(``5_1_grt_repair.txt``, ``5_1_grt_timing.txt``) and ``make clock-budget`` on ``5_1_grt.odb``, which
-times the stored global routes.
+edited after E's tree stage. Figures are the stage's own (``5_1_grt_repair.txt``,
+``5_1_grt_timing.txt``) and ``make clock-budget`` on ``5_1_grt.odb``, which times the stored global
+routes.
 
 ::
 
