@@ -567,6 +567,50 @@ asynchronous domain.
 Because the trunk and the pin escape share M6, the tracks of the entry run and of every rib that reaches
 the edge are left free of M6 pins.
 
+Insertion delay and skew budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock is budgeted at SS with the aged late derate, where it costs most. Launch and capture see the
+part of the tree below their common point at 1.1025 and 0.95, so every 100 ps there costs about 15 ps of
+setup and as much of hold. The budget follows from the depth of the tree, with delays as the tree stage
+estimates them on run 39's placement (runs/clock_budget.rst).
+
+- The trunk has five buffers from the pin to a tap (entry, spine, spine half, branch, tap), each driving
+  50 to 90 um of M6 or M7. Their outputs are reached at 33, 80, 127, 169 to 177 and 200 to 217 ps.
+- About 7,450 sinks share the 45 taps: 4,522 free flops, 2,925 gates and gate copies, and 5 SRAMs. With
+  leaves of 12 sinks, the 170 sinks of a tap need two levels of buffers, and CTS adds a root buffer for
+  the flops' side of a tap that also has gates. Each level takes 35 to 37 ps.
+- A gated flop has its gate in place of the last buffer (22 to 47 ps with 12 flops).
+
+So a flop is clocked at about 210 + 3 x 37 = 320 ps. The budgets are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS, aged
+     - budget
+     - reason
+   * - mean register insertion delay
+     - 320 ps
+     - trunk and three levels below a tap
+   * - spread of register arrivals (latest less earliest)
+     - 75 ps
+     - two buffer levels, one each side of the mean
+   * - clock pin of a gate before the mean of its own flops
+     - 50 ps
+     - one cell, the gate with 12 flops and 20 um of wire
+   * - clock pin transition, every corner
+     - 60 ps
+     - the SDC's limit on clock nets
+
+The port registers are held separately to 5% of the period around their mean (see Port timing).
+``make clock-budget`` checks these figures on a tree or global-route database and also reports the
+number of hold cells. The depth above assumes that each gate sits one cell above its flops, as the gate
+copies of the trials in runs/clock_budget.rst do. The committed tree does not yet meet the budget: on
+run 39's tree the registers are clocked at 478.2 ps on average, spread over 91.3 ps, and a gate's clock
+pin is reached up to 196.0 ps before the mean of its flops. The copies met every figure but the mean
+(350.9 ps), and cost 45 ps of setup at global route, so they are not in the flow.
+
 Long-life set-up and corners
 ----------------------------
 

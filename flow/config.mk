@@ -82,6 +82,11 @@ VT_SWAP_MARGIN_PS = 30
 VT_SWAP_BUDGET_PCT = 25
 VT_SWAP_ROUNDS = 3
 CTS_HOLD_MARGIN_PS = 15
+# Budgets of the built tree at SS, aged, derived in the specification ("Insertion delay and skew budget")
+# and checked by scripts/clock_budget.tcl (make clock-budget).
+CLOCK_LATENCY_BUDGET_PS = 320
+CLOCK_SPREAD_BUDGET_PS = 75
+CLOCK_GATE_OFFSET_BUDGET_PS = 50
 
 # ROUTING
 # Global-route capacity is cut by ROUTE_ADJUSTMENT on M2 to M5, for pin access, and by

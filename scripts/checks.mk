@@ -93,6 +93,31 @@ clock-layers-fails: $(ROUTED)
 		>> build/clock_layers/low_trunk.log; then echo "clock_layers.py passed a trunk on M3"; exit 1; fi
 	grep "^FAIL trunk wire off M6 and M7" build/clock_layers/low_trunk.log
 
+# CLOCK BUDGET
+# Register insertion delay and spread, each clock gate's offset from its registers, clock pin transition
+# and hold cells, on a tree or global-route database.
+CLOCK_DATABASE ?= $(OUT)/4_cts.odb
+CLOCK_BUDGET_REPORT ?= $(basename $(CLOCK_DATABASE))_clock_budget.txt
+CLOCK_BUDGET_ENV = CLOCK_LATENCY_BUDGET_PS=$(CLOCK_LATENCY_BUDGET_PS) CLOCK_SPREAD_BUDGET_PS=$(CLOCK_SPREAD_BUDGET_PS) \
+	CLOCK_GATE_OFFSET_BUDGET_PS=$(CLOCK_GATE_OFFSET_BUDGET_PS)
+
+.PHONY: clock-budget clock-budget-fails
+clock-budget: $(CLOCK_DATABASE) scripts/clock_budget.tcl $(SLOW_LIBS) $(FAST_LIBS)
+	@mkdir -p $(LOGS)
+	rm -f $(CLOCK_BUDGET_REPORT)
+	$(CLOCK_BUDGET_ENV) CLOCK_DATABASE=$< CLOCK_REPORT=$(CLOCK_BUDGET_REPORT) \
+		$(OPENROAD) -log $(LOGS)/clock_budget.log scripts/clock_budget.tcl > /dev/null || { cat $(CLOCK_BUDGET_REPORT); exit 1; }
+	cat $(CLOCK_BUDGET_REPORT)
+
+# The same database against an insertion delay budget of 1 ps must fail on it.
+clock-budget-fails: $(CLOCK_DATABASE) scripts/clock_budget.tcl $(SLOW_LIBS) $(FAST_LIBS)
+	@mkdir -p build/clock_budget
+	rm -f build/clock_budget/report.txt
+	if $(CLOCK_BUDGET_ENV) CLOCK_LATENCY_BUDGET_PS=1 CLOCK_DATABASE=$< CLOCK_REPORT=build/clock_budget/report.txt \
+		$(OPENROAD) -log build/clock_budget/fails.log scripts/clock_budget.tcl > /dev/null; then \
+		echo "clock_budget.tcl passed a budget of 1 ps"; exit 1; fi
+	grep "^FAIL register insertion delay" build/clock_budget/report.txt
+
 # RTL EQUIVALENCE
 # The synthesized netlist against the RTL. Sign-off's own equivalence check covers the final netlist
 # against this one.

@@ -112,6 +112,7 @@ on the placed database, and runs the four-state reset check. `.ci/run` calls it.
 | `make scan-shift` | Verilator shift through the eight chains of the netlist written from `final.odb`: each chain's length at `scan_out` and every flop's content, QN inversions included, against the chain order traced on the database reordered after the clock tree (`scripts/scan_order.py`) |
 | `make utilization` | standard-cell and SRAM area over the core area, on the macro-placed floorplan (target 53%) |
 | `make clock-layers` | clock wire of `final.odb` by layer, trunk (the `clk` net and every net feeding a repeater or clock gate) apart from leaf nets, with wire below M6 within 1 um of a pin of the net (a standard cell's outline) counted as pin access; writes the clock-layer report `clock_layers.txt` |
+| `make clock-budget` | register insertion delay and spread at SS, each clock gate's clock pin against its flops' mean, clock pin transition and hold cells on `4_cts.odb` (or `CLOCK_DATABASE=`), against the budgets of the specification (`scripts/clock_budget.tcl`) |
 | `make rtl-equiv` | proves `synth.v` equal to the RTL (Yosys and ABC), cut at every register, clock gate and SRAM, as a stand-in for sign-off's `rtl` check, which gives no result on this block (`runs/rtl_equivalence.rst`) |
 | `make signoff` | from a committed tree: the flow to GDS, `signoff run signoff/bulkhead_ipf.toml` and the six scripts above (xprop, scan shift, SLVT share, utilization, clock layers, RTL equivalence) |
 
