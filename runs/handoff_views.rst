@@ -198,3 +198,14 @@ Not checked
 - No model covers the shift mode. ``scan_en`` is held by case analysis, and ``obs*_addr[1:0]`` are
   unread, so these nine inputs have no arcs.
 - The LVS netlist, the SDC files and the copied GDS were not run through LVS, a timer or DRC here.
+
+Run 39
+------
+
+``make handoff RUN=39`` ran on run 39's routed database at commit ``eac5672`` with uncommitted record
+files in the tree, which the MANIFEST marks as ``eac5672-dirty``. Every view was written. The hand-off
+models equal flat timing at every timed port at SS, TT and FF, and the tool's own models are again
+optimistic, at SS by +33.9 to +84.3 ps in setup and +45.5 to +84.8 ps in hold. The pin order matches
+the abstract, and the clock-layer report fails at 2,304.3 um off M6 and M7. The abstract now has the
+fixed outline (172.800 x 276.480 um). Port ``obs2_value[26]`` has -24.8 ps of setup at SS in flat timing,
+which the model carries.

@@ -499,3 +499,42 @@ six threads), and at global route setup read -358.4 and -356.8 ps and fast-corne
      - 165,721 placed, 4.2% SLVT, core 172.800 x 276.480 um; the RTL of ``ee0dff1`` through the same
        flow gave run 28's -36.0 ps, -0.8 ns and 159,560 cells
      - fill_repeat_trial.rst
+   * - 39
+     - run 36's RTL, flow of ``6a5106d`` with three router passes (``bbb0ab2``): the fixed die of
+       172.800 x 276.480 um, run 37's clock net split, scan enable nets repaired, router under jemalloc
+     - GDS and a sign-off run of every check but ``rtl``
+     - 130,015
+     - -130.8 placed; -202.7 on the tree; -206.1 at global route after its repairs; -224.8 extracted (SS), met at TT and FF
+     - -58.6 placed; -33.2 on the tree; -46.8 at global route; -51.9 extracted (SS)
+     - -6.5 ps slow, -13.0 ps fast on the tree; -11.9 ps slow, -20.4 ps fast at global route (800
+       cells); extracted -2.3 ps SS (1 endpoint), -2.8 ps TT (1), -11.6 ps FF (12)
+     - 0
+     - 13,965 router violations after three passes (63,118 and 15,901 after the first two); sign-off DRC fails 15 of 18 items, LVS 870 shorts
+     - 159,966 placed; 17,926 hold cells on the tree; starting utilization 52.98%; 182,992 cells on the tree; 10.17% SLVT in ``final.odb``
+     - fifth_flow_run.rst, router_memory.rst
+   * - 40
+     - as run 39; trial on a branch from run 39's placement: clock gates copied to parts of at most 12
+       flops within 20 um, hung on the register taps (trial E); not adopted
+     - global route
+     - 130,015
+     - -247.3 on the tree; -251.4 at global route
+     - -49.4 on the tree; -65.1 at global route
+     - +21.3 ps slow, +15.0 ps fast on the tree; +22.8 ps slow, +14.7 ps fast at global route
+     - 0
+     - not measured
+     - 2,611 gate copies; 11,933 hold cells on the tree and 277 at global route; register insertion
+       delay 350.9 ps at SS (run 39: 478.2 ps), gate offsets up to 47.1 ps (run 39: 196.0 ps), no clock
+       pin over 60 ps (run 39: 296)
+     - clock_budget.rst
+   * - 41
+     - ``c64d1ac`` (the tracker's own walk compare and the extraction request's valid register in the
+       tracker), flow of ``6a5106d``, four threads; adopted on main
+     - placement and repair
+     - 131,346
+     - -84.7 placed
+     - -19.9 placed
+     - not measured
+     - not measured
+     - not measured
+     - 161,565 placed; starting utilization 53.42%
+     - tracker_enables.rst

@@ -8,86 +8,92 @@ macros. It is **not signed off**: see the targets below and `signoff/pending`.
 
 ![routed layout](runs/layout.png)
 
-Run 36 after detailed routing, drawn by `flow/layout_image.py` from its `final.odb` with the router's
-violation report (`make layout-image LAYOUT_DATABASE=build/flow/bulkhead_ipf/final.odb
+Run 39 after three passes of the detailed router, drawn by `flow/layout_image.py` from its `final.odb`
+with the router's last violation report (`make layout-image LAYOUT_DATABASE=build/flow/bulkhead_ipf/final.odb
 LAYOUT_DRC=build/flow/bulkhead_ipf/5_route_drc.rpt`): registers coloured by unit, other cells grey, the
-SRAMs in blue-grey, the pins on the left edge, and the router's violations in red. The violations line up
-every 4 um, on the edges of the router's work regions after its single pass (runs/fourth_flow_run.rst).
+SRAMs in blue-grey, the pins on the left edge, and the router's 13,965 remaining violations in red. They
+gather in the line buffer's channel between its two SRAM columns (bottom left) and along the pin edge,
+where the cells are densest (runs/fifth_flow_run.rst).
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, aged, OCV | no violation at 1.111 ns | -124.5 ps at SS with extracted parasitics (628 of 52,829 endpoints, TNS -15.4 ns), met at TT and FF; output setup -41.2 ps (2 of 96 endpoints). Run 25 read -374.6 ps (4,111 endpoints, TNS -346.5 ns) | run 36, runs/fourth_flow_run.rst; run 25, runs/second_signoff_run.rst |
-| hold, FF fresh and SS aged | met | -26.1 ps at SS (5 endpoints), -20.7 ps at TT (6) and -27.4 ps at FF (13) with extracted parasitics, the worst between context 4's restart and next registers; run 25 read 54, 106 and 522 endpoints | run 36 |
-| SLVT share | at most 32% of cells | 7.18% of the routed cells (`make vt-share` on `final.odb`) | run 36 |
-| starting utilization | 53% | 52.93% (cells and SRAMs over the core, `make utilization`) | run 36 (the same core since run 28) |
-| static IR drop | within 2% per rail | VDD 1.56% (11.0 mV), VSS 1.64% (11.5 mV), sign-off `ir` | run 36 |
-| clock wire above the leaf level | M6 and M7 only | 23,363.5 um off M6 and M7 on 1,644 of 3,710 trunk nets, against 29,563.0 um on them (`make clock-layers`), most of it on leaf nets that also drive a dummy load of the tree builder | run 36; run 37, a trial that removes those loads, took the off-layer clock guides at global route from 35,197 um to 2,147 um; its route was stopped before a figure on wire |
-| throughput (`FIGURE requests_per_kcycle`) | at least 1,800 | 1,897 | sign-off's bench check in run 36's sign-off run |
-| fill to first prefetch (`FIGURE fill_to_prefetch_cycles`) | at most 10 cycles | 21 cycles in `+test=fills`, from a next-level head group followed on the next cycles by three leaf head groups on its port. Head groups led by window repeats and passed by later fills give up to 19, one head group alone behind three repeats 11, and every other run 8. The bench prints these fills against the bound, and sign-off's goal `bench_max_fill_to_prefetch_cycles` fails on 21 and is listed in `signoff/pending`. A trial that merges the lanes with the window (run 38) reads -114.4 ps at placement, and is not taken. On this bench it gives 8 on every leaf head group but still 21 on the next-level case | sign-off's bench check on `bc7032c`; runs/fill_repeat_trial.rst |
-| size | about 50,000 cells (estimate) | 130,015 cells after synthesis at `LANES` = 4, which the sign-off size check passes against the planned 100,000 (at most 1.5 times); 181,501 cells on the tree, 15,432 of them hold cells, and 559 more hold cells at global route | runs/runs.rst, run 36 |
+| setup, SS 0.63 V 100 C, aged, OCV | no violation at 1.111 ns | -224.8 ps at SS with extracted parasitics (840 of 52,828 endpoints, TNS -51.9 ns), met at TT and FF; output setup -84.0 ps (2 of 96 endpoints, `scan_out[0]`). Run 36, on the earlier die, read -124.5 ps | run 39, runs/fifth_flow_run.rst |
+| hold, FF fresh and SS aged | met | -2.3 ps at SS (1 endpoint), -2.8 ps at TT (1) and -11.6 ps at FF (12) with extracted parasitics, all between context 4's restart and next registers; run 36 read 5, 6 and 13 endpoints | run 39 |
+| SLVT share | at most 32% of cells | 10.17% of the routed cells (`make vt-share` on `final.odb`) | run 39 |
+| starting utilization | 53% | 52.98% on the fixed outline (`make utilization`); 53.42% for the RTL now on main (run 41) | run 39 |
+| die | exactly 1.6:1, at most 48,400 um2 | 172.800 x 276.480 um, 47,775.7 um2 (`make check-floorplan`) | run 39 |
+| static IR drop | within 2% per rail | VDD 1.56% (10.9 mV), VSS 1.64% (11.5 mV), sign-off `ir` | run 39 |
+| clock wire above the leaf level | M6 and M7 only | 2,304.3 um off M6 and M7 on 344 of 2,202 trunk nets (`make clock-layers`), against 23,363.5 um in run 36 before the clock net split | run 39 |
+| clock insertion delay, spread and gate offsets at SS (`make clock-budget`) | 320, 75 and 50 ps (specification) | 478.2 ps mean, 91.3 ps spread, a gate's clock pin up to 196.0 ps before its flops' mean, on the tree; 296 clock pins over 60 ps | run 39's tree; run 40, a trial with gate copies: 350.9, 70.6 and 47.1 ps (runs/clock_budget.rst) |
+| throughput (`FIGURE requests_per_kcycle`) | at least 1,800 | 1,897 | sign-off's bench check in run 39's sign-off run |
+| fill to first prefetch (`FIGURE fill_to_prefetch_cycles`) | at most 10 cycles | 21 cycles in `+test=fills`, from a next-level head group followed on the next cycles by three leaf head groups on its port. Head groups led by window repeats and passed by later fills give up to 19, one head group alone behind three repeats 11, and every other run 8. The bench prints these fills against the bound, and sign-off's goal `bench_max_fill_to_prefetch_cycles` fails on 21 and is listed in `signoff/pending`. A filter change for the repeats was reviewed and not taken (design review F1 to F3) | sign-off's bench check; doc/design_review.rst |
+| size | about 50,000 cells (estimate) | 130,015 cells after synthesis at `LANES` = 4, which the sign-off size check passes against the planned 100,000 (at most 1.5 times); 182,992 cells on the tree, 17,926 of them hold cells | run 39 |
+| detailed route | no violation, on the machine's 48 GB | 13,965 router violations after three passes (2 h 11 min); the router's largest batch held 46.6 GB | run 39, runs/router_memory.rst |
 
-Sign-off figures come from run 36: the RTL with the filter change after freeze (commits `7bf78aa` and
-`d0e4cb3`) and the flow of commit `b08b274`, from synthesis on a new machine. Open items with their
-figures are listed in `signoff/pending`.
+Sign-off figures come from run 39: the RTL of run 36 (with the filter change after freeze, commits
+`7bf78aa` and `d0e4cb3`) and the flow of commit `bbb0ab2`, from the floorplan on. The sign-off run was made
+at commit `eac5672`, whose RTL has the tracker change of `c64d1ac`: its function checks (bench,
+coverage, mutants, gate-level simulation of run 39's netlist) judge that RTL, and its layout checks run
+39's database. Open items with their figures are listed in `signoff/pending`.
 
 ## What is closed and open
 
 - RTL freeze: the RTL is frozen at commit `78c355a`. A later RTL change needs a reason from a report, a
   review or a failing test, and is recorded in the run table. Two such changes have been made: the
-  filter's window and write queue (commits `7bf78aa` and `d0e4cb3`), for run 25's sign-off setup report,
-  whose worst paths ended on the window's clock gate enables (runs/filter_spare_slots.rst), and the
-  tracker's merge compare, split from its source select for the tracker's gate enables in runs 36 and 39
-  (runs/tracker_enables.rst). The second keeps every register's value in every cycle, and raises the
-  starting utilization to 53.42% on the same outline.
-- Run 36 is the third full pass: synthesis to GDS with the committed flow, `signoff run
-  signoff/bulkhead_ipf.toml` in full and the scripts of `make signoff` on the routed database
-  (runs/fourth_flow_run.rst).
-  It passes the function, logic, placement, grid, macro, power, IR, corner, parasitic, crossing,
-  exception, constraint and SDC checks, and fails setup and hold, slew, clock pin slew, routing, DRC and
-  LVS, each listed in `signoff/pending`. Setup at SS reads -124.5 ps on 628 endpoints (run 25: -374.6 ps
-  on 4,111). The `rtl` check and the project checks (goals, faults, levels and record) had not
-  reported when these records were written, three hours after the start.
-- Sign-off's `rtl` check has not given a result in any run. It proves every point within about an hour,
-  and then runs on for hours without a line in its log, past 50 GB with swap, so no run has a verdict
-  line. This is listed in `signoff/pending` as a fault of the command (`tool:`). In its place,
-  `make rtl-equiv` proves the synthesized netlist equal to the RTL at all 53,647 compared points
-  (runs/rtl_equivalence.rst), and sign-off's `equiv` check proves the final netlist equal to the
-  synthesized one.
-- Global route: run 36's first global route overflowed M6 and M7, the only layers of the nets above the
-  leaf buffers, where the capacity cut meant for pin access on the lower layers also applied. The cut now
-  leaves M6 and M7 alone (`b08b274`). The route then has no overflow and reads -103.4 ps after its
-  repairs, against -137.7 ps in run 35, the same code before the fix.
-- The worst setup paths end on the tracker's carry and allocation clock gates and a context's element
-  gate, from the extraction's `front` registers. The gate's clock pin is reached about 160 ps before the
-  launching register's, since the gate sits above the tree of its own registers. Three trials have not
-  fixed this, and none is adopted. Splitting each clock gate's registers into parts of at most 16 with a
-  gate copy each (run 29) read -146.2 ps at global route with hold met, but 1,704 transition violations,
-  and parts of at most 12 (run 30) read worse on the tree (runs/gate_clone.rst). Moving the late part of
-  three gates' write conditions onto the registers' data (run 31) turned each select into a buffer tree
-  and read -192.7 ps already at placement (runs/clock_gate_data_select.rst). A second merge compare in
-  the tracker, for the walk output, and the extraction request's valid registered in the tracker take
-  the placed WNS from -130.8 to -84.7 ps and TNS from -58.6 to -19.9 ns against run 39, and the carry
-  gates' enables from -94.6 to -14.7 ps with ideal clocks. No tree has been built on it yet, and the
-  allocation gates (-59.5 ps with ideal clocks) are estimated to still miss on the tree
-  (runs/tracker_enables.rst).
-- Detailed routing runs one pass, which leaves 44,000 to 69,000 violations and accounts for the routing,
-  DRC and LVS failures. In run 36 over half of them lie on the edges of the router's work regions, which
-  later passes move, so the next step is a route with more passes. Run 37's route with three passes, beside the sign-off run,
-  was stopped in its second pass when swap ran out (63,842 violations after the first).
-- The clock-layer script fails. Most of the off-layer wire is on leaf nets that also drive a dummy load
-  or a tree buffer: the global router routes any net that drives a register clock pin on every layer.
-  Run 37 removes the tree builder's dummy loads after the tree, which leaves no clock net above the leaf
-  buffers with a register load, and takes the off-layer clock guides at global route from 35,197 to
-  2,147 um with the same timing (runs/clock_net_split.rst). Its commit, `1bf5e4b`, goes into the flow
-  with the next routed run.
-- CI (`make ci`) on a clean checkout of `d616500` passed: 3 passed, 0 failed (the lock, design, bench,
-  coverage and mutant checks, the flow through placement with its checks and the early sign-off, and the
-  four-state reset check). Sign-off's bench, coverage and mutant checks pass again in run 36's run.
-- Open: timing closure, the router's convergence, the clock layers, a full sign-off run with a verdict
-  line, and the head groups behind three window repeats, which miss the fill bound by one cycle and fail
-  sign-off's fill latency goal. The design is **not signed off**.
+  filter's window and write queue (commits `7bf78aa` and `d0e4cb3`, for run 25's sign-off setup report,
+  runs/filter_spare_slots.rst), and the tracker's merge compares (`c64d1ac`, for the path reports of runs
+  36 and 39, whose worst paths ran from the extraction's front registers into the tracker's clock gate
+  enables). The second takes placement from -130.8 to -84.7 ps at 53.42% starting utilization
+  (run 41, runs/tracker_enables.rst). It is on main but in no routed run yet: run 39's layout is of the
+  RTL before it.
+- Outline: the die is fixed at 172.800 x 276.480 um, exactly 1.6:1 and 47,775.7 um2 against the
+  die-area goal of 48,400 um2, with the derivation in the specification ("Outline at RTL freeze").
+  `make check-floorplan` holds it. On the new die, placement reads -130.8 ps where run 36's die gave
+  -36.0 ps with the same netlist and flow (runs/fifth_flow_run.rst), so the timing below is worse than
+  run 36's.
+- Run 39 is the first full pass on the fixed outline: from the floorplan (synthesis reused) to GDS, a
+  sign-off run of every check but `rtl` and the scripts of `make signoff` (runs/fifth_flow_run.rst). It
+  passes the function, logic, placement, grid, macro, power, IR, corner, parasitic and crossing checks,
+  and fails setup and hold, slew, DRC and LVS, each listed in `signoff/pending`.
+  The routing, clock, constraint, exception, goal, level and fault checks had not reported when these
+  records were written, so the run has no verdict line.
+- Detailed route: the router now runs three passes under jemalloc, which returns each batch's memory when
+  it ends (runs/router_memory.rst). Run 39's passes took 38.8, 52.7 and 39.2 minutes and
+  left 63,118, 15,901 and 13,965 violations. A single batch still peaks at 42 to 46.6 GB, so
+  the route does not fit 48 GB without swap: run 39's first route was killed by the kernel at 42.7 GB
+  with other work beside it, and the second ran with swap on as a guard. After the second pass the
+  violations follow the cell density (3.7 a 10 um bin below 50% density, 62 at 70 to 80%, 83 at 80 to
+  90%), with the worst bins in the line buffer's channel and along the pin edge (observe and fill
+  input registers at 78 to 83%). Those are the placement fixes to make before a route that ends.
+- The worst setup paths still end on the tracker's carry and allocation clock gates and context 4's
+  element gate. The gate's clock pin is reached up to 196 ps before its flops' mean (`make
+  clock-budget`, against a budget of 50 ps derived in the specification). Gate copies among their flops
+  (run 40) met every clock budget but the mean insertion delay (350.9 against 320 ps), halved the hold
+  cells and cleared clock pin slew, but lost 45 ps of setup at global route, so they are not in the flow
+  (runs/clock_budget.rst).
+- Each scan chain now ends on the flop nearest its own `scan_out` pin (3.8 to 5.8 um on run 39's
+  placement, against up to 237.6 um), for the output setup that failed in run 36. It is in the flow
+  from the next run (runs/scan_reorder.rst).
+- The fill bound: the bench now drives fills on consecutive cycles, and the worst case is 21 cycles
+  against 10. A change that checks each head group's first lanes against the window a stage earlier was
+  reviewed before any RTL was written and not taken (design review F1 to F3).
+- Sign-off's `rtl` check has not given a result in any run: it proves every point within about an hour
+  and then runs on for hours past 50 GB. It is listed as a fault of the command (`tool:`), and it was not
+  tried again in run 39, because the machine was not free of the router for the hour it needs. `make
+  rtl-equiv` stands in for the synthesized netlist (runs/rtl_equivalence.rst), and sign-off's `equiv`
+  check proves the final netlist equal to it.
+- Hand-off: `make handoff RUN=N` builds the views for chip integration, with per-corner timing models
+  whose derated figures match flat timing at every port (runs/handoff_views.rst). The integration notes
+  (doc/integration.rst) and the interface's meeting points (doc/interface.rst) are written; the
+  interface lists eleven meeting points that no bench phase shows and three weaknesses of the RTL found
+  by reading (an entry's age can wrap when packets hold the descriptor table, packets on every cycle
+  starve the tracker and the detector, and a fill that serves an entry early does not cancel its
+  request).
+- CI (`.ci/run` with an empty HOME) on a clean clone of `eac5672` passed in 21 minutes: 3 passed, 0 failed (lock, design, bench 15 of 15, coverage, mutants, the flow through placement with its checks, the early sign-off and the four-state reset check). Later commits change records, the README and the layout picture only.
+- Open: timing closure, a route that ends within the machine's memory, the clock budget, the fill bound
+  and the release. The design is **not signed off**.
 
 ## Running it
 
@@ -100,7 +106,7 @@ on the placed database, and runs the four-state reset check. `.ci/run` calls it.
 | `make ci` | everything that continuous integration runs |
 | `make place` | synthesis, floorplan, pins, SRAM placement, taps, power grid, scan, placement and repair |
 | `make cts` | the clock trunk, the tree below its taps and clock gates, the latency balance, the scan chains reordered by leaf clock net, each ending on its flop nearest its `scan_out` pin (`flow/scan_reorder.py`), slew repair, the SLVT swap of the cells on failing paths (`flow/vt_swap.tcl`; and setup repair of the worst endpoint when `CTS_REPAIR` names it), hold repair by buffer chains (`flow/hold_fix.tcl`) with each corner read under its own derates, and the tree's reports |
-| `make route` | global route, slew repair and two rounds of hold chains on global-route parasitics, each with an incremental global route, one pass of detailed route, then fillers (no decaps: see `flow/detail_route.tcl`) |
+| `make route` | global route, slew repair and two rounds of hold chains on global-route parasitics, each with an incremental global route, three passes of detailed route under jemalloc, then fillers (no decaps: see `flow/detail_route.tcl`) |
 | `make final` | net names, extracted parasitics, DEF, netlists, abstract LEF and the GDS |
 | `make handoff RUN=N` | the hand-off views of the routed database in `build/handoff/`, with a `MANIFEST` that names run N, the commit and each file's checksum: GDS, abstract LEF, netlists without and with fillers (`bulkhead_ipf.v`, `bulkhead_ipf_lvs.v`), SPEF for SS, TT and FF, SDC for `func` and `shift`, Liberty models at SS aged and at TT and FF fresh (a late view for setup and an early one for hold, each corner in its own session, `flow/timing_model.tcl`), the pin order with its comparison against the LEF, the clock-layer report, and each model against the flat timing of its corner (`runs/handoff_views.rst`) |
 | `make pin-order` | the hand-off pin order (`flow/pin_order.py`, from the routed database) against the pin positions of the hand-off LEF |
@@ -125,8 +131,11 @@ block off), OpenROAD and its OpenSTA (`sta`), Yosys with `read_slang`, Verilator
 ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `libjemalloc2`, which `make setup`
 installs. Build output goes to `build/`. The detailed router runs under jemalloc, which returns each
 batch of routed tiles to the system when the batch ends; under glibc's allocator run 36's first pass
-held 46 GB, and under jemalloc a batch peaks at about 29 GB (runs/router_memory.rst). The flow is meant to
-run on 48 GB without swap.
+held 46 GB. Run 39's largest batch still held 46.6 GB, so the router needs the 48 GB machine to itself,
+and swap as a guard: its first route was killed at 42.7 GB with other work beside it
+(runs/router_memory.rst). From the floorplan to GDS, run 39 took about 3 h 10 min, 2 h 17 min of it in
+the router and fill, and the sign-off run without `rtl` gave its layout and timing checks within 23 minutes at 12 cores. Its
+timing audits, which took about two hours in run 36, had not ended when these records were written.
 
 ## Layout of the repository
 
