@@ -119,7 +119,7 @@ The router ran 2 h 11 min in all: pin access 4 min 47 s, then three passes at 12
 
 The kernel's high-water mark of the process was 46.6 GB, in the second or third pass. Swap held 1 to 2
 GB while other runs shared the machine. The third pass removed only 12% of what the second left, so more
-passes of this router on this placement will not end the route within a session.
+passes of this router on this placement will not end the route within a working day.
 
 The violations after passes 1 and 2 (``5_route_drc.rpt-1.rpt`` and ``-2.rpt``) were read by
 ``flow/route_density.py``, which bins them in 10 um squares against the cell density there, and by
