@@ -50,7 +50,7 @@ export SYNTH_LIBS SEQ_LIB GATE_LIB SLOW_LIBS FAST_LIBS MACROS ABC_SCRIPT
 export CLOCK_PERIOD_PS DONT_USE ABC_DRIVER ABC_LOAD_FF TIEHI TIELO
 export DIE_WIDTH_UM DIE_HEIGHT_UM CORE_MARGIN_X_UM CORE_MARGIN_Y_UM SITE PIN_LAYERS PIN_LENGTH_UM
 export MACRO_HALO_UM MACRO_EDGE_MIN_UM LINE_BUFFER_EDGE_UM LINE_BUFFER_CHANNEL_UM LINE_BUFFER_ROW_GAP_UM BASE_TABLE_CHANNEL_UM FILTER_CHANNEL_UM
-export TAPCELL TAP_DISTANCE_UM SUPPLY_PIN_LAYER PLACE_DENSITY CLOCK_SKEW_MARGIN_PS
+export TAPCELL TAP_DISTANCE_UM SUPPLY_PIN_LAYER PLACE_DENSITY CLOCK_SKEW_MARGIN_PS PLACE_PAD_MASTERS PLACE_PAD_SITES
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER SUPPLY_LAYERS ROUTE_ADJUSTMENT CLOCK_LAYER_ADJUSTMENT GRT_CONGESTION_ITERATIONS GRT_REPAIR GRT_HOLD_ROUNDS
 export RCX_RULES := $(PLATFORM)/rcx_patterns.rules
 
@@ -133,8 +133,8 @@ $(OUT)/2_6_scan.odb: $(OUT)/2_6_scan.digest
 	cat $(LOGS)/2_6_scan.log
 
 # GLOBAL PLACEMENT
-$(OUT)/3_1_global_place.digest: $(OUT)/2_6_scan.odb flow/global_place.tcl flow/load.tcl $(SDC) $(SLOW_LIBS) FORCE
-	$(call digest,$(PLACE_DENSITY) $(CLOCK_SKEW_MARGIN_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE))
+$(OUT)/3_1_global_place.digest: $(OUT)/2_6_scan.odb flow/global_place.tcl flow/load.tcl flow/padding.tcl $(SDC) $(SLOW_LIBS) FORCE
+	$(call digest,$(PLACE_DENSITY) $(PLACE_PAD_MASTERS) $(PLACE_PAD_SITES) $(CLOCK_SKEW_MARGIN_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE))
 
 $(OUT)/3_1_global_place.odb: $(OUT)/3_1_global_place.digest
 	$(OPENROAD) -log $(LOGS)/3_1_global_place.log flow/global_place.tcl > /dev/null
@@ -148,8 +148,8 @@ $(OUT)/3_2_scan_chains.odb: $(OUT)/3_2_scan_chains.digest
 	cat $(LOGS)/3_2_scan_chains.log
 
 # PLACEMENT AND REPAIR
-$(OUT)/3_place.digest: $(OUT)/3_2_scan_chains.odb flow/place.tcl flow/load.tcl $(SDC) $(SLOW_LIBS) FORCE
-	$(call digest,$(VT_REPAIR) $(CLOCK_SKEW_MARGIN_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE))
+$(OUT)/3_place.digest: $(OUT)/3_2_scan_chains.odb flow/place.tcl flow/load.tcl flow/padding.tcl $(SDC) $(SLOW_LIBS) FORCE
+	$(call digest,$(VT_REPAIR) $(PLACE_PAD_MASTERS) $(PLACE_PAD_SITES) $(CLOCK_SKEW_MARGIN_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE))
 
 $(OUT)/3_place.odb: $(OUT)/3_place.digest
 	$(OPENROAD) -log $(LOGS)/3_place.log flow/place.tcl > /dev/null
@@ -205,7 +205,7 @@ $(OUT)/4_1_trunk.odb: $(OUT)/4_1_trunk.digest
 	cat $(LOGS)/4_1_trunk.log
 
 # CLOCK TREE AND LATENCY BALANCE
-$(OUT)/4_2_tree.digest: $(OUT)/4_1_trunk.odb flow/cts.tcl flow/clock_load.tcl flow/clock_layers.tcl $(SDC) $(SLOW_LIBS) $(FAST_LIBS) FORCE
+$(OUT)/4_2_tree.digest: $(OUT)/4_1_trunk.odb flow/cts.tcl flow/clock_load.tcl flow/padding.tcl flow/clock_layers.tcl $(SDC) $(SLOW_LIBS) $(FAST_LIBS) FORCE
 	$(call digest,$(CTS_ARGS) $(CTS_BUFFER) $(CTS_SPLIT_BUFFER) $(CTS_SPLIT_SLEW_PS) $(CTS_BALANCE_STEPS_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE))
 
 $(OUT)/4_2_tree.odb: $(OUT)/4_2_tree.digest
@@ -224,7 +224,7 @@ $(OUT)/4_2_reorder.odb: $(OUT)/4_2_reorder.digest
 	cat $(LOGS)/4_2_reorder.log
 
 # SLEW AND SETUP REPAIR ON THE BUILT TREE
-$(OUT)/4_3_setup.digest: $(OUT)/4_2_reorder.odb flow/cts_setup.tcl flow/vt_swap.tcl flow/clock_load.tcl flow/clock_layers.tcl $(SDC) $(SLOW_LIBS) $(FAST_LIBS) FORCE
+$(OUT)/4_3_setup.digest: $(OUT)/4_2_reorder.odb flow/cts_setup.tcl flow/vt_swap.tcl flow/clock_load.tcl flow/padding.tcl flow/clock_layers.tcl $(SDC) $(SLOW_LIBS) $(FAST_LIBS) FORCE
 	$(call digest,$(CTS_REPAIR) $(CTS_SETUP_TNS_PCT) $(VT_SWAP_MARGIN_PS) $(VT_SWAP_BUDGET_PCT) $(VT_SWAP_ROUNDS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE))
 
 $(OUT)/4_3_setup.odb: $(OUT)/4_3_setup.digest
@@ -232,7 +232,7 @@ $(OUT)/4_3_setup.odb: $(OUT)/4_3_setup.digest
 	cat $(OUT)/4_3_setup.txt
 
 # HOLD REPAIR AND THE TREE STAGE'S REPORTS
-$(OUT)/4_cts.digest: $(OUT)/4_3_setup.odb flow/cts_repair.tcl flow/hold_fix.tcl flow/clock_load.tcl flow/clock_layers.tcl $(SDC) $(SLOW_LIBS) $(FAST_LIBS) FORCE
+$(OUT)/4_cts.digest: $(OUT)/4_3_setup.odb flow/cts_repair.tcl flow/hold_fix.tcl flow/clock_load.tcl flow/padding.tcl flow/clock_layers.tcl $(SDC) $(SLOW_LIBS) $(FAST_LIBS) FORCE
 	$(call digest,$(CTS_REPAIR) $(CTS_HOLD_MARGIN_PS) $(HOLD_CELL) $(HOLD_CELL_DELAYS_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE))
 
 $(OUT)/4_cts.odb: $(OUT)/4_cts.digest
@@ -240,7 +240,7 @@ $(OUT)/4_cts.odb: $(OUT)/4_cts.digest
 	cat $(OUT)/4_cts_timing.txt $(OUT)/4_cts_ports.txt
 
 # GLOBAL ROUTE AND REPAIR
-$(OUT)/5_1_grt.digest: $(OUT)/4_cts.odb flow/route.tcl flow/hold_fix.tcl flow/clock_load.tcl flow/clock_layers.tcl $(SDC) $(SLOW_LIBS) $(FAST_LIBS) FORCE
+$(OUT)/5_1_grt.digest: $(OUT)/4_cts.odb flow/route.tcl flow/hold_fix.tcl flow/clock_load.tcl flow/padding.tcl flow/clock_layers.tcl $(SDC) $(SLOW_LIBS) $(FAST_LIBS) FORCE
 	$(call digest,$(GRT_CONGESTION_ITERATIONS) $(GRT_REPAIR) $(GRT_HOLD_ROUNDS) $(HOLD_CELL) $(HOLD_CELL_DELAYS_PS) $(CTS_HOLD_MARGIN_PS) $(ROUTE_ADJUSTMENT) $(CLOCK_LAYER_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE))
 
 $(OUT)/5_1_grt.odb: $(OUT)/5_1_grt.digest
@@ -250,7 +250,7 @@ $(OUT)/5_1_grt.odb: $(OUT)/5_1_grt.digest
 # FILL AND DETAILED ROUTE
 # The router's log goes to standard output, which the logger flushes line by line, so that its progress
 # and memory can be read while it runs; a -log file is written in 4 kB blocks.
-$(OUT)/5_route.digest: $(OUT)/5_1_grt.odb flow/detail_route.tcl flow/clock_load.tcl flow/clock_layers.tcl FORCE
+$(OUT)/5_route.digest: $(OUT)/5_1_grt.odb flow/detail_route.tcl flow/clock_load.tcl flow/padding.tcl flow/clock_layers.tcl FORCE
 	$(call digest,$(ROUTE_THREADS) $(DRT_END_ITER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ALLOCATOR))
 
 # The router runs under jemalloc, which returns each batch's memory when the batch ends (make setup

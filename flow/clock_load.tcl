@@ -44,4 +44,5 @@ source $::env(SET_RC)
 set_wire_rc -clock -layer M6
 source flow/clock_layers.tcl
 set_dont_use $::env(DONT_USE)
+source flow/padding.tcl
 

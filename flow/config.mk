@@ -50,6 +50,10 @@ SUPPLY_PIN_LAYER = M9
 # PLACEMENT
 PLACE_DENSITY = 0.62
 VT_REPAIR = L SL
+# Legalisation keeps PLACE_PAD_SITES free sites on each side of flops, clock gates and clock buffers
+# (flow/padding.tcl).
+PLACE_PAD_MASTERS = SDFH* ICG* BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+PLACE_PAD_SITES = 1
 CLOCK_SKEW_MARGIN_PS = 25
 
 # CLOCK TREE

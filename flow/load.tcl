@@ -16,3 +16,4 @@ read_sdc $::env(SDC)
 source $::env(SET_RC)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE)
+source flow/padding.tcl
