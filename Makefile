@@ -257,11 +257,36 @@ $(OUT)/5_route.digest: $(OUT)/5_1_grt.odb flow/detail_route.tcl flow/clock_load.
 # installs it). The log gives each pass's memory and peak.
 $(OUT)/5_route.odb: $(OUT)/5_route.digest
 	@test -f $(ROUTE_ALLOCATOR) || { echo "$(ROUTE_ALLOCATOR) is missing: run make setup"; exit 1; }
-	LD_PRELOAD=$(ROUTE_ALLOCATOR) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl > $(LOGS)/5_route.log 2>&1
+	ROUTE_STAGE=5_route LD_PRELOAD=$(ROUTE_ALLOCATOR) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl > $(LOGS)/5_route.log 2>&1
 	cat $(OUT)/5_route_summary.txt
 
+# ECO ON THE ROUTED DATABASE
+# flow/eco.tcl repairs transitions, setup and hold on the routed wires' extraction (ECO_REPAIR) and
+# unroutes the nets that its edits touch; the router then routes them, keeping the other wires, and
+# repairs the violations left by the first route in ECO_DRT_END_ITER more passes.
+export ECO_REPAIR ECO_SLEW_MARGIN_PCT ECO_SETUP_TNS_PCT ECO_SETUP_PASSES ECO_HOLD_MARGIN_PS
+.PHONY: eco eco-route
+eco: $(OUT)/5_2_eco.odb
+eco-route: $(OUT)/5_3_eco_route.odb
+
+$(OUT)/5_2_eco.digest: $(OUT)/5_route.odb flow/eco.tcl flow/net_names.tcl flow/clock_load.tcl flow/padding.tcl flow/clock_layers.tcl $(SDC) $(SLOW_LIBS) $(FAST_LIBS) FORCE
+	$(call digest,$(ECO_REPAIR) $(ECO_SLEW_MARGIN_PCT) $(ECO_SETUP_TNS_PCT) $(ECO_SETUP_PASSES) $(ECO_HOLD_MARGIN_PS) $(DONT_USE))
+
+$(OUT)/5_2_eco.odb: $(OUT)/5_2_eco.digest
+	$(OPENROAD) -log $(LOGS)/5_2_eco.log flow/eco.tcl > /dev/null
+	cat $(OUT)/5_2_eco.txt
+
+$(OUT)/5_3_eco_route.digest: $(OUT)/5_2_eco.odb flow/detail_route.tcl FORCE
+	$(call digest,$(ROUTE_THREADS) $(ECO_DRT_END_ITER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ALLOCATOR))
+
+$(OUT)/5_3_eco_route.odb: $(OUT)/5_3_eco_route.digest
+	@test -f $(ROUTE_ALLOCATOR) || { echo "$(ROUTE_ALLOCATOR) is missing: run make setup"; exit 1; }
+	ROUTE_STAGE=5_3_eco_route DRT_END_ITER=$(ECO_DRT_END_ITER) LD_PRELOAD=$(ROUTE_ALLOCATOR) \
+		openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl > $(LOGS)/5_3_eco_route.log 2>&1
+	cat $(OUT)/5_3_eco_route_summary.txt
+
 # FINAL VIEWS
-$(OUT)/final.digest: $(OUT)/5_route.odb flow/final.tcl $(SDC) FORCE
+$(OUT)/final.digest: $(OUT)/5_3_eco_route.odb flow/final.tcl flow/net_names.tcl $(SDC) FORCE
 	$(call digest,)
 
 $(OUT)/final.odb: $(OUT)/final.digest

@@ -114,7 +114,20 @@ SUPPLY_LAYERS = M8 M9
 # other work.
 ROUTE_THREADS = 12
 ROUTE_ALLOCATOR = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
-# Passes of the router, counted from 0. Run 15's passes took 39, 67 and 52 minutes and left 59,801,
-# 14,059 and 11,475 violations, so the route stops after three passes and writes each pass's violations
-# (5_route_drc.rpt-N.rpt) for the placement fixes that must come before a route that ends.
-DRT_END_ITER = 2
+# Passes of the router, counted from 0. The first three passes reroute every net of a tile. Run 39's took
+# 39, 53 and 39 minutes and left 63,118, 15,901 and 13,965 violations, so the third gained little: the
+# route stops after two, and the passes that repair violations only (the fourth on) run in the ECO's
+# route (ECO_DRT_END_ITER), after the timing edits.
+DRT_END_ITER = 1
+
+# ECO ON THE ROUTED DATABASE (flow/eco.tcl, then flow/detail_route.tcl as stage 5_3_eco_route)
+# Repairs on the routed wires' extraction: transitions and capacitance with this margin, setup by sizing
+# and threshold swaps on this share of the failing endpoints in at most this many passes, and hold
+# under the slow role's derates to this margin. The router then takes ECO_DRT_END_ITER + 1 more passes:
+# on a routed database its first three only route the unrouted nets, and the rest repair violations.
+ECO_REPAIR = slew setup hold
+ECO_SLEW_MARGIN_PCT = 10
+ECO_SETUP_TNS_PCT = 20
+ECO_SETUP_PASSES = 3
+ECO_HOLD_MARGIN_PS = 5
+ECO_DRT_END_ITER = 4

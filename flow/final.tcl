@@ -1,20 +1,9 @@
-set database $::env(OUT)/5_route.odb
+set database $::env(OUT)/5_3_eco_route.odb
 source flow/load.tcl
 set out $::env(OUT)
 
-# NET NAMES
-# Verilog keeps instances and nets in one name space, and the trunk names each buffer and its output net
-# alike, so a net that shares its name with an instance gets a suffix.
 set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-        $net rename "${name}_net"
-        incr renamed
-    }
-}
-puts "nets renamed apart from instances: $renamed"
+source flow/net_names.tcl
 
 # SUPPLY PINS
 # global_connect skips instances marked do-not-touch, which the clock trunk's buffers are, so their VDD

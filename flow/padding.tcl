@@ -22,4 +22,12 @@ if {$pad_masters eq {}} {
     error "no master matches PLACE_PAD_MASTERS ($::env(PLACE_PAD_MASTERS))"
 }
 set_placement_padding -masters $pad_masters -left $::env(PLACE_PAD_SITES) -right $::env(PLACE_PAD_SITES)
+
+# The clock trunk's buffers and gates are fixed where the trunk script put them, beside cells that it
+# does not move, so they keep no padding. An instance's padding overrides its master's.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] in {FIXED FIRM COVER} && [[$inst getMaster] getName] in $pad_masters} {
+        dpl::set_padding_inst $inst 0 0
+    }
+}
 unset pad_masters

@@ -86,3 +86,41 @@ without swap is not met. The route was started again with the swap files of earl
 and its figures are in runs/fifth_flow_run.rst. What makes a tile's results this large has not been
 traced. A batch holds a quarter of the die's tiles, and the installed router has no setting for the batch
 size.
+
+What a batch holds
+------------------
+
+The installed router (OpenROAD 26Q2) builds every tile of one checkerboard colour as a batch, up to 1,024
+tiles, and frees none of them until the batch ends. A tile is 7 by 7 global-route cells (about 4 um
+square here) and reads the shapes of a 2 um ring around it, so a tile's data covers four times its own
+area. At 303 by 485 cells the die has about 3,080 tiles, so a batch holds about 770, and at 28.8 to
+42.7 GB that is 37 to 55 MB a tile. The first pass's tile size, the ring and the batch size are fixed in
+the router, and the single-step interface that takes a tile size cannot be used past one pass, since
+every step runs as the first pass.
+
+If the memory were pages that jemalloc holds after they are freed, returning them at once would lower
+it. We ran the first pass again on run 39's global route at eight threads under jemalloc with
+``MALLOC_CONF=dirty_decay_ms:0,muzzy_decay_ms:0`` and stopped it after its first tenth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - threads
+     - pin access and track assignment
+     - 10% of pass 0
+   * - jemalloc, default decay (earlier probe)
+     - 4
+     - 13 min 13 s
+     - 14,330 MB
+   * - jemalloc, no decay
+     - 8
+     - 11 min 54 s
+     - 16,576 MB resident
+
+The memory is the tiles' live data, not freed pages, so no allocator setting lowers the peak. The route
+still needs about 46 GB at its largest batch, and the flow keeps the swap files on as a guard while it
+runs. A route on 48 GB without swap is not met, and what is left is fewer instances on the die or a
+router with a batch size setting. Run 39 has 184,867 instances, 17,926 of them hold cells. Synthesis
+maps every flop to one with an inverted output only, and in run 42's netlist 17,392 of the 24,222
+inverters sit on a flop's output. Why the logic mapping keeps them has not been traced.
