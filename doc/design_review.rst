@@ -237,6 +237,56 @@ probe cases on the unchanged RTL. The probes were run by hand and are not kept. 
      - None yet. The interface should state that such a fill gives no request.
      - not shown by a bench run
 
+Port select change
+------------------
+
+A third structure was proposed for the fill bound: each request port serves its head groups by age, a
+dropped repeat's next leaf is promoted to the port in the verdict cycle, newer head-group fronts are
+written at the queue's tail while a guarded leaf is pending, and an index-line request is ranked by an
+age count against the leaf heads. It adds 12 flops to the request stage. It was reviewed before any RTL
+was written by reading the proposal against the requirements, the interface, the specification and the
+request, filter and tracker RTL, and by running a copy written from the proposal in the bench with extra
+fill sequences, at two and three credits, and with module synthesis and timing. The copy is not kept.
+The change was not made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F4
+     - Three head groups in a row, each led by three window repeats on one port. A port has one select
+       and one window check a cycle, a port's window holds only its own lines, and the queue is read in
+       lane order from its front two entries, so a group with k leading repeats needs k + 1 selects. The
+       three groups need 12 selects from the first group's cycle 6, so the last gives its first request at
+       edge 17 under any select order. Only repeats found before the port, or a second window check on
+       each port, remove those cycles. With one credit every select costs two cycles.
+     - serious
+     - None within the fixed outline: the two structures that find repeats earlier cost placed timing
+       (run 38) or about 1,110 um2 (F1), and a second window check a port is larger still. The bound stays
+       open at 21 cycles, with 17 as the floor of any port select order.
+     - ``+test=fills`` phases 12 and 20
+   * - F5
+     - Under the proposed order a newer fill led by a repeat has its further leaves written at the tail,
+       so its first survivor waits behind the whole leaf queue: ffff then rf gives 12 (now 9), ffff,
+       ffff, rf 15 (now 9), rf behind two 16-leaf lines 18 (now 9), and ffff, ffff, rf at three credits
+       24 (now 10). A repeat-led group followed by a next-level group (rrf, N) gives 11 (now 10).
+     - serious
+     - Not taken. The proposal only moves the miss from the older fill to the newer one.
+     - reading and the copy's runs only
+   * - F6
+     - The continuation compare steers the request stage's select mux: in the copy, ``leaf_valid`` to
+       ``lookup_line`` grows by 57.5 ps and any path to the first stage's gate enable by 91.9 ps at SS
+       with ideal clocks and no wires, against an allowance of 10 ps. ``lookup_line`` feeds the filter's
+       window compares and the history SRAM's address.
+     - serious
+     - Not taken.
+     - module synthesis of the copy only
+
 Vt plan change
 --------------
 
