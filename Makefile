@@ -269,10 +269,11 @@ export ECO_REPAIR ECO_SLEW_MARGIN_PCT ECO_SETUP_TNS_PCT ECO_SETUP_PASSES ECO_HOL
 eco: $(OUT)/5_2_eco.odb
 eco-route: $(OUT)/5_3_eco_route.odb
 
-$(OUT)/5_2_eco.digest: $(OUT)/5_route.odb flow/eco.tcl flow/net_names.tcl flow/clock_load.tcl flow/padding.tcl flow/clock_layers.tcl $(SDC) $(SLOW_LIBS) $(FAST_LIBS) FORCE
+$(OUT)/5_2_eco.digest: $(OUT)/5_route.odb flow/eco_extract.tcl flow/eco.tcl flow/net_names.tcl flow/clock_load.tcl flow/padding.tcl flow/clock_layers.tcl $(SDC) $(SLOW_LIBS) $(FAST_LIBS) FORCE
 	$(call digest,$(ECO_REPAIR) $(ECO_SLEW_MARGIN_PCT) $(ECO_SETUP_TNS_PCT) $(ECO_SETUP_PASSES) $(ECO_HOLD_MARGIN_PS) $(DONT_USE))
 
 $(OUT)/5_2_eco.odb: $(OUT)/5_2_eco.digest
+	$(OPENROAD) -log $(LOGS)/5_2_eco_extract.log flow/eco_extract.tcl > /dev/null
 	$(OPENROAD) -log $(LOGS)/5_2_eco.log flow/eco.tcl > /dev/null
 	cat $(OUT)/5_2_eco.txt
 

@@ -1,20 +1,18 @@
 # ECO ON THE ROUTED DATABASE: TIMING EDITS
 # The last transition, hold and setup misses are repaired here on the routed wires' own extraction, not
 # by another run from placement. The edits are made in this session, which holds the timer; the nets
-# that they touch lose their wires and get global routes, and flow/eco_route.tcl routes them in a session
-# of its own, as the router's memory needs. ECO_REPAIR names the repairs (slew, hold, setup).
+# that they touch lose their wires and get global routes, and flow/detail_route.tcl (stage 5_3_eco_route)
+# routes them in a session of its own, as the router's memory needs. ECO_REPAIR names the repairs (slew, hold, setup).
 set ::clock_tree_built 1
 set database $::env(OUT)/5_route.odb
 source flow/clock_load.tcl
 set report [open $out/5_2_eco.txt w]
 
 # PARASITICS OF THE ROUTED WIRES
-# Fillers carry no signal and would only be moved by the legaliser; they go back in after the route.
+# Fillers carry no signal and would only be moved by the legaliser. They go back in after the route.
+# The extraction comes from flow/eco_extract.tcl, with the nets renamed the same way.
 remove_fillers
 source flow/net_names.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/5_2_eco_input.spef
 # Each corner reads the extraction for itself: read once, the fast corner's hold was off by 6 ps.
 read_spef -corner slow $out/5_2_eco_input.spef
 read_spef -corner fast $out/5_2_eco_input.spef

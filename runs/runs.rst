@@ -538,3 +538,16 @@ six threads), and at global route setup read -358.4 and -356.8 ps and fast-corne
      - not measured
      - 161,565 placed; starting utilization 53.42%
      - tracker_enables.rst
+   * - 43
+     - as run 39; trial of the ECO stage's timing edits (``flow/eco.tcl``) on run 39's routed database, with
+       a hold margin of 15 ps and no padding; not routed
+     - ECO edits (``5_2_eco.odb``)
+     - 130,015
+     - -224.8 routed (extracted, as sign-off); -243.9 after transition repair; -157.3 after setup repair
+     - -52.0 routed; -76.9 after transition repair; -4.65 after setup repair
+     - +22.8 ps slow, +15.0 ps fast after hold repair (4,925 buffers at the 15 ps margin)
+     - 0
+     - not routed
+     - 7,897 cells added and 1,829 resized; 9,408 nets unrouted; transition misses 3,985 to 112
+     - eco_stage.rst
+
