@@ -550,4 +550,18 @@ six threads), and at global route setup read -358.4 and -356.8 ps and fast-corne
      - not routed
      - 7,897 cells added and 1,829 resized; 9,408 nets unrouted; transition misses 3,985 to 112
      - eco_stage.rst
-
+   * - 42
+     - ``c64d1ac``, flow of ``06d3e34`` and ``43ac8e7``: placement padding on flops, clock gates and clock
+       buffers, scan chains ending at their pins, a first route of two passes, the ECO stage
+     - ECO edits; the ECO's route had not ended when this row was written
+     - 131,346
+     - -77.1 placed; -149.3 on the tree; -149.3 at global route; -188.9 extracted after the first route (SS);
+       -129.3 after the ECO's setup repair, before its route
+     - -17.2 placed; -3.5 on the tree; -8.5 at global route; -13.9 extracted; -1.22 after the ECO's edits
+     - +3.5 ps slow, -10.8 ps fast on the tree; +8.9 ps slow, -11.9 ps fast at global route; extracted
+       +5.7 ps slow, -6.1 ps fast; +16.8 and +11.0 ps after the ECO's 116 hold buffers
+     - 0
+     - 60,457 and 13,631 router violations after the first route's two passes
+     - 161,569 placed; 16,596 hold cells on the tree; starting utilization 53.42%; ECO added 3,060 cells
+       and resized 1,498; transition misses 4,296 to 124
+     - sixth_flow_run.rst, route_padding.rst, eco_stage.rst

@@ -92,3 +92,28 @@ Scan chains
 Each chain now ends on the flop nearest its own ``scan_out`` pin, 5.1 to 8.0 um away after the tree
 stage's reordering (run 39: up to 237.6 um). Run 39's output setup miss at ``scan_out[0]`` came from a
 chain end 237.6 um away.
+
+Route and ECO
+-------------
+
+The first route stopped after two passes, which left 60,457 and 13,631 violations (runs/route_padding.rst).
+The ECO stage then read the routed block's extraction and repaired it before its own route:
+
+::
+
+    routed         setup_slow_ps  -188.9 setup_tns_ns   -13.88 hold_slow_ps    5.7 hold_fast_ps   -6.1 slew_violations 4296
+    after slew     setup_slow_ps  -188.9 setup_tns_ns   -16.90 hold_slow_ps    5.7 hold_fast_ps   -6.1 slew_violations  124
+    after setup    setup_slow_ps  -129.3 setup_tns_ns    -1.22 hold_slow_ps    5.7 hold_fast_ps   -6.1 slew_violations  124
+    after hold     setup_slow_ps  -129.3 setup_tns_ns    -1.22 hold_slow_ps   16.8 hold_fast_ps   11.0 slew_violations  124
+    instances added 3060 resized 1498 moved 0; nets unrouted 4771; 1042 s
+
+The transition repair put 2,944 buffers on 1,713 nets and resized 686 cells, the setup repair resized 983
+cells (707 of them threshold swaps) and swapped pins on 66, and the hold repair added 116 buffers at a
+5 ps margin. The worst endpoint after the edits is context 1's element gate enable.
+
+The first attempt at the ECO's route wrote its database after the extraction, in one session, and the
+router counted 2,592,939 violations after its first quarter of tiles. The extraction had dropped the
+router's patch shapes (29,242 in the first 20,000 nets of ``5_route.odb``, none in the ECO's database), so
+it was stopped 27 minutes in. The extraction now runs in a session of its own
+(``flow/eco_extract.tcl``), and the second attempt's database keeps them (26,976 in the same nets, the rest
+on unrouted nets). Its route counted 15,127 violations after its first quarter.

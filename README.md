@@ -19,18 +19,18 @@ where the cells are densest (runs/fifth_flow_run.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, aged, OCV | no violation at 1.111 ns | -224.8 ps at SS with extracted parasitics (840 of 52,828 endpoints, TNS -51.9 ns), met at TT and FF; output setup -84.0 ps (2 of 96 endpoints, `scan_out[0]`). Run 36, on the earlier die, read -124.5 ps | run 39, runs/fifth_flow_run.rst |
+| setup, SS 0.63 V 100 C, aged, OCV | no violation at 1.111 ns | -224.8 ps at SS with extracted parasitics (840 of 52,828 endpoints, TNS -51.9 ns), met at TT and FF; output setup -84.0 ps (2 of 96 endpoints, `scan_out[0]`). Run 42, not signed off: -188.9 ps extracted after its first route (TNS -13.9 ns), -129.3 ps after the ECO's edits before their route | run 39, runs/fifth_flow_run.rst; run 42, runs/sixth_flow_run.rst |
 | hold, FF fresh and SS aged | met | -2.3 ps at SS (1 endpoint), -2.8 ps at TT (1) and -11.6 ps at FF (12) with extracted parasitics, all between context 4's restart and next registers; run 36 read 5, 6 and 13 endpoints | run 39 |
 | SLVT share | at most 32% of cells | 10.17% of the routed cells (`make vt-share` on `final.odb`) | run 39 |
-| starting utilization | 53% | 52.98% on the fixed outline (`make utilization`); 53.42% for the RTL now on main (run 41) | run 39 |
+| starting utilization | 53% | 52.98% on the fixed outline (`make utilization`); 53.42% for the RTL now on main | run 39; run 42 |
 | die | exactly 1.6:1, at most 48,400 um2 | 172.800 x 276.480 um, 47,775.7 um2 (`make check-floorplan`) | run 39 |
 | static IR drop | within 2% per rail | VDD 1.56% (10.9 mV), VSS 1.64% (11.5 mV), sign-off `ir` | run 39 |
 | clock wire above the leaf level | M6 and M7 only | 2,304.3 um off M6 and M7 on 344 of 2,202 trunk nets (`make clock-layers`), against 23,363.5 um in run 36 before the clock net split | run 39 |
-| clock insertion delay, spread and gate offsets at SS (`make clock-budget`) | 320, 75 and 50 ps (specification) | 478.2 ps mean, 91.3 ps spread, a gate's clock pin up to 196.0 ps before its flops' mean, on the tree; 296 clock pins over 60 ps | run 39's tree; run 40, a trial with gate copies: 350.9, 70.6 and 47.1 ps (runs/clock_budget.rst) |
+| clock insertion delay, spread and gate offsets at SS (`make clock-budget`) | 320, 75 and 50 ps (specification) | 478.2 ps mean, 91.3 ps spread, a gate's clock pin up to 196.0 ps before its flops' mean, on the tree; 296 clock pins over 60 ps. Run 42's tree: 475.3, 67.3 and 198.1 ps, 374 pins over 60 ps | run 39's tree; run 42's tree; run 40, a trial with gate copies: 350.9, 70.6 and 47.1 ps (runs/clock_budget.rst) |
 | throughput (`FIGURE requests_per_kcycle`) | at least 1,800 | 1,897 | sign-off's bench check in run 39's sign-off run |
 | fill to first prefetch (`FIGURE fill_to_prefetch_cycles`) | at most 10 cycles | 21 cycles in `+test=fills`, from a next-level head group followed on the next cycles by three leaf head groups on its port. Head groups led by window repeats and passed by later fills give up to 19, one head group alone behind three repeats 11, and every other run 8. The bench prints these fills against the bound, and sign-off's goal `bench_max_fill_to_prefetch_cycles` fails on 21 and is listed in `signoff/pending`. A filter change for the repeats was reviewed and not taken (design review F1 to F3) | sign-off's bench check; doc/design_review.rst |
 | size | about 50,000 cells (estimate) | 130,015 cells after synthesis at `LANES` = 4, which the sign-off size check passes against the planned 100,000 (at most 1.5 times); 182,992 cells on the tree, 17,926 of them hold cells | run 39 |
-| detailed route | no violation, on the machine's 48 GB | 13,965 router violations after three passes (2 h 11 min); the router's largest batch held 46.6 GB | run 39, runs/router_memory.rst |
+| detailed route | no violation, on the machine's 48 GB | 13,965 router violations after three passes (2 h 11 min); the router's largest batch held 46.6 GB. Run 42: 13,631 after two passes (1 h 17 min), 46.0 GB; its ECO route had not ended | run 39, run 42, runs/router_memory.rst, runs/route_padding.rst |
 
 Sign-off figures come from run 39: the RTL of run 36 (with the filter change after freeze, commits
 `7bf78aa` and `d0e4cb3`) and the flow of commit `bbb0ab2`, from the floorplan on. The sign-off run was made
@@ -78,7 +78,8 @@ coverage, mutants, gate-level simulation of run 39's netlist) judge that RTL, an
   from the next run (runs/scan_reorder.rst).
 - The fill bound: the bench now drives fills on consecutive cycles, and the worst case is 21 cycles
   against 10. A change that checks each head group's first lanes against the window a stage earlier was
-  reviewed before any RTL was written and not taken (design review F1 to F3).
+  reviewed before any RTL was written and not taken (design review F1 to F3), and so was a port select
+  by age (F4 to F6).
 - Sign-off's `rtl` check has not given a result in any run: it proves every point within about an hour
   and then runs on for hours past 50 GB. It is listed as a fault of the command (`tool:`), and it was not
   tried again in run 39, because the machine was not free of the router for the hour it needs. `make
@@ -92,6 +93,19 @@ coverage, mutants, gate-level simulation of run 39's netlist) judge that RTL, an
   starve the tracker and the detector, and a fill that serves an entry early does not cancel its
   request).
 - CI (`.ci/run` with an empty HOME) on a clean clone of `eac5672` passed in 21 minutes: 3 passed, 0 failed (lock, design, bench 15 of 15, coverage, mutants, the flow through placement with its checks, the early sign-off and the four-state reset check). Later commits change records, the README and the layout picture only.
+- Run 42 (runs/sixth_flow_run.rst) is the first full run of the RTL of `c64d1ac`, from synthesis, with
+  placement padding on flops, clock gates and clock buffers (runs/route_padding.rst), the scan chains
+  ending at their pins, a first route of two passes and the new ECO stage (runs/eco_stage.rst). Setup at
+  SS reads -77.1 ps placed, -149.3 ps on the tree and at global route, and -188.9 ps (TNS -13.9 ns)
+  extracted after the first route, against run 39's -224.8 ps (TNS -52.0 ns). The first route left
+  13,631 violations after two passes (run 39: 15,901 after its second), with a quarter fewer on the
+  padded cells. The ECO's edits read -129.3 ps (TNS -1.22 ns), hold met and 124 transition misses
+  (from 4,296) before the ECO's route, with the edited nets unextracted. The ECO's route had not ended
+  when these records were written, so run 42 has no final views and no sign-off run; its first attempt
+  had lost the router's patch shapes to the extraction, which now runs in a session of its own.
+- The fill bound has now missed three structures: run 38's window merge (placed timing), the early lane
+  compare (area) and an age order at the port select, whose floor is 17 cycles for three head groups
+  led by three repeats under any select order (design review F4 to F6). The best figure stays 21 cycles.
 - Open: timing closure, a route that ends within the machine's memory, the clock budget, the fill bound
   and the release. The design is **not signed off**.
 
@@ -106,8 +120,10 @@ on the placed database, and runs the four-state reset check. `.ci/run` calls it.
 | `make ci` | everything that continuous integration runs |
 | `make place` | synthesis, floorplan, pins, SRAM placement, taps, power grid, scan, placement and repair |
 | `make cts` | the clock trunk, the tree below its taps and clock gates, the latency balance, the scan chains reordered by leaf clock net, each ending on its flop nearest its `scan_out` pin (`flow/scan_reorder.py`), slew repair, the SLVT swap of the cells on failing paths (`flow/vt_swap.tcl`; and setup repair of the worst endpoint when `CTS_REPAIR` names it), hold repair by buffer chains (`flow/hold_fix.tcl`) with each corner read under its own derates, and the tree's reports |
-| `make route` | global route, slew repair and two rounds of hold chains on global-route parasitics, each with an incremental global route, three passes of detailed route under jemalloc, then fillers (no decaps: see `flow/detail_route.tcl`) |
-| `make final` | net names, extracted parasitics, DEF, netlists, abstract LEF and the GDS |
+| `make route` | global route, slew repair and two rounds of hold chains on global-route parasitics, each with an incremental global route, two passes of detailed route under jemalloc, then fillers (no decaps: see `flow/detail_route.tcl`) |
+| `make eco` | the ECO stage's edits on the routed database: extraction in its own session (`flow/eco_extract.tcl`), then transition, setup (sizing and threshold swaps) and hold repair on it, legalisation of the edited cells only, and the touched nets unrouted (`flow/eco.tcl`, runs/eco_stage.rst) |
+| `make eco-route` | the router on the ECO's database, keeping the untouched wires, with `ECO_DRT_END_ITER` + 1 passes, then fillers |
+| `make final` | from the ECO's routed database: net names, extracted parasitics, DEF, netlists, abstract LEF and the GDS |
 | `make handoff RUN=N` | the hand-off views of the routed database in `build/handoff/`, with a `MANIFEST` that names run N, the commit and each file's checksum: GDS, abstract LEF, netlists without and with fillers (`bulkhead_ipf.v`, `bulkhead_ipf_lvs.v`), SPEF for SS, TT and FF, SDC for `func` and `shift`, Liberty models at SS aged and at TT and FF fresh (a late view for setup and an early one for hold, each corner in its own session, `flow/timing_model.tcl`), the pin order with its comparison against the LEF, the clock-layer report, and each model against the flat timing of its corner (`runs/handoff_views.rst`) |
 | `make pin-order` | the hand-off pin order (`flow/pin_order.py`, from the routed database) against the pin positions of the hand-off LEF |
 | `make setup` | installs `libjemalloc2` for the detailed router when it is missing |
@@ -133,7 +149,7 @@ installs. Build output goes to `build/`. The detailed router runs under jemalloc
 batch of routed tiles to the system when the batch ends; under glibc's allocator run 36's first pass
 held 46 GB. Run 39's largest batch still held 46.6 GB, so the router needs the 48 GB machine to itself,
 and swap as a guard: its first route was killed at 42.7 GB with other work beside it
-(runs/router_memory.rst). From the floorplan to GDS, run 39 took about 3 h 10 min, 2 h 17 min of it in
+(runs/router_memory.rst). Run 42 took 4 min for synthesis, 15 min to placement, about 15 min for the tree, 12 min for global route, 1 h 17 min for the first route's two passes and 20 min for the ECO's edits (runs/sixth_flow_run.rst). From the floorplan to GDS, run 39 took about 3 h 10 min, 2 h 17 min of it in
 the router and fill, and the sign-off run without `rtl` gave its layout and timing checks within 23 minutes at 12 cores. Its
 timing audits, which took about two hours in run 36, had not ended when these records were written.
 
