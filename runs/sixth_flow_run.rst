@@ -117,3 +117,35 @@ router's patch shapes (29,242 in the first 20,000 nets of ``5_route.odb``, none 
 it was stopped 27 minutes in. The extraction now runs in a session of its own
 (``flow/eco_extract.tcl``), and the second attempt's database keeps them (26,976 in the same nets, the rest
 on unrouted nets). Its route counted 15,127 violations after its first quarter.
+
+Stage times
+-----------
+
+Times come from the databases' write times, memory from a once-a-minute sample of the machine's used
+memory, with the two helper simulations of the fill review beside the flow, and from the router's log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stages
+     - time
+     - memory in use, most
+   * - synthesis
+     - 4 min
+     - under 6 GB (machine)
+   * - floorplan to scan swap, global placement, scan stitch, placement and repair
+     - 11 min
+     - under 6 GB (machine)
+   * - trunk, tree, reorder, SLVT swap, hold repair (second attempt; the first stopped on the padding
+       check of the fixed trunk cells)
+     - 14 min
+     - 13 GB (machine)
+   * - global route with slew and hold repair
+     - 12 min
+     - 13 GB (machine)
+   * - first route: pin access, two passes, fill
+     - 1 h 17 min
+     - 46.0 GB (router)
+   * - ECO edits: extraction, repairs, legalisation, incremental global route
+     - 20 min
+     - about 10 GB (machine)
