@@ -70,3 +70,7 @@ logic cells, which are not padded, changed by 7%. Run 39's route shared the mach
 its first pass, so its times are not a fair comparison. The worst bins are still the line buffer's
 channel (614 and 542 violations in two bins at x = 50 um) and the pin edge at y = 200 to 230 um, where
 the end-of-line keep-out is on M2 to M4 at the SRAM and port pins. Neither was changed in this run.
+
+After the second pass, 2,863 of the 13,631 violations lie at x = 3 to 7 um, beside the port pins, and
+1,862 at x = 50 to 56 um, in the line buffer's channel, where both SRAM columns face their pins. The
+picture in the README (``runs/layout.png``) shows them.

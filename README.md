@@ -8,12 +8,12 @@ macros. It is **not signed off**: see the targets below and `signoff/pending`.
 
 ![routed layout](runs/layout.png)
 
-Run 39 after three passes of the detailed router, drawn by `flow/layout_image.py` from its `final.odb`
-with the router's last violation report (`make layout-image LAYOUT_DATABASE=build/flow/bulkhead_ipf/final.odb
+Run 42 after the two passes of its first route, drawn by `flow/layout_image.py` from its `5_route.odb`
+with the router's violation report (`make layout-image LAYOUT_DATABASE=build/flow/bulkhead_ipf/5_route.odb
 LAYOUT_DRC=build/flow/bulkhead_ipf/5_route_drc.rpt`): registers coloured by unit, other cells grey, the
-SRAMs in blue-grey, the pins on the left edge, and the router's 13,965 remaining violations in red. They
-gather in the line buffer's channel between its two SRAM columns (bottom left) and along the pin edge,
-where the cells are densest (runs/fifth_flow_run.rst).
+SRAMs in blue-grey, the pins on the left edge, and the router's 13,631 remaining violations in red. A
+quarter of them lie within 8 um of the pin edge (x = 3 to 7 um) or in the line buffer's channel between
+its two SRAM columns (x = 50 to 56 um, bottom left) (runs/route_padding.rst).
 
 ## Targets
 
