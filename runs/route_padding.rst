@@ -71,6 +71,6 @@ its first pass, so its times are not a fair comparison. The worst bins are still
 channel (614 and 542 violations in two bins at x = 50 um) and the pin edge at y = 200 to 230 um, where
 the end-of-line keep-out is on M2 to M4 at the SRAM and port pins. Neither was changed in this run.
 
-After the second pass, 2,863 of the 13,631 violations lie at x = 3 to 7 um, beside the port pins, and
-1,862 at x = 50 to 56 um, in the line buffer's channel, where both SRAM columns face their pins. The
+After the second pass, 1,769 of the 13,631 violations lie at x = 3 to 8 um, beside the port pins, and
+2,262 at x = 50 to 57 um, in the line buffer's channel, where both SRAM columns face their pins. The
 picture in the README (``runs/layout.png``) shows them.

@@ -12,8 +12,8 @@ Run 42 after the two passes of its first route, drawn by `flow/layout_image.py` 
 with the router's violation report (`make layout-image LAYOUT_DATABASE=build/flow/bulkhead_ipf/5_route.odb
 LAYOUT_DRC=build/flow/bulkhead_ipf/5_route_drc.rpt`): registers coloured by unit, other cells grey, the
 SRAMs in blue-grey, the pins on the left edge, and the router's 13,631 remaining violations in red. A
-quarter of them lie within 8 um of the pin edge (x = 3 to 7 um) or in the line buffer's channel between
-its two SRAM columns (x = 50 to 56 um, bottom left) (runs/route_padding.rst).
+third of them lie within 8 um of the pin edge (1,769 at x = 3 to 8 um) or in the line buffer's channel
+between its two SRAM columns (2,262 at x = 50 to 57 um, bottom left) (runs/route_padding.rst).
 
 ## Targets
 
