@@ -11,8 +11,8 @@ macros. It is **not signed off**: see the targets below and `signoff/pending`.
 Run 42 after the two passes of its first route, drawn by `flow/layout_image.py` from its `5_route.odb`
 with the router's violation report (`make layout-image LAYOUT_DATABASE=build/flow/bulkhead_ipf/5_route.odb
 LAYOUT_DRC=build/flow/bulkhead_ipf/5_route_drc.rpt`): registers coloured by unit, other cells grey, the
-SRAMs in blue-grey, the pins on the left edge, and the router's 13,631 remaining violations in red. A
-third of them lie within 8 um of the pin edge (1,769 at x = 3 to 8 um) or in the line buffer's channel
+SRAMs in blue-grey, the pins on the left edge, and the router's 13,631 remaining violations in red. Nearly
+a third of them lie within 8 um of the pin edge (1,769 at x = 3 to 8 um) or in the line buffer's channel
 between its two SRAM columns (2,262 at x = 50 to 57 um, bottom left) (runs/route_padding.rst).
 
 ## Targets
