@@ -102,6 +102,8 @@ GRT_CONGESTION_ITERATIONS = 15
 # Repairs on global-route parasitics (flow/route.tcl), each followed by an incremental global route:
 # slew (repair_design) and hold (buffer chains, GRT_HOLD_ROUNDS rounds).
 GRT_REPAIR = slew hold
+# Transitions and capacitance are repaired at global route to this margin under the limits.
+GRT_SLEW_MARGIN_PCT = 20
 GRT_HOLD_ROUNDS = 2
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7

@@ -36,7 +36,10 @@ set ::hold_cells 0
 if {"slew" in $::env(GRT_REPAIR)} {
     global_route -start_incremental
     unset_case_analysis [get_ports scan_en]
-    repair_design -verbose
+    # Run 42 left 107 transition misses here and 4,296 on its routed wires, and the ECO's repair of them
+    # added 2,944 buffers, whose routes tripled the router's violations. The margin leaves room for the
+    # routed wires, so that the ECO sees few.
+    repair_design -verbose -slew_margin $::env(GRT_SLEW_MARGIN_PCT) -cap_margin $::env(GRT_SLEW_MARGIN_PCT)
     set_case_analysis 0 [get_ports scan_en]
     detailed_placement
     global_route -end_incremental -congestion_report_file $out/5_1_congestion_slew.rpt

@@ -66,3 +66,25 @@ The trial stopped at ``5_2_eco.odb``. Its route, its extraction and sign-off wer
 router needs the machine's memory and run 42 was routing. The figures above are the timer's after the
 edits, with the new nets unextracted, so the routed result will differ. The 107 to 112 transition
 misses that the repair leaves were not read pin by pin.
+
+Run 42
+------
+
+On run 42 the stage added 3,060 cells (2,944 transition buffers and 116 hold buffers), resized 1,498 and
+unrouted 4,771 nets (runs/sixth_flow_run.rst). The ECO's route then routed those nets around the
+untouched wires in its first pass, and the violations rose from the first route's 13,631 to 45,731:
+
+::
+
+    Completing 30% with 15127 violations.
+    Completing 60% with 25420 violations.
+    Completing 80% with 36287 violations.
+    [INFO DRT-0199]   Number of violations = 45731.
+    [INFO DRT-0267] cpu time = 06:28:51, elapsed time = 00:34:25, memory = 2966.80 (MB), peak = 46968.40 (MB)
+
+The pass took 34 minutes and as much memory as a full pass, because the router builds every tile even
+when only a few of its nets are unrouted, and the next two passes also route only unrouted nets. An ECO
+of this size is not the last few fixes that the stage is meant for. Most of its cells are transition
+buffers, on misses that appear only on the routed wires (107 at global route, 4,296 routed), so the
+repair at global route now keeps a 20% margin under the limits (``GRT_SLEW_MARGIN_PCT``), which no run
+has used yet.
