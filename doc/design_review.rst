@@ -287,6 +287,65 @@ The change was not made.
      - Not taken.
      - module synthesis of the copy only
 
+Element gate enable change
+--------------------------
+
+Run 42's worst setup paths end on the stream contexts' element gate enables, whose clock pins are reached
+about 200 ps before the copy registers that launch into them. The enable is the full hit: the context is
+armed, a load is valid, its PC hash matches, and two 46-bit range compares of the observe copy's address
+pass. A change was proposed that opens the element gate on the candidate term (armed, load valid, PC hash
+match) and leaves the range compares on ``update`` alone, because every reader of the element registers
+is qualified by ``update``, which needs a hit in the cycle before. It was reviewed before any RTL change on
+main, by reading the context RTL and the specification, by running the bench and the four-state reset
+check on a copy with the change, and by a k-induction equivalence proof (SymbiYosys) of the context module
+with and without it, over every port and every register but the element registers. The copies and the
+proof are scratch and are not kept. The verdict was to go with the changes in the table. The change is
+not yet made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - No bench run puts a load of the context's PC hash out of range within a cycle of a hit, so a copy
+       that reads the element registers a cycle late passes all twelve runs with the change.
+     - minor
+     - A phase with out-of-range loads of the same PC just before, just after and between hits, landed
+       with the change. It fails on the late-read copy and passes on today's RTL and on the change.
+     - the new phase (to be added by ``make cases``)
+   * - E2
+     - The gain on ``update`` D is estimated. Module synthesis gives 85.8 ps, so with run 42's drift of
+       27 ps from the tree to global route context 4 would keep about +28 ps. That path is mostly wire
+       repeaters (12 cells, about 370 of 971 ps), which the change does not touch.
+     - minor
+     - Take the change through placement and the tree in a build of its own and record the enable and
+       ``update`` D slacks of contexts 1, 2 and 4. If ``update`` D still misses, register the range result
+       beside the compare (16 flops, about 6 um2).
+     - a placed and tree run of the change
+   * - E3
+     - The equivalence proof runs on hand-edited copies with the clock gates written as enables.
+     - minor
+     - Keep it only as a scratch proof in the record, or generate the copies from ``rtl/`` by a committed
+       script with a target that fails on a broken copy.
+     - not done
+   * - E4
+     - The specification's sentence that the match and the decoded element are registered together becomes
+       false, and the change comes after RTL freeze.
+     - minor
+     - Specification, README list of changes after freeze and the run table follow the change.
+     - not done
+   * - E5
+     - An out-of-range load of the context's PC hash now clocks the gate and 62 flops. The workload has
+       none, and the twelve bench runs have 84, so the power figures do not show the cost.
+     - note
+     - None.
+     - not measured
+
 Vt plan change
 --------------
 

@@ -106,6 +106,10 @@ coverage, mutants, gate-level simulation of run 39's netlist) judge that RTL, an
   Most of the ECO's cells were transition buffers for misses that appear only on the routed wires, so
   the global-route repair now keeps a 20% margin (not yet in a run). The ECO's first attempt had lost
   the router's patch shapes to the extraction, which now runs in a session of its own.
+- The worst paths of run 42 end on the contexts' element gate enables, through their 46-bit range
+  compares and about 400 ps of wire repeaters. A change that opens the gate on the PC hash match alone,
+  since every read of the element registers waits for the update register, was reviewed and found sound
+  with four minor changes (design review E1 to E5); it is not yet made.
 - The fill bound has now missed three structures: run 38's window merge (placed timing), the early lane
   compare (area) and an age order at the port select, whose floor is 17 cycles for three head groups
   led by three repeats under any select order (design review F4 to F6). The best figure stays 21 cycles.
