@@ -82,8 +82,12 @@ untouched wires in its first pass, and the violations rose from the first route'
     [INFO DRT-0199]   Number of violations = 45731.
     [INFO DRT-0267] cpu time = 06:28:51, elapsed time = 00:34:25, memory = 2966.80 (MB), peak = 46968.40 (MB)
 
-The pass took 34 minutes and as much memory as a full pass, because the router builds every tile even
-when only a few of its nets are unrouted, and the next two passes also route only unrouted nets. An ECO
+Its next two passes, which also route only the nets without wires of their own (the ECO's), left 18,474
+and 16,753 violations in 39 and 36 minutes. The fourth pass, the first to repair violations anywhere, had
+just started when these records were written.
+
+The first pass took 34 minutes and as much memory as a full pass, because the router builds every tile even
+when only a few of its nets are unrouted. An ECO
 of this size is not the last few fixes that the stage is meant for. Most of its cells are transition
 buffers, on misses that appear only on the routed wires (107 at global route, 4,296 routed), so the
 repair at global route now keeps a 20% margin under the limits (``GRT_SLEW_MARGIN_PCT``), which no run

@@ -561,7 +561,8 @@ six threads), and at global route setup read -358.4 and -356.8 ps and fast-corne
      - +3.5 ps slow, -10.8 ps fast on the tree; +8.9 ps slow, -11.9 ps fast at global route; extracted
        +5.7 ps slow, -6.1 ps fast; +16.8 and +11.0 ps after the ECO's 116 hold buffers
      - 0
-     - 60,457 and 13,631 router violations after the first route's two passes
+     - 60,457 and 13,631 router violations after the first route's two passes; 45,731, 18,474 and 16,753
+       after the ECO route's first three passes
      - 161,569 placed; 16,596 hold cells on the tree; starting utilization 53.42%; ECO added 3,060 cells
        and resized 1,498; transition misses 4,296 to 124
      - sixth_flow_run.rst, route_padding.rst, eco_stage.rst

@@ -101,8 +101,8 @@ coverage, mutants, gate-level simulation of run 39's netlist) judge that RTL, an
   13,631 violations after two passes (run 39: 15,901 after its second), with a quarter fewer on the
   padded cells. The ECO's edits read -129.3 ps (TNS -1.22 ns), hold met and 124 transition misses
   (from 4,296) before the ECO's route, with the edited nets unextracted. The ECO's route took the
-  violations from 13,631 to 45,731 in its first pass, which routes only the nets that the edits touched,
-  and had not ended when these records were written, so run 42 has no final views and no sign-off run.
+  violations from 13,631 to 45,731 in its first pass and back to 16,753 in its third, passes which route
+  only the nets that the edits touched, and had not ended when these records were written, so run 42 has no final views and no sign-off run.
   Most of the ECO's cells were transition buffers for misses that appear only on the routed wires, so
   the global-route repair now keeps a 20% margin (not yet in a run). The ECO's first attempt had lost
   the router's patch shapes to the extraction, which now runs in a session of its own.
