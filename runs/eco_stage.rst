@@ -83,7 +83,7 @@ untouched wires in its first pass, and the violations rose from the first route'
     [INFO DRT-0267] cpu time = 06:28:51, elapsed time = 00:34:25, memory = 2966.80 (MB), peak = 46968.40 (MB)
 
 Its next two passes, which also route only the nets without wires of their own (the ECO's), left 18,474
-and 16,753 violations in 39 and 36 minutes. The fourth pass, the first to repair violations anywhere, had
+and 16,753 violations in 38 and 36 minutes. The fourth pass, the first to repair violations anywhere, had
 just started when these records were written.
 
 The first pass took 34 minutes and as much memory as a full pass, because the router builds every tile even
