@@ -318,8 +318,10 @@ asked for. A context whose request finds the tracker busy or full waits, and los
 
 Count the edge that samples an arm or disarm packet as edge 0. The context handles a load sampled at edge 0
 or earlier as it stood before the packet, drops the loads sampled at edges 1 and 2, and takes the loads
-sampled from edge 3 on under the new arming, or not at all after a disarm. A learned arming drops its
-context's loads in the same way, around the cycle of the detector's write, which the ports do not show.
+sampled from edge 3 on under the new arming, or not at all after a disarm. The packet also cancels every
+ask that the context has not made yet, so a load sampled at edge -1 or 0, and the later lines of an earlier
+load, may give no request. A learned arming drops its context's loads in the same way, around the cycle
+of the detector's write, which the ports do not show.
 
 Tracker and fills
 -----------------
