@@ -314,7 +314,9 @@ The context asks for the elements from ``next`` to ``d + distance``, never past 
 ``index_bound``, one line at a time in ascending order. After each request ``next`` is the element after
 the last one asked for, so the rest of a line is asked for in a later request once ``d + distance`` has
 passed it. Elements of one line go in one index-line request at level 0, whose bitmap has a bit for each element
-asked for. A context whose request finds the tracker busy or full waits, and loses nothing.
+asked for. A context whose request finds the tracker busy or full waits, and loses nothing. A restart
+overrides the request that the context makes in the same cycle, which still leaves, so elements after ``e``
+in that request's line can be asked for twice.
 
 Count the edge that samples an arm or disarm packet as edge 0. The context handles a load sampled at edge 0
 or earlier as it stood before the packet, drops the loads sampled at edges 1 and 2, and takes the loads
