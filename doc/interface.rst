@@ -334,7 +334,10 @@ ranged pair that straddles two lines. A 64-bit element is asked for by the bit o
 
 A new index-line request for a line, descriptor and level that an entry already holds is merged into that
 entry (its bitmap bits are added) and sends nothing. Otherwise it takes a free entry, and its request goes
-to the port. With no free entry, the request waits. Counting the edge at which the L2 takes the request as
+to the port. A context's request takes an entry only while at least four entries are free and not reserved
+for extraction, and a next-level request from a level-0 line only while two are. This keeps entries for the
+deeper levels, so that extraction can always finish a line, and context requests hold at most 13 entries
+at a time. A request that may not take an entry waits. Counting the edge at which the L2 takes the request as
 edge 0, a fill sampled up to edge 1,021 serves the entry. At edge 1,022 the entry is freed, so a later
 fill finds no entry and is ignored.
 
