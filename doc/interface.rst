@@ -343,11 +343,13 @@ fill finds no entry and is ignored.
 
 An entry waits for its fill from its allocation on, which comes before its request reaches the port. A
 fill of kind 0 or 1 is compared with every waiting entry in the cycle after it is sampled. Every entry with
-the same line address is served by that fill, and freed. The line is kept in the line buffer until each
-served entry has been extracted. Entries with the same line but other descriptors or levels are each
-served, so two descriptors over one index array both see the line. The entry with the lowest number is
-served first. A fill that matches no entry is ignored, so a second fill of the same line after the first
-has served its entries does nothing.
+the same line address is served by that fill. A served entry is freed once its line has been extracted, and
+the line is kept in the line buffer until then. Extraction waits while a port's queue has no room for a
+group, and the served entries stay meanwhile. A port without credits can therefore leave the tracker full,
+and then no index line is fetched on either port until that port has credits again. Entries with the same
+line but other descriptors or levels are each served, so two descriptors over one index array both see the
+line. The entry with the lowest number is served first. A fill that matches no entry is ignored, so a
+second fill of the same line after the first has served its entries does nothing.
 
 Extraction, filter and ordering
 -------------------------------

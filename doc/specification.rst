@@ -178,11 +178,11 @@ The line buffer holds 128 lines in eight banks of 128x64. Bank k holds bytes 8k 
 a slot is one row across the eight banks. A fill is written in its match cycle to the next free slot, and
 the slot is kept only if the match hits.
 
-A new tracker entry is allocated only when a slot can be reserved for its line. Without that rule, lines
-could pile up beyond 128 while extraction waits on a port that has no credits and the other port keeps
-fetching index lines. The reservation is returned when the entry's line has been extracted, when the
-entry times out, or when a fill serves several entries from one slot. A fill that finds no free slot
-cannot hit an entry, so its write is skipped.
+Every kept line belongs to served tracker entries, and an entry is freed only once its line has been
+extracted, so at most 16 slots hold kept lines and a fill always finds a free slot. A slot is given back
+when the last served entry that reads it has been extracted, or in the cycle after its write when the match
+missed. While extraction waits on a port that has no credits, the served entries stay, and once the
+tracker is full neither port fetches index lines.
 
 Each bank has one port, and a fill's write takes all eight banks in its match cycle. The extraction
 register holds two lines: the copy of the newest matched line, from which its head group is taken, and
