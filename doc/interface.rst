@@ -285,11 +285,13 @@ written descriptor.
 
 A packet that rewrites a descriptor in use does not change work that has already started. A context keeps
 the index-array fields (``index_base``, ``index_bound``, ``elem64``, ``pc_hash``, ``distance``) that it
-read when it was armed. Every tracker entry reads the rest of its descriptor in the first cycle after its
-allocation in which no packet and no detector write holds the table, the context's own level-0 lines
-included, and keeps those fields until it is served. A rewrite therefore applies to every index line asked
-for after it, and to every later arming. A line asked for in the few cycles before the packet, or while
-packets arrive on consecutive cycles, can take either version. An invalidated descriptor is no
+read when it was armed. Every tracker entry reads the rest of its descriptor, and ``elem64`` again, in the
+first cycle after its allocation in which no packet and no detector write holds the table, the context's
+own level-0 lines included, and keeps those fields until it is served. A rewrite therefore applies to every
+index line asked for after it, and to every later arming. A line asked for in the few cycles before the
+packet, or while packets arrive on consecutive cycles, can take either version. A line is extracted with
+the element size that its entry read, so a rewrite that changes ``elem64`` under a running context needs
+the context armed again. An invalidated descriptor is no
 longer armed or followed to a next level, but a context that is already running on it goes on, since its
 row is unchanged. Software that changes a context's index array arms the context again.
 
