@@ -112,8 +112,8 @@ Reset
 At every edge at which ``rst_n`` is low:
 
 - every input transfer is ignored, configuration packets included
-- the descriptor table, the contexts, the tracker, the line buffer, the base table and the filter history
-  are emptied, and the control register returns to its reset value
+- the descriptor table, the contexts, the tracker, the line buffer, the base table and the filter's window
+  and history are emptied, and the control register returns to its reset value
 - both credit counters are cleared to zero
 - ``reqN_valid`` is driven low from that edge on
 
