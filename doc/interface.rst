@@ -401,7 +401,9 @@ core N holds is paired with each of the last 8 misses of core N (``miss_core`` =
 against one miss. For each shift ``s`` of 0 to 3 the candidate base is ``(m - (value << s))`` modulo 2^48, if
 ``value << s`` is less than 2^48. Each shift has a table of 128 rows. The row of a candidate is the XOR of the eight 7-bit fields
 of ``{pc_hash, base[47:2]}``. A row that holds the same PC hash and base raises its count, and the third
-sighting confirms the candidate. Any other candidate replaces the row with a count of one. A window is
+sighting confirms the candidate. Any other candidate replaces the row with a count of one. A row that has
+confirmed keeps its count and does not confirm again until another candidate replaces it, so a pattern seen
+on several cores is learned once, for the core of the confirming load. A window is
 paired from its oldest miss to its newest, and a miss sampled in the same cycle as the load is not yet in
 the window. The detector then writes a
 single-valued descriptor:
