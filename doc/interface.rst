@@ -413,7 +413,8 @@ single-valued descriptor:
   ``paged`` set, ``page_2mb`` from the control register
 - ``elem64`` from the load's size, ``pc_hash`` the load's, ``distance`` the learned distance, no next level
 
-It writes descriptors 60 to 63 and arms contexts 12 to 15 in turn, each context with core N, and never
+It writes descriptors 60 to 63 and arms contexts 12 to 15 in turn, from descriptor 60 and context 12 after
+reset, each context with core N, and never
 writes another descriptor or arms another context. Where several shifts confirm in one pairing, the lowest wins. Learning samples the traffic: it takes one pairing every two cycles, so a load
 with ``n`` misses in its window keeps it busy for at most ``2n`` cycles, a load with an empty window does
 not make it busy, a load that arrives while the detector is busy is not paired, and it never holds any port
