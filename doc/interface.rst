@@ -367,7 +367,8 @@ Leaf prefetches pass a recent-prefetch filter on their port:
   or is already waiting to leave it. Equal lines within one group are merged first. So a leaf line never
   leaves a port while it is among the last 16 leaf lines that left that port.
 - Best-effort part. A leaf prefetch may also be dropped if its line left the same port earlier within the
-  current and the last epoch of 4096 cycles, as recorded in an SRAM history of 256 lines a port. Records
+  current and the last epoch of 4096 cycles, as recorded in an SRAM history of 256 lines a port. The epoch
+  turns at edges R + 4,096k + 1 (k = 1, 2, ...), where R is the last edge at which ``rst_n`` is low. Records
   are written only in cycles that no lookup needs, and are lost when their queue is full, so the history
   misses some lines. A line that never left the port is never dropped. The head group's first leaf on each
   port that passes the exact part is never dropped by the history, so that the head group's first prefetch
