@@ -316,8 +316,15 @@ not visible at the ports. Every reset is synchronous, because no scan flop has a
 Lanes and throughput
 --------------------
 
-The throughput workload runs four contexts over 32-bit index arrays in which indices ``2j`` and ``2j+1``
-point into one target line, with credits returned in time and L2 data returns 30 cycles after the request.
+The throughput workload (``+test=workload``) arms four contexts, one for each core, over index arrays of
+2,304 32-bit elements with a shift of 2 and a look-ahead distance of 511 elements. Indices ``2j`` and
+``2j+1`` point to two different words of one target line, no two pairs share a line, and each pair's line
+falls on port 0 or port 1 at random, from a fixed seed. Each core loads every element in turn from element
+0, 1,601 loads in all, at most one a cycle, and a load waits until an index line beyond its own has been
+requested. Each port starts with 24 credits, and the L2 returns each credit 8 cycles after it takes the
+request and the data of an index line 30 cycles after it. Misses of random lines arrive every third cycle,
+from the cores in turn. The figure counts the requests on both ports over 1,000 cycles from 200 cycles
+after the first request.
 
 - A line holds sixteen 32-bit indices. Four lanes drain it in four cycles.
 - A group of four words holds two pairs, so after the merge within the group it gives two leaf lines, one
