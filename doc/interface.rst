@@ -112,8 +112,8 @@ Reset
 At every edge at which ``rst_n`` is low:
 
 - every input transfer is ignored, configuration packets included
-- the descriptor table, the contexts, the tracker, the line buffer, the base table and the filter history
-  are emptied, and the control register returns to its reset value
+- the descriptor table, the contexts, the tracker, the line buffer, the base table and the filter's window
+  and history are emptied, and the control register returns to its reset value
 - both credit counters are cleared to zero
 - ``reqN_valid`` is driven low from that edge on
 
@@ -285,11 +285,13 @@ written descriptor.
 
 A packet that rewrites a descriptor in use does not change work that has already started. A context keeps
 the index-array fields (``index_base``, ``index_bound``, ``elem64``, ``pc_hash``, ``distance``) that it
-read when it was armed. Every tracker entry reads the rest of its descriptor in the first cycle after its
-allocation in which no packet and no detector write holds the table, the context's own level-0 lines
-included, and keeps those fields until it is served. A rewrite therefore applies to every index line asked
-for after it, and to every later arming. A line asked for in the few cycles before the packet, or while
-packets arrive on consecutive cycles, can take either version. An invalidated descriptor is no
+read when it was armed. Every tracker entry reads the rest of its descriptor, and ``elem64`` again, in the
+first cycle after its allocation in which no packet and no detector write holds the table, the context's
+own level-0 lines included, and keeps those fields until it is served. A rewrite therefore applies to every
+index line asked for after it, and to every later arming. A line asked for in the few cycles before the
+packet, or while packets arrive on consecutive cycles, can take either version. A line is extracted with
+the element size that its entry read, so a rewrite that changes ``elem64`` under a running context needs
+the context armed again. An invalidated descriptor is no
 longer armed or followed to a next level, but a context that is already running on it goes on, since its
 row is unchanged. Software that changes a context's index array arms the context again.
 
@@ -314,12 +316,16 @@ The context asks for the elements from ``next`` to ``d + distance``, never past 
 ``index_bound``, one line at a time in ascending order. After each request ``next`` is the element after
 the last one asked for, so the rest of a line is asked for in a later request once ``d + distance`` has
 passed it. Elements of one line go in one index-line request at level 0, whose bitmap has a bit for each element
-asked for. A context whose request finds the tracker busy or full waits, and loses nothing.
+asked for. A context whose request finds the tracker busy or full waits, and loses nothing. A restart
+overrides the request that the context makes in the same cycle, which still leaves, so elements after ``e``
+in that request's line can be asked for twice.
 
 Count the edge that samples an arm or disarm packet as edge 0. The context handles a load sampled at edge 0
 or earlier as it stood before the packet, drops the loads sampled at edges 1 and 2, and takes the loads
-sampled from edge 3 on under the new arming, or not at all after a disarm. A learned arming drops its
-context's loads in the same way, around the cycle of the detector's write, which the ports do not show.
+sampled from edge 3 on under the new arming, or not at all after a disarm. The packet also cancels every
+ask that the context has not made yet, so a load sampled at edge -1 or 0, and the later lines of an earlier
+load, may give no request. A learned arming drops its context's loads in the same way, around the cycle
+of the detector's write, which the ports do not show.
 
 Tracker and fills
 -----------------
@@ -330,17 +336,22 @@ ranged pair that straddles two lines. A 64-bit element is asked for by the bit o
 
 A new index-line request for a line, descriptor and level that an entry already holds is merged into that
 entry (its bitmap bits are added) and sends nothing. Otherwise it takes a free entry, and its request goes
-to the port. With no free entry, the request waits. Counting the edge at which the L2 takes the request as
+to the port. A context's request takes an entry only while at least four entries are free and not reserved
+for extraction, and a next-level request from a level-0 line only while two are. This keeps entries for the
+deeper levels, so that extraction can always finish a line, and context requests hold at most 13 entries
+at a time. A request that may not take an entry waits. Counting the edge at which the L2 takes the request as
 edge 0, a fill sampled up to edge 1,021 serves the entry. At edge 1,022 the entry is freed, so a later
 fill finds no entry and is ignored.
 
 An entry waits for its fill from its allocation on, which comes before its request reaches the port. A
 fill of kind 0 or 1 is compared with every waiting entry in the cycle after it is sampled. Every entry with
-the same line address is served by that fill, and freed. The line is kept in the line buffer until each
-served entry has been extracted. Entries with the same line but other descriptors or levels are each
-served, so two descriptors over one index array both see the line. The entry with the lowest number is
-served first. A fill that matches no entry is ignored, so a second fill of the same line after the first
-has served its entries does nothing.
+the same line address is served by that fill. A served entry is freed once its line has been extracted, and
+the line is kept in the line buffer until then. Extraction waits while a port's queue has no room for a
+group, and the served entries stay meanwhile. A port without credits can therefore leave the tracker full,
+and then no index line is fetched on either port until that port has credits again. Entries with the same
+line but other descriptors or levels are each served, so two descriptors over one index array both see the
+line. The entry with the lowest number is served first. A fill that matches no entry is ignored, so a
+second fill of the same line after the first has served its entries does nothing.
 
 Extraction, filter and ordering
 -------------------------------
@@ -356,7 +367,8 @@ Leaf prefetches pass a recent-prefetch filter on their port:
   or is already waiting to leave it. Equal lines within one group are merged first. So a leaf line never
   leaves a port while it is among the last 16 leaf lines that left that port.
 - Best-effort part. A leaf prefetch may also be dropped if its line left the same port earlier within the
-  current and the last epoch of 4096 cycles, as recorded in an SRAM history of 256 lines a port. Records
+  current and the last epoch of 4096 cycles, as recorded in an SRAM history of 256 lines a port. The epoch
+  turns at edges R + 4,096k + 1 (k = 1, 2, ...), where R is the last edge at which ``rst_n`` is low. Records
   are written only in cycles that no lookup needs, and are lost when their queue is full, so the history
   misses some lines. A line that never left the port is never dropped. The head group's first leaf on each
   port that passes the exact part is never dropped by the history, so that the head group's first prefetch
@@ -390,7 +402,9 @@ core N holds is paired with each of the last 8 misses of core N (``miss_core`` =
 against one miss. For each shift ``s`` of 0 to 3 the candidate base is ``(m - (value << s))`` modulo 2^48, if
 ``value << s`` is less than 2^48. Each shift has a table of 128 rows. The row of a candidate is the XOR of the eight 7-bit fields
 of ``{pc_hash, base[47:2]}``. A row that holds the same PC hash and base raises its count, and the third
-sighting confirms the candidate. Any other candidate replaces the row with a count of one. A window is
+sighting confirms the candidate. Any other candidate replaces the row with a count of one. A row that has
+confirmed keeps its count and does not confirm again until another candidate replaces it, so a pattern seen
+on several cores is learned once, for the core of the confirming load. A window is
 paired from its oldest miss to its newest, and a miss sampled in the same cycle as the load is not yet in
 the window. The detector then writes a
 single-valued descriptor:
@@ -400,7 +414,8 @@ single-valued descriptor:
   ``paged`` set, ``page_2mb`` from the control register
 - ``elem64`` from the load's size, ``pc_hash`` the load's, ``distance`` the learned distance, no next level
 
-It writes descriptors 60 to 63 and arms contexts 12 to 15 in turn, each context with core N, and never
+It writes descriptors 60 to 63 and arms contexts 12 to 15 in turn, from descriptor 60 and context 12 after
+reset, each context with core N, and never
 writes another descriptor or arms another context. Where several shifts confirm in one pairing, the lowest wins. Learning samples the traffic: it takes one pairing every two cycles, so a load
 with ``n`` misses in its window keeps it busy for at most ``2n`` cycles, a load with an empty window does
 not make it busy, a load that arrives while the detector is busy is not paired, and it never holds any port

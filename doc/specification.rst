@@ -178,11 +178,11 @@ The line buffer holds 128 lines in eight banks of 128x64. Bank k holds bytes 8k 
 a slot is one row across the eight banks. A fill is written in its match cycle to the next free slot, and
 the slot is kept only if the match hits.
 
-A new tracker entry is allocated only when a slot can be reserved for its line. Without that rule, lines
-could pile up beyond 128 while extraction waits on a port that has no credits and the other port keeps
-fetching index lines. The reservation is returned when the entry's line has been extracted, when the
-entry times out, or when a fill serves several entries from one slot. A fill that finds no free slot
-cannot hit an entry, so its write is skipped.
+Every kept line belongs to served tracker entries, and an entry is freed only once its line has been
+extracted, so at most 16 slots hold kept lines and a fill always finds a free slot. A slot is given back
+when the last served entry that reads it has been extracted, or in the cycle after its write when the match
+missed. While extraction waits on a port that has no credits, the served entries stay, and once the
+tracker is full neither port fetches index lines.
 
 Each bank has one port, and a fill's write takes all eight banks in its match cycle. The extraction
 register holds two lines: the copy of the newest matched line, from which its head group is taken, and
@@ -316,8 +316,15 @@ not visible at the ports. Every reset is synchronous, because no scan flop has a
 Lanes and throughput
 --------------------
 
-The throughput workload runs four contexts over 32-bit index arrays in which indices ``2j`` and ``2j+1``
-point into one target line, with credits returned in time and L2 data returns 30 cycles after the request.
+The throughput workload (``+test=workload``) arms four contexts, one for each core, over index arrays of
+2,304 32-bit elements with a shift of 2 and a look-ahead distance of 511 elements. Indices ``2j`` and
+``2j+1`` point to two different words of one target line, no two pairs share a line, and each pair's line
+falls on port 0 or port 1 at random, from a fixed seed. Each core loads every element in turn from element
+0, 1,601 loads in all, at most one a cycle, and a load waits until an index line beyond its own has been
+requested. Each port starts with 24 credits, and the L2 returns each credit 8 cycles after it takes the
+request and the data of an index line 30 cycles after it. Misses of random lines arrive every third cycle,
+from the cores in turn. The figure counts the requests on both ports over 1,000 cycles from 200 cycles
+after the first request.
 
 - A line holds sixteen 32-bit indices. Four lanes drain it in four cycles.
 - A group of four words holds two pairs, so after the merge within the group it gives two leaf lines, one
