@@ -1399,7 +1399,97 @@ def case_fills():
                 case.step(1)
             case.report_latency({(d.index_base >> 6) + 1 for d in heads})
             case.check()
+    head_groups_at_full_queue(case)
     return case
+
+
+# HEAD GROUPS AT A FULL LEAF QUEUE
+
+def head_groups_at_full_queue(case):
+    rng = case.rng
+    span = 0x100000
+    target = region(70)
+    beyond = span >> 2
+    regions = iter(range(71, 100))
+
+    def index_of(line):
+        return line * 16 + rng.randint(0, 15)
+
+    def history_row(line):
+        return (((target >> 6) + line) >> 1) & 0xFF
+
+    def burst_line(values):
+        number = len(burst)
+        d = descriptor(region(next(regions)), 32, target, span, shift=2, pc_hash=0x2C0 + number, distance=16)
+        case.memory.write_array(d.index_base, [0] * 16 + values, 4)
+        burst.append(d)
+        return [packet_write(number, d), packet_arm(number, number, 0)]
+
+    def send_burst():
+        case.batch(len(burst))
+        for d in burst:
+            case.observe(0, d.pc_hash, d.element_addr(15))
+            case.step(1)
+        case.bound_latency({(d.index_base >> 6) + 1 for d in burst})
+
+    # Ten fills on consecutive cycles whose leaves all go to port 0. The head groups of the first five take
+    # the whole leaf queue, so the later head groups meet a queue with no free entry. Their word 0 lies
+    # past the target bound, so their first prefetch is the leaf of word 1, which must still meet the fill
+    # bound.
+    case.drain()
+    case.reset(2, l2=True)
+    case.step(4)
+    pool = rng.sample(range(0, span // 64, 2), 160)
+    burst = []
+    setup = []
+    for k in range(10):
+        values = [index_of(pool.pop()) for _ in range(16)]
+        if k >= 5:
+            values[0] = beyond
+        setup += burst_line(values)
+    case.packets(*setup)
+    send_burst()
+    case.check()
+
+    # The same burst on port 1, where each later head group holds a fresh leaf on port 1 in word 0 and in
+    # word 1 a port-0 line that left port 0 before and was recorded in the history, then pushed out of the
+    # window by 47 newer leaves. That leaf is the group's first on port 0 to pass the window, so the history
+    # must not drop it.
+    case.drain()
+    case.reset(2, l2=True)
+    case.step(4)
+    recorded_lines = rng.sample(range(0, span // 64, 2), 5)
+    taken = {history_row(line) for line in recorded_lines}
+    filler_lines = rng.sample([line for line in range(0, span // 64, 2)
+                               if history_row(line) not in taken and line not in recorded_lines], 47)
+    pool = rng.sample(range(1, span // 64, 2), 100)
+    burst = []
+    setup = []
+    for k in range(10):
+        if k < 5:
+            values = [index_of(pool.pop()) for _ in range(16)]
+        else:
+            values = [index_of(pool.pop()), index_of(recorded_lines[k - 5])] + [beyond] * 14
+        setup += burst_line(values)
+    recorded = descriptor(region(next(regions)), 16 * 5, target, span, shift=2, pc_hash=0x2D0, distance=1)
+    values = [0] * (16 * 5)
+    for k, line in enumerate(recorded_lines):
+        values[16 * k + 1] = index_of(line)
+    case.memory.write_array(recorded.index_base, values, 4)
+    filler = descriptor(region(next(regions)), 48, target, span, shift=2, pc_hash=0x2D1, distance=47)
+    case.memory.write_array(filler.index_base, [0] + [index_of(line) for line in filler_lines], 4)
+    setup += [packet_write(10, recorded), packet_arm(10, 10, 0), packet_write(11, filler), packet_arm(11, 11, 0)]
+    case.packets(*setup)
+    for k in range(5):
+        case.context_loads([(0, recorded, 16 * k)], gap=40)
+    case.drain()
+    case.context_loads([(0, filler, 0)], gap=80)
+    case.check()
+
+    case.next_phase()
+    send_burst()
+    case.reissue({(target >> 6) + line for line in recorded_lines})
+    case.check()
 
 
 # RECENT-PREFETCH FILTER
