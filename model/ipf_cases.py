@@ -379,7 +379,7 @@ def line_steps(case, port, d, first, last, gap):
 def case_workload():
     case = Case("workload", 11)
     rng = case.rng
-    case.start(credits=24, credit_delay=8, noise=False)
+    case.start(credits=31, credit_delay=8, noise=False)
     elements = 2304
     observed = 1601
     setup = []
@@ -387,7 +387,7 @@ def case_workload():
     for c in range(4):
         pairs = elements // 2
         order = rng.sample(range(pairs), pairs)
-        lines = [2 * order[j] + (j & 1) for j in range(pairs)]
+        lines = [2 * order[j] + rng.randrange(2) for j in range(pairs)]
         values = []
         for line in lines:
             first, second = rng.sample(range(16), 2)
