@@ -12,10 +12,12 @@ function:
 xprop:
 	scripts/xprop.sh $(XPROP)
 
-# The same simulation without a reset must fail.
+# The same traffic must fail without a reset, and with fill_valid left unknown between transfers.
 xprop-fails: xprop
 	vvp -n $(XPROP)/xprop.vvp +skip_reset > $(XPROP)/fails.log
 	grep -q '^XPROP FAIL$$' $(XPROP)/fails.log
+	vvp -n $(XPROP)/xprop.vvp +unknown_valid > $(XPROP)/unknown_valid.log
+	grep -q '^XPROP FAIL$$' $(XPROP)/unknown_valid.log
 
 VT_DATABASE ?= $(OUT)/3_place.odb
 vt-share: $(VT_DATABASE)
