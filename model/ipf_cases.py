@@ -36,6 +36,7 @@ OP_WAIT_STREAMS = 21
 OP_RESET_ON_REQUEST = 22
 OP_FILTER_FIGURES = 23
 OP_PAYLOAD = 24
+OP_FORBID = 25
 OP_HEADER = 254
 
 BARRIER = 100_000
@@ -212,6 +213,12 @@ class Case:
         """Index lines that are asked for again while their tracker entry still waits, so each of them must be
         requested exactly once in this phase, however often the model asks for it."""
         self.once.setdefault(self.phase, set()).update(lines)
+
+    def forbid(self, kinds, low, high):
+        """Requests of these kinds (bit 0 leaf, bit 1 index line) for lines from low up to high fail the bench in
+        this phase, whatever the model expects."""
+        high = min(high, (1 << 42) - 1)
+        self.records.append(record(OP_FORBID, a=kinds, n=self.phase, x=low, y=high))
 
     def report_latency(self, lines):
         """Fills of these lines are timed and printed against the fixed bound, but a late one does not fail
@@ -1242,7 +1249,38 @@ def case_reset():
     case.step(10)
     case.check()
     assert len(case.model.confirmations) == 2, case.model.confirmations
+    reset_one_edge(case)
     return case
+
+
+def reset_one_edge(case):
+    """Resets of one low edge while a context still has lines to ask for. The contexts, the tracker and the
+    descriptor table are emptied at that edge, so nothing may leave after it, although the L2 still returns
+    the lines asked for before it."""
+    rng = case.rng
+    case.drain()
+    case.records.append(record(OP_CREDITS, n=24, x=8, y=30, z=0))
+    case.reset(2, l2=True)
+    case.step(4)
+    short_window = descriptor(0x100_0000, 400, region(32), 0x40000, shift=2, pc_hash=0x189, distance=60)
+    long_window = descriptor(region(33), 2048, region(34), 0x40000, shift=2, pc_hash=0x18A, distance=1023)
+    for d in (short_window, long_window):
+        case.memory.write_array(d.index_base, random_indices(rng, d.elements, 0x40000, 2), 4)
+
+    # The long window keeps the tracker full, so the context still waits with work at every reset below
+    for k, (d, delay) in enumerate(((short_window, 3), (long_window, 3), (long_window, 8), (long_window, 20))):
+        if k:
+            case.next_phase()
+        case.packets(packet_control(learning=False), packet_write(0, d), packet_arm(0, 0, 0))
+        case.observe(0, d.pc_hash, d.index_base)
+        case.step(delay)
+        case.reset(1)
+        case.step(1)
+        case.packet(packet_control(learning=False))
+        case.step(1)
+        case.forbid(3, 0, 1 << 42)
+        case.step(200)
+        case.check()
 
 
 # BACK-TO-BACK FILLS AT FULL PORT LOAD

@@ -27,6 +27,7 @@ module bulkhead_ipf_tb;
   localparam int OP_RESET_ON_REQUEST = 22;
   localparam int OP_FILTER_FIGURES = 23;
   localparam int OP_PAYLOAD = 24;
+  localparam int OP_FORBID = 25;
   localparam int OP_HEADER = 254;
 
   localparam int SCRIPT_SIZE = 8192;
@@ -182,6 +183,13 @@ module bulkhead_ipf_tb;
   int           leaf_repeats = 0;
   int           leaf_requests = 0;
   bit           filter_figures = 1'b0;
+
+  // FORBIDDEN LINES, each a phase, a kind mask (bit 0 leaf, bit 1 index line) and a line range, end excluded
+  int           forbid_phase [$];
+  logic [1:0]   forbid_kinds [$];
+  logic [41:0]  forbid_low [$];
+  logic [41:0]  forbid_high [$];
+  int           forbidden_count = 0;
 
   // FILL TO FIRST PREFETCH
   longint       open_fill [longint unsigned];
@@ -382,14 +390,25 @@ module bulkhead_ipf_tb;
     longint unsigned parent_key;
     longint parent;
     int latency;
+    bit forbidden;
     key = request_key(phase, kind, line);
     last_request_edge = edge_count;
     if (trace) $display("TRACE %0d request port %0d %s %h", edge_count, port, kind_name(kind), {line, 6'd0});
     requested[request_key(0, kind, line)] = 1'b1;
     if (line[0] != port[0]) fail($sformatf("%s %h on port %0d, but its bit 6 selects port %0d", kind_name(kind), {line, 6'd0}, port, line[0]));
     if (credit_view[port] <= 0) fail($sformatf("port %0d issued %h with no credit", port, {line, 6'd0}));
+    // Lines that a rule of the interface keeps from the ports in this phase. The first one is reported, and
+    // the rest are counted at the phase check, so that later phases still get their share of the errors.
+    forbidden = 1'b0;
+    foreach (forbid_phase[i]) begin
+      if (forbid_phase[i] == phase && forbid_kinds[i][kind] && line >= forbid_low[i] && line < forbid_high[i]) forbidden = 1'b1;
+    end
+    if (forbidden) begin
+      forbidden_count++;
+      if (forbidden_count == 1) fail($sformatf("%s %h on port %0d, where phase %0d allows none", kind_name(kind), {line, 6'd0}, port, phase));
+    end
     if (!expect_max.exists(key)) begin
-      fail($sformatf("unexpected %s request %h on port %0d", kind_name(kind), {line, 6'd0}, port));
+      if (!forbidden) fail($sformatf("unexpected %s request %h on port %0d", kind_name(kind), {line, 6'd0}, port));
     end else begin
       seen_count[key]++;
       if (seen_count[key] > expect_max[key]) fail($sformatf("%s %h requested %0d times, at most %0d expected", kind_name(kind), {line, 6'd0}, seen_count[key], expect_max[key]));
@@ -516,6 +535,8 @@ module bulkhead_ipf_tb;
       extra += expect_max[key] - seen_count[key];
     end
     if (missing > 8) fail($sformatf("%0d expected lines missing in phase %0d", missing, checked));
+    if (forbidden_count > 1) fail($sformatf("%0d requests in all in lines that phase %0d forbids", forbidden_count, checked));
+    forbidden_count = 0;
     $display("phase %0d checked: %0d expected lines, %0d missing, %0d allowed repeats not issued", checked, lines, missing, extra);
   endtask
 
@@ -653,6 +674,12 @@ module bulkhead_ipf_tb;
         OP_BATCH: batch = int'(n_of(r));
         OP_NOISE: noise_on = a_of(r)[0];
         OP_FILTER_FIGURES: filter_figures = 1'b1;
+        OP_FORBID: begin
+          forbid_phase.push_back(int'(n_of(r)));
+          forbid_kinds.push_back(2'(a_of(r)));
+          forbid_low.push_back(x_of(r)[41:0]);
+          forbid_high.push_back(y_of(r)[41:0]);
+        end
         default: begin
           fail($sformatf("unknown script operation %0d at record %0d", op, pc - 1));
           finished = 1'b1;
