@@ -1832,7 +1832,26 @@ def case_config():
     case.observe(2, late.pc_hash, late.element_addr(0))
     case.step(1100)
     case.check()
+    invalidated_next_level(case)
     return case
+
+
+def invalidated_next_level(case):
+    """A level-0 descriptor whose next level is invalidated 50 cycles before the load. The level-0 lines are
+    asked for, and no line of the next level may be."""
+    case.next_phase()
+    rng = case.rng
+    level_one = descriptor(region(41), 4096, region(42), 0x40000, shift=2)
+    case.memory.write_array(level_one.index_base, random_indices(rng, 4096, 0x40000, 2), 4)
+    top = descriptor(region(43), 64, level_one.index_base, 4096 * 4, shift=2, pc_hash=0x1F0, distance=30,
+                     next_valid=True, next=16)
+    case.memory.write_array(top.index_base, random_indices(rng, 64, 4096 * 4, 2), 4)
+    case.packets(packet_write(16, level_one), packet_write(15, top), packet_arm(7, 15, 3), packet_invalidate(16))
+    case.step(50)
+    case.forbid(2, level_one.index_base >> 6, level_one.index_bound >> 6)
+    case.observe(3, top.pc_hash, top.index_base)
+    case.step(150)
+    case.check()
 
 
 # RANDOM MIX

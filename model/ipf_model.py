@@ -186,6 +186,7 @@ class Model:
         self.producers = {}
         self.productions = {}
         self._sink = None
+        self.now = 0
         self.reset()
 
     # STATE
@@ -204,6 +205,7 @@ class Model:
         self.turn = 0
         self.settle = {}
         self.confirmed_pcs = {}
+        self.invalidated = {}
 
     def set_phase(self, phase):
         self.phase = phase
@@ -219,8 +221,10 @@ class Model:
         if op == OP_WRITE:
             self.table[field(data, 8, 6)] = Descriptor.decode(field(data, 16, 256))
             self.rows[field(data, 8, 6)] = self.table[field(data, 8, 6)]
+            self.invalidated.pop(field(data, 8, 6), None)
         elif op == OP_INVALIDATE:
             self.table[field(data, 8, 6)] = None
+            self.invalidated[field(data, 8, 6)] = t
         elif op == OP_ARM:
             number = field(data, 16, 6)
             context = field(data, 8, 4)
@@ -249,6 +253,7 @@ class Model:
 
     def observe_cycle(self, t, loads):
         """loads: (port, pc_hash, size, addr, value) sampled at one edge."""
+        self.now = t
         loads = sorted(loads)
         self._check_settled(t, loads)
         for context in self.contexts:
@@ -349,8 +354,18 @@ class Model:
             raise AmbiguousCase(f"next level descriptor {descriptor.next} is not valid")
         return following
 
+    def _unfollowed(self, descriptor, level):
+        """A next level whose descriptor was invalidated, settled before the load that asks for its parent line, is
+        not followed, so its targets give no request."""
+        if not descriptor.next_valid or level >= 2 or self.table[descriptor.next] is not None:
+            return False
+        invalidated = self.invalidated.get(descriptor.next)
+        return invalidated is not None and self.now - invalidated > PACKET_SETTLE
+
     def _target(self, descriptor, level, target, parent):
         if self._dropped(descriptor, target):
+            return
+        if self._unfollowed(descriptor, level):
             return
         following = self._next_level(descriptor, level)
         if following is None:
@@ -363,6 +378,8 @@ class Model:
 
     def _walk(self, descriptor, level, first, last, parent):
         if last <= first:
+            return
+        if self._unfollowed(descriptor, level):
             return
         start = descriptor.target_base + (first << descriptor.shift)
         end = descriptor.target_base + (last << descriptor.shift)
