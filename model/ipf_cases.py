@@ -1833,6 +1833,7 @@ def case_config():
     case.step(1100)
     case.check()
     invalidated_next_level(case)
+    timeout_under_packets(case)
     return case
 
 
@@ -1851,6 +1852,45 @@ def invalidated_next_level(case):
     case.forbid(2, level_one.index_base >> 6, level_one.index_bound >> 6)
     case.observe(3, top.pc_hash, top.index_base)
     case.step(150)
+    case.check()
+
+
+def timeout_under_packets(case):
+    """Two index lines asked for while packets hold the descriptor table on every cycle but those of the two
+    fills, so neither entry can rely on its descriptor read. The first line returns 1,000 cycles after its
+    load and is served. The second returns 1,300 cycles after its load, past its entry's timeout, and none of
+    its leaves may leave."""
+    case.next_phase()
+    rng = case.rng
+    span = 0x40000
+    d = descriptor(region(44), 256, region(45), span, shift=2, pc_hash=0x1F1, distance=4)
+    lower = [rng.randint(0, (span >> 3) - 1) for _ in range(32)]
+    upper = [rng.randint(span >> 3, (span >> 2) - 1) for _ in range(224)]
+    case.memory.write_array(d.index_base, lower + upper, 4)
+    rows = descriptor(region(46), 256, region(47), span, shift=2, pc_hash=0x1F2, distance=31)
+    case.packets(packet_write(27, d), packet_arm(0, 27, 0))
+
+    # The L2's own returns come after the packets and find no entry
+    served = d.index_base >> 6
+    late = served + 2
+    for line in (served, late):
+        case.records.append(record(OP_L2_HOLD, n=2000, x=line))
+        case.no_latency.add(line)
+    case.model.lose_first_request(late)
+    case.forbid(1, (d.target_base + span // 2) >> 6, d.target_bound >> 6)
+
+    fills = {5 + 1000: served, 8 + 1300: late}
+    for k in range(1600):
+        if k == 5:
+            case.observe(0, d.pc_hash, d.element_addr(0))
+        if k == 8:
+            case.observe(0, d.pc_hash, d.element_addr(32))
+        if k in fills:
+            case.fill(1, fills[k], int.from_bytes(case.memory.line_data(fills[k]), "little"))
+        else:
+            case.packet(packet_write(50 + k % 10, rows))
+        case.step(1)
+    case.step(200)
     case.check()
 
 
