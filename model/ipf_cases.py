@@ -2099,7 +2099,45 @@ def case_edges():
     case.check()
     case.records.append(record(OP_CHECK, a=first))
     case.checked.add(first)
+    element_gate_neighbours(case)
     return case
+
+
+def outside_addresses(d, e):
+    """Addresses outside the array of d, below its base, at and past its bound, and near element e but for
+    one high bit."""
+    return [d.index_base - 4, d.index_bound, d.element_addr(e) | (1 << 34), d.element_addr(e + 100) ^ (1 << 30),
+            d.index_base - 3 * 64, d.index_bound + 4 * e]
+
+
+def element_gate_neighbours(case):
+    """Loads of each context's PC hash on its own core, outside its array, one cycle before, between and one
+    cycle after two hits on one element. Only the hits may move a context, so a context that takes its element
+    from a neighbouring load asks for other lines. Two hits on one element ask for the same lines however far
+    the first one's requests have gone."""
+    case.next_phase()
+    rng = case.rng
+    case.packets(packet_control(learning=False))
+    arrays = []
+    setup = []
+    for core in range(4):
+        d = descriptor(region(63 + core), 1024, region(67 + core), 0x40000, shift=2, pc_hash=0x290 + core,
+                       distance=15)
+        case.memory.write_array(d.index_base, random_indices(rng, 1024, 0x40000, 2), 4)
+        setup += [packet_write(40 + core, d), packet_arm(4 + core, 40 + core, core)]
+        arrays.append(d)
+    case.packets(*setup)
+    for turn, e in enumerate(range(0, 192, 32)):
+        for slot in range(5):
+            for core, d in enumerate(arrays):
+                outside = outside_addresses(d, e)
+                addr = d.element_addr(e) if slot in (1, 3) else outside[(turn + slot + core) % len(outside)]
+                case.observe(core, d.pc_hash, addr)
+            case.step(1)
+        for d in arrays:
+            case.wait_request(KIND_INDEX, d.element_addr(e + d.distance) >> 6)
+        case.step(20)
+    case.check()
 
 
 CASES = {
