@@ -36,6 +36,7 @@ OP_WAIT_STREAMS = 21
 OP_RESET_ON_REQUEST = 22
 OP_FILTER_FIGURES = 23
 OP_PAYLOAD = 24
+OP_FORBID = 25
 OP_HEADER = 254
 
 BARRIER = 100_000
@@ -212,6 +213,12 @@ class Case:
         """Index lines that are asked for again while their tracker entry still waits, so each of them must be
         requested exactly once in this phase, however often the model asks for it."""
         self.once.setdefault(self.phase, set()).update(lines)
+
+    def forbid(self, kinds, low, high):
+        """Requests of these kinds (bit 0 leaf, bit 1 index line) for lines from low up to high fail the bench in
+        this phase, whatever the model expects."""
+        high = min(high, (1 << 42) - 1)
+        self.records.append(record(OP_FORBID, a=kinds, n=self.phase, x=low, y=high))
 
     def report_latency(self, lines):
         """Fills of these lines are timed and printed against the fixed bound, but a late one does not fail
@@ -1242,7 +1249,38 @@ def case_reset():
     case.step(10)
     case.check()
     assert len(case.model.confirmations) == 2, case.model.confirmations
+    reset_one_edge(case)
     return case
+
+
+def reset_one_edge(case):
+    """Resets of one low edge while a context still has lines to ask for. The contexts, the tracker and the
+    descriptor table are emptied at that edge, so nothing may leave after it, although the L2 still returns
+    the lines asked for before it."""
+    rng = case.rng
+    case.drain()
+    case.records.append(record(OP_CREDITS, n=24, x=8, y=30, z=0))
+    case.reset(2, l2=True)
+    case.step(4)
+    short_window = descriptor(0x100_0000, 400, region(32), 0x40000, shift=2, pc_hash=0x189, distance=60)
+    long_window = descriptor(region(33), 2048, region(34), 0x40000, shift=2, pc_hash=0x18A, distance=1023)
+    for d in (short_window, long_window):
+        case.memory.write_array(d.index_base, random_indices(rng, d.elements, 0x40000, 2), 4)
+
+    # The long window keeps the tracker full, so the context still waits with work at every reset below
+    for k, (d, delay) in enumerate(((short_window, 3), (long_window, 3), (long_window, 8), (long_window, 20))):
+        if k:
+            case.next_phase()
+        case.packets(packet_control(learning=False), packet_write(0, d), packet_arm(0, 0, 0))
+        case.observe(0, d.pc_hash, d.index_base)
+        case.step(delay)
+        case.reset(1)
+        case.step(1)
+        case.packet(packet_control(learning=False))
+        case.step(1)
+        case.forbid(3, 0, 1 << 42)
+        case.step(200)
+        case.check()
 
 
 # BACK-TO-BACK FILLS AT FULL PORT LOAD
@@ -1884,7 +1922,66 @@ def case_config():
     case.observe(2, late.pc_hash, late.element_addr(0))
     case.step(1100)
     case.check()
+    invalidated_next_level(case)
+    timeout_under_packets(case)
     return case
+
+
+def invalidated_next_level(case):
+    """A level-0 descriptor whose next level is invalidated 50 cycles before the load. The level-0 lines are
+    asked for, and no line of the next level may be."""
+    case.next_phase()
+    rng = case.rng
+    level_one = descriptor(region(41), 4096, region(42), 0x40000, shift=2)
+    case.memory.write_array(level_one.index_base, random_indices(rng, 4096, 0x40000, 2), 4)
+    top = descriptor(region(43), 64, level_one.index_base, 4096 * 4, shift=2, pc_hash=0x1F0, distance=30,
+                     next_valid=True, next=16)
+    case.memory.write_array(top.index_base, random_indices(rng, 64, 4096 * 4, 2), 4)
+    case.packets(packet_write(16, level_one), packet_write(15, top), packet_arm(7, 15, 3), packet_invalidate(16))
+    case.step(50)
+    case.forbid(2, level_one.index_base >> 6, level_one.index_bound >> 6)
+    case.observe(3, top.pc_hash, top.index_base)
+    case.step(150)
+    case.check()
+
+
+def timeout_under_packets(case):
+    """Two index lines asked for while packets hold the descriptor table on every cycle but those of the two
+    fills, so neither entry can rely on its descriptor read. The first line returns 1,000 cycles after its
+    load and is served. The second returns 1,300 cycles after its load, past its entry's timeout, and none of
+    its leaves may leave."""
+    case.next_phase()
+    rng = case.rng
+    span = 0x40000
+    d = descriptor(region(44), 256, region(45), span, shift=2, pc_hash=0x1F1, distance=4)
+    lower = [rng.randint(0, (span >> 3) - 1) for _ in range(32)]
+    upper = [rng.randint(span >> 3, (span >> 2) - 1) for _ in range(224)]
+    case.memory.write_array(d.index_base, lower + upper, 4)
+    rows = descriptor(region(46), 256, region(47), span, shift=2, pc_hash=0x1F2, distance=31)
+    case.packets(packet_write(27, d), packet_arm(0, 27, 0))
+
+    # The L2's own returns come after the packets and find no entry
+    served = d.index_base >> 6
+    late = served + 2
+    for line in (served, late):
+        case.records.append(record(OP_L2_HOLD, n=2000, x=line))
+        case.no_latency.add(line)
+    case.model.lose_first_request(late)
+    case.forbid(1, (d.target_base + span // 2) >> 6, d.target_bound >> 6)
+
+    fills = {5 + 1000: served, 8 + 1300: late}
+    for k in range(1600):
+        if k == 5:
+            case.observe(0, d.pc_hash, d.element_addr(0))
+        if k == 8:
+            case.observe(0, d.pc_hash, d.element_addr(32))
+        if k in fills:
+            case.fill(1, fills[k], int.from_bytes(case.memory.line_data(fills[k]), "little"))
+        else:
+            case.packet(packet_write(50 + k % 10, rows))
+        case.step(1)
+    case.step(200)
+    case.check()
 
 
 # RANDOM MIX
@@ -2092,7 +2189,45 @@ def case_edges():
     case.check()
     case.records.append(record(OP_CHECK, a=first))
     case.checked.add(first)
+    element_gate_neighbours(case)
     return case
+
+
+def outside_addresses(d, e):
+    """Addresses outside the array of d, below its base, at and past its bound, and near element e but for
+    one high bit."""
+    return [d.index_base - 4, d.index_bound, d.element_addr(e) | (1 << 34), d.element_addr(e + 100) ^ (1 << 30),
+            d.index_base - 3 * 64, d.index_bound + 4 * e]
+
+
+def element_gate_neighbours(case):
+    """Loads of each context's PC hash on its own core, outside its array, one cycle before, between and one
+    cycle after two hits on one element. Only the hits may move a context, so a context that takes its element
+    from a neighbouring load asks for other lines. Two hits on one element ask for the same lines however far
+    the first one's requests have gone."""
+    case.next_phase()
+    rng = case.rng
+    case.packets(packet_control(learning=False))
+    arrays = []
+    setup = []
+    for core in range(4):
+        d = descriptor(region(63 + core), 1024, region(67 + core), 0x40000, shift=2, pc_hash=0x290 + core,
+                       distance=15)
+        case.memory.write_array(d.index_base, random_indices(rng, 1024, 0x40000, 2), 4)
+        setup += [packet_write(40 + core, d), packet_arm(4 + core, 40 + core, core)]
+        arrays.append(d)
+    case.packets(*setup)
+    for turn, e in enumerate(range(0, 192, 32)):
+        for slot in range(5):
+            for core, d in enumerate(arrays):
+                outside = outside_addresses(d, e)
+                addr = d.element_addr(e) if slot in (1, 3) else outside[(turn + slot + core) % len(outside)]
+                case.observe(core, d.pc_hash, addr)
+            case.step(1)
+        for d in arrays:
+            case.wait_request(KIND_INDEX, d.element_addr(e + d.distance) >> 6)
+        case.step(20)
+    case.check()
 
 
 CASES = {
