@@ -321,7 +321,7 @@ The throughput workload (``+test=workload``) arms four contexts, one for each co
 ``2j+1`` point to two different words of one target line, no two pairs share a line, and each pair's line
 falls on port 0 or port 1 at random, from a fixed seed. Each core loads every element in turn from element
 0, 1,601 loads in all, at most one a cycle, and a load waits until an index line beyond its own has been
-requested. Each port starts with 24 credits, and the L2 returns each credit 8 cycles after it takes the
+requested. Each port starts with 31 credits, and the L2 returns each credit 8 cycles after it takes the
 request and the data of an index line 30 cycles after it. Misses of random lines arrive every third cycle,
 from the cores in turn. The figure counts the requests on both ports over 1,000 cycles from 200 cycles
 after the first request.
@@ -749,8 +749,9 @@ take under 40 s (about 6 s on the RTL).
        a learned base below the array's offset, and a software chain in descriptors 0 and 1 that keeps its
        prefetches after the detector has wrapped around its own slots
    * - ``+test=reset``
-     - reset in mid-traffic with credits outstanding, with and without a reset of the L2 model, and a
-       fill, a miss, an observe and a configuration packet in the first cycle after reset. The L2 model's
+     - reset in mid-traffic with credits outstanding, with and without a reset of the L2 model, a
+       fill, a miss, an observe and a configuration packet in the first cycle after reset, and resets of
+       one low edge 3, 8 and 20 edges after a context's first load, after which no request may leave. The L2 model's
        queue holds eight requests a port and fails the run if it overflows, and after a reset of the block
        alone it grants only its free room
    * - ``+test=fills``
@@ -761,7 +762,9 @@ take under 40 s (about 6 s on the RTL).
        on consecutive cycles whose head groups share the port. These are a group led by one repeat and
        passed by one or two groups of four fresh leaves (13 and 17), three groups of three repeats and a
        fresh leaf (19, 15 and 11), and a next-level head group after one leaf head group (11) and ahead
-       of three (21). The last sets the run's ``FIGURE fill_to_prefetch_cycles``
+       of three (21). The last sets the run's ``FIGURE fill_to_prefetch_cycles``. Ten fills on consecutive
+       cycles whose head groups meet a full leaf queue on one port are held to the bound, and a leaf of
+       theirs that has left the window but is in the history must be issued
    * - ``+test=filter``
      - a repeat-heavy leaf stream that holds the exact window guarantee, the merge within a group, the
        SRAM history across epochs, the insert drop rate, and head groups whose first three leaves are in
@@ -771,25 +774,29 @@ take under 40 s (about 6 s on the RTL).
    * - ``+test=config``
      - every packet operation, packets on consecutive cycles, an unknown operation, arming from an invalid
        descriptor, a descriptor rewritten while in use, the control register, a demand fill of an index
-       line on every cycle around its entry's allocation, and fills at the last and the first late edge of
-       an entry's timeout
+       line on every cycle around its entry's allocation, fills at the last and the first late edge of
+       an entry's timeout, a next level whose descriptor was invalidated, which must not be fetched, and a
+       fill after its entry's timeout while packets hold the descriptor table, which must be ignored
    * - ``+test=mix +seed=1``
      - random descriptors and chains with few credits and L2 returns out of order
    * - ``+test=edges``
      - index arrays that cross 16 KB boundaries in all 16 contexts, loads just outside a context's bounds
        that differ only in high address bits, learned patterns with 4 KB pages above 256 MB, a leaf queue
-       held full by late credits, and history rows reused across two epochs
+       held full by late credits, history rows reused across two epochs, and loads of a context's PC hash
+       outside its range in the cycles just before, between and after its hits
 
 Every run that drives fills prints ``FIGURE fill_to_prefetch_cycles`` with the largest latency that it saw.
 The goals are at least 1,800 requests per kcycle in the workload and at most 10 cycles in every run.
 A bounded fill that misses the bound fails its run, except for the fills of ``+test=fills`` that are
-printed against it. Those are judged by the goal alone, because the mutant and gate-level checks need every
+printed against it (the head groups that meet a full leaf queue are bounded). Those are judged by the goal alone, because the mutant and gate-level checks need every
 run to pass. Their figure of 21 fails the goal, and the miss is listed in ``signoff/pending``.
 
 Mutants and coverage run in CI. Gate-level simulation repeats
 every run on the synthesized and on the final netlist, from random starts and from all ones, which shows
 that no SRAM content from before reset reaches an output. Our own scripts add the scan shift simulation
-and a short four-state simulation in Icarus in which no control output is unknown after reset.
+and a short four-state simulation in Icarus in which no control output is unknown after reset. Its
+traffic after reset (packets, loads, misses, fills and credits) carries known payloads where a valid bit
+is high and unknown ones elsewhere, and at least 8 index-line and 32 leaf requests must leave.
 
 Estimates and measured figures
 ------------------------------
