@@ -136,6 +136,7 @@ module bulkhead_ipf
   logic              read_ready;
   logic              read_data_valid;
   logic              read_desc_ok;
+  logic [DESCRIPTORS-1:0] desc_valid;
   ipf_desc_t         read_desc;
   logic              command_valid;
   logic [3:0]        command_context;
@@ -165,6 +166,7 @@ module bulkhead_ipf
     .read_data_valid  (read_data_valid),
     .read_desc_ok     (read_desc_ok),
     .read_desc        (read_desc),
+    .desc_valid       (desc_valid),
     .command_valid    (command_valid),
     .command_context  (command_context),
     .command_arm      (command_arm),
@@ -315,6 +317,7 @@ module bulkhead_ipf
     .read_data_valid  (read_data_valid),
     .read_desc_ok     (read_desc_ok),
     .read_desc        (read_desc),
+    .desc_valid       (desc_valid),
     .xreq_valid_next  (xreq_valid_next),
     .xreq_line        (xreq_line),
     .xreq_number      (xreq_number),

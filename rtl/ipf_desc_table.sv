@@ -30,6 +30,7 @@ module ipf_desc_table
   output logic              read_data_valid,   // the cycle after read_ready
   output logic              read_desc_ok,      // descriptor was valid when read
   output ipf_desc_t         read_desc,
+  output logic [DESCRIPTORS-1:0] desc_valid,   // valid bit of each descriptor
 
   // CONTEXT COMMANDS
   output logic              command_valid,
@@ -127,8 +128,6 @@ module ipf_desc_table
   );
 
   // VALID BITS
-  logic [DESCRIPTORS-1:0] desc_valid;
-
   always_ff @(posedge clk) begin
     for (int i = 0; i < DESCRIPTORS; i++) begin
       if (reset) begin

@@ -27,6 +27,7 @@ module ipf_tracker
   input  logic                               read_data_valid,
   input  logic                               read_desc_ok,
   input  ipf_desc_t                          read_desc,
+  input  logic [DESCRIPTORS-1:0]             desc_valid,     // valid bits of the table, registered
 
   // EXTRACTION REQUESTS
   input  logic                               xreq_valid_next, // valid of the next cycle's request
@@ -204,6 +205,19 @@ module ipf_tracker
 
   assign req_valid = xreq_valid || wreq_valid || (request_valid && request_ready);
 
+  // REQUEST DESCRIPTOR CHECK
+  // A request of level 1 or 2 whose descriptor is not valid still goes through the merge compare and the
+  // allocation, but the entry it is given stays free, merges nothing and never reaches a port. The check
+  // is a select of registered valid bits by registered numbers, so it arrives early, and it is kept off
+  // the enables of the allocation and carry clock gates, which are among the worst setup paths.
+  logic          xreq_desc_ok;
+  logic          wreq_desc_ok;
+  logic          req_ok;
+
+  assign xreq_desc_ok = xreq_level == 2'd0 || desc_valid[xreq_number];
+  assign wreq_desc_ok = desc_valid[wreq_number];
+  assign req_ok       = xreq_valid ? xreq_desc_ok : (!wreq_valid || wreq_desc_ok);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       xreq_valid <= 1'b0;
@@ -344,6 +358,15 @@ module ipf_tracker
     end
   end
 
+  // A context keeps running on a descriptor that is invalidated after it was armed, so a level-0 entry
+  // takes the row whatever its valid bit. The row was written after reset, since the context could only be
+  // armed from a valid descriptor. A deeper level needs a valid descriptor.
+  logic [N-1:0]  level0;
+
+  for (genvar e = 0; e < N; e++) begin : gen_level0
+    assign level0[e] = e_level[e] == 2'd0;
+  end
+
   // DESCRIPTOR READS
   logic [N-1:0]  read_pick;
   logic [N-1:0]  read_inflight;
@@ -359,6 +382,12 @@ module ipf_tracker
   end
 
   assign read_valid = |st_read;
+
+  // An entry of level 1 or 2 whose descriptor turns out invalid at its read is withdrawn from the ports at
+  // once, a cycle before the read data and its valid bit land.
+  logic [N-1:0]  read_refused;
+
+  assign read_refused = (read_ready && !desc_valid[read_number]) ? read_pick & ~level0 : '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -376,15 +405,6 @@ module ipf_tracker
   logic [N-1:0]  wb_hit;
   logic [N-1:0]  index_sent;
   logic [1:0][N-1:0] index_stage;
-
-  // A context keeps running on a descriptor that is invalidated after it was armed, so a level-0 entry
-  // takes the row whatever its valid bit. The row was written after reset, since the context could only be
-  // armed from a valid descriptor. A deeper level needs a valid descriptor.
-  logic [N-1:0]  level0;
-
-  for (genvar e = 0; e < N; e++) begin : gen_level0
-    assign level0[e] = e_level[e] == 2'd0;
-  end
 
   assign desc_write = (read_busy && read_data_valid) ? read_inflight : '0;
   assign desc_bad   = read_desc_ok ? '0 : desc_write & ~level0;
@@ -405,7 +425,7 @@ module ipf_tracker
     end else begin
       for (int e = 0; e < N; e++) begin
         if (alloc[e]) begin
-          st_wait[e] <= 1'b1;
+          st_wait[e] <= req_ok;
         end else if (fill_hit[e] || expiring[e] || desc_bad[e]) begin
           st_wait[e] <= 1'b0;
         end
@@ -423,9 +443,9 @@ module ipf_tracker
         end
 
         if (alloc[e]) begin
-          st_unsent[e] <= 1'b1;
+          st_unsent[e] <= req_ok;
           st_head[e]   <= req_head;
-        end else if (index_sent[e]) begin
+        end else if (index_sent[e] || read_refused[e]) begin
           st_unsent[e] <= 1'b0;
           st_head[e]   <= 1'b0;
         end
@@ -437,7 +457,7 @@ module ipf_tracker
         end
 
         if (alloc[e]) begin
-          st_read[e] <= 1'b1;
+          st_read[e] <= req_ok;
         end else if (read_pick[e] && read_ready) begin
           st_read[e] <= 1'b0;
         end
@@ -452,7 +472,7 @@ module ipf_tracker
           carry_flag[e] <= carry_flag[e] && !wb_carry_clear;
         end else if (alloc[e]) begin
           carry_flag[e] <= req_carry_valid;
-        end else if (merge_hit[e] && req_carry_valid) begin
+        end else if (merge_hit[e] && req_carry_valid && req_ok) begin
           carry_flag[e] <= 1'b1;
         end else if (desc_bad[e]) begin
           carry_flag[e] <= 1'b0;
@@ -467,7 +487,7 @@ module ipf_tracker
   for (genvar e = 0; e < N; e++) begin : gen_bitmap
     logic [15:0] merged;
 
-    assign merged = bitmap[e] | (merge_hit[e] ? req_bitmap : '0);
+    assign merged = bitmap[e] | ((merge_hit[e] && req_ok) ? req_bitmap : '0);
 
     always_ff @(posedge clk) begin
       if (alloc[e]) begin
@@ -680,10 +700,12 @@ module ipf_tracker
     logic [N-1:0] candidate;
     logic [N-1:0] head_candidate;
     logic [N-1:0] pool;
+    logic [N-1:0] pick;
     logic [N-1:0] stage_entry;
     logic         stage_valid;
     logic         stage_head;
     logic         stage_load;
+    logic         stage_refused;
     logic         stage_clk;
     logic         bypass;
     logic [47:6]  pick_line;
@@ -699,10 +721,11 @@ module ipf_tracker
     assign bypass         = xreq_valid && xreq_head && xreq_line[6] == 1'(p) && !(|head_candidate)
                             && (!stage_valid || index_taken[p] || !stage_head);
     assign stage_load     = bypass || !stage_valid || index_taken[p] || (|head_candidate && !stage_head);
+    assign stage_refused  = |(stage_entry & read_refused);
+
+    assign pick = lowest(pool);
 
     always_comb begin
-      logic [N-1:0] pick;
-      pick      = lowest(pool);
       pick_line = '0;
       for (int e = 0; e < N; e++) begin
         pick_line = pick_line | (e_line[e] & {42{pick[e]}});
@@ -715,13 +738,16 @@ module ipf_tracker
         stage_entry <= '0;
         stage_head  <= 1'b0;
       end else if (bypass) begin
-        stage_valid <= !merge;
+        stage_valid <= !merge && req_ok;
         stage_entry <= first_free;
         stage_head  <= 1'b1;
       end else if (stage_load) begin
-        stage_valid <= |pool;
-        stage_entry <= lowest(pool);
+        stage_valid <= |pool && !(|(pick & read_refused));
+        stage_entry <= pick;
         stage_head  <= |head_candidate;
+      end else if (stage_refused) begin
+        stage_valid <= 1'b0;
+        stage_entry <= '0;
       end
     end
 
