@@ -562,9 +562,6 @@ a reset. Their outcomes above come from the RTL.
 
 Weaknesses of the RTL as it stands:
 
-- An entry's age runs while its descriptor read is held back, but the entry times out only once the read
-  has landed. When packets or detector writes hold the table for more than 1,021 cycles after a request,
-  the age wraps, and the entry stays another 1,024 cycles before it is freed.
 - Packets on every cycle hold back the tracker's descriptor reads and the detector's writes with no limit.
   Lines served meanwhile wait, the fill bound does not hold for them, and learning stops.
 - A fill that serves an entry before its request leaves does not stop the request, so the L2 fetches the

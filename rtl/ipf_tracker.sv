@@ -256,6 +256,7 @@ module ipf_tracker
 
   // MERGE COMPARE AND ALLOCATION
   // An entry about to time out takes no merge, so that a merged request is never lost with it.
+  // It times out whether or not its descriptor read has landed.
   // The walk output is compared with the entries straight from its own registers, beside the compare of
   // the extraction or context request, and the walk output's valid only picks one of the two hit vectors.
   // A single compare behind the full select had that valid, its crossing from extraction and the
@@ -279,7 +280,7 @@ module ipf_tracker
   for (genvar e = 0; e < N; e++) begin : gen_merge
     assign reuse_onehot[e] = xreq_entry == 4'(e);
     assign hold_release[e] = reuse_onehot[e] && ((xreq_valid && xreq_reuse) || hold_free);
-    assign expiring[e]     = st_wait[e] && st_loaded[e] && age[e] == 10'(TIMEOUT_CYCLES - 1);
+    assign expiring[e]     = st_wait[e] && age[e] == 10'(TIMEOUT_CYCLES - 1);
 
     assign hit_direct[e] = e_line[e] == direct_line && e_number[e] == direct_number
                            && e_level[e] == direct_level;
@@ -395,7 +396,7 @@ module ipf_tracker
       read_inflight <= '0;
     end else begin
       read_busy     <= read_valid && read_ready;
-      read_inflight <= read_pick;
+      read_inflight <= read_pick & ~expiring;
     end
   end
 
@@ -458,7 +459,7 @@ module ipf_tracker
 
         if (alloc[e]) begin
           st_read[e] <= req_ok;
-        end else if (read_pick[e] && read_ready) begin
+        end else if ((read_pick[e] && read_ready) || expiring[e]) begin
           st_read[e] <= 1'b0;
         end
 
@@ -482,8 +483,9 @@ module ipf_tracker
   end
 
   // AGE AND BITMAP
-  // The age counts from the cycle in which the request is taken for its port, and no entry times out
-  // while its descriptor read is outstanding, so a late read never lands in a new allocation.
+  // The age counts from the cycle in which the request is taken for its port. An entry that times out
+  // drops its descriptor read, and a read issued in its last cycle is not written back, so a late read
+  // never lands in a new allocation.
   for (genvar e = 0; e < N; e++) begin : gen_bitmap
     logic [15:0] merged;
 
