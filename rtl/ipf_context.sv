@@ -420,11 +420,20 @@ module ipf_context
     // Work is registered to keep the span compare out of the arbiter's path, and a context whose state
     // changed in a way that can end its work is held back for a cycle: after a request, a command, or a
     // restart at the last element or with no look-ahead. Other changes only add work.
+    // Work is cleared in reset as well, because it is loaded from armed before the reset edge and would
+    // otherwise let a context form a request in the first cycle after a reset of one cycle.
     logic work;
     logic blocked;
 
     always_ff @(posedge clk) begin
-      work    <= armed[c] & ~fresh & below_last & short_span;
+      if (reset) begin
+        work <= 1'b0;
+      end else begin
+        work <= armed[c] & ~fresh & below_last & short_span;
+      end
+    end
+
+    always_ff @(posedge clk) begin
       blocked <= advance[c] | command_here | (update & restart & (is_last | ~has_window));
     end
 
