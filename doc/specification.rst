@@ -162,8 +162,10 @@ The contexts work from a copy of each observe port, taken a cycle after the inpu
 the port is idle. The core does not change while a context runs, and it is kept as a one-hot port select,
 so each context picks its port from the copy with an AND-OR select. The PC hash compare, the two 46-bit
 compares against the index array's base and bound, and the decode of the element all work on that one
-select, and the match and the decoded element are registered together. A load that arrives while its
-context is armed or disarmed is dropped. The detector reads the same one-hot select to tell whether a load
+select. The decoded element is registered for every load of the context's PC hash, which keeps the range
+compares off the enable of its clock gate, and the full match is registered beside it as ``update``. Every
+use of the element waits for ``update``, so a load outside the array reloads the element registers and
+changes nothing else. A load that arrives while its context is armed or disarmed is dropped. The detector reads the same one-hot select to tell whether a load
 is held by a context of its own core.
 
 Before the binding, every context compared all four ports, 128 range compares in all, and the lowest

@@ -178,6 +178,7 @@ module ipf_context
     // The port select is static while the context runs, and is kept one-hot. The compares and what depends
     // only on the element and the arming are worked out from the copy. A match against the fields of a
     // context that is being armed or disarmed is dropped.
+    logic             candidate;                 // armed, a load valid and its PC hash matching
     logic             hit;
     logic             below_base;
     logic             below_bound;
@@ -205,7 +206,8 @@ module ipf_context
       .less (below_bound)
     );
 
-    assign hit = armed[c] && load_valid && load_pc_hash == pc_hash_q && !below_base && below_bound;
+    assign candidate = armed[c] && load_valid && load_pc_hash == pc_hash_q;
+    assign hit       = candidate && !below_base && below_bound;
 
     assign element           = {address[45:1], address[0] & ~elem64_q};
     assign element_words     = elem64_q ? 12'd2 : 12'd1;
@@ -246,9 +248,11 @@ module ipf_context
       update <= hit & ~command_here & ~command_last;
     end
 
+    // The element gate opens on the candidate, which keeps the two range compares off its enable. Every
+    // reader of the element registers is qualified by update, so a load outside the array only reloads them.
     ipf_clock_gate u_element_gate (
       .clk       (clk),
-      .enable    (hit),
+      .enable    (candidate),
       .scan_en   (scan_en),
       .gated_clk (element_clk)
     );
