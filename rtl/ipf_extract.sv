@@ -125,6 +125,7 @@ module ipf_extract
   // is a target unless it carries the end of a ranged pair or the first line of a pair already sent.
   logic                        s2_valid;
   logic                        s2_head;
+  logic                        s2_fresh;           // words come from the head stage
   logic                        s2_leaf;            // targets are leaf prefetches
   logic                        s2_ranged;
   logic                        s2_straddle;
@@ -450,6 +451,8 @@ module ipf_extract
   // and counts that the group leaves, since the tracker's copy is written only at that edge.
   logic               job_valid;
   logic               job_head;
+  logic               job_fresh;          // first part of a head group, its line in the head stage
+  logic [LANES-1:0]   job_head_lanes;     // lanes still owed to the head group
   logic [N-1:0]       job_entry;
   logic [15:0]        job_bitmap;
   logic [4:0]         job_total;
@@ -494,7 +497,7 @@ module ipf_extract
   logic [1:0]         candidate_last_word;
   logic [1:0]         candidate_last_group;
 
-  assign other_select = (job_valid && !job_head && job_last_group) ? pf_entry : cur_entry;
+  assign other_select = (job_valid && !job_fresh && job_last_group) ? pf_entry : cur_entry;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -603,7 +606,7 @@ module ipf_extract
     end
   end
 
-  assign take           = job_valid && job_eligible && (sel_head || drain_ready);
+  assign take           = job_valid && job_eligible && (job_fresh || drain_ready);
   assign take_leaf      = take && !target_next;
   assign take_head_leaf = take_leaf && sel_head;
 
@@ -617,10 +620,23 @@ module ipf_extract
       head_fits    = $signed(leaf_credit[0]) >= $signed(7'(j)) && $signed(leaf_credit[1]) >= $signed(7'(j));
       group_fits   = $signed(leaf_credit[0]) >= $signed(7'(j + LANES))
                      && $signed(leaf_credit[1]) >= $signed(7'(j + LANES));
-      lane_room[j] = sel_head ? (j == 0 || head_fits) : group_fits;
+      lane_room[j] = sel_head ? (j == 0 || head_fits) && job_head_lanes[j] : group_fits;
     end
     lanes_allowed = count_ones(lane_room);
   end
+
+  // HEAD REST
+  // A head group that the leaf queues cut short owes its other words. They stay a head group, taken from
+  // the drain register in later cycles ahead of other work, so that they keep the guard and the port
+  // priority. Only single-valued leaf groups can be cut short.
+  logic [LANES-1:0] rest_lanes;
+  logic             rest_fits;            // every lane has room, so a fresh head group is not cut short
+  logic             head_rest;
+
+  assign rest_lanes = (sel_head && !kind_ranged && !target_next && !words_done)
+                      ? job_head_lanes >> lanes_allowed : '0;
+  assign head_rest  = |rest_lanes;
+  assign rest_fits  = lane_room[LANES-1];
 
   always_comb begin
     lane     = '0;
@@ -703,7 +719,7 @@ module ipf_extract
   // The head copy takes every matched line, and the head stage every line whose job is in the group select,
   // whether or not its head group gets the lanes, so that their gates need no late enable.
   assign head_load    = match_any;
-  assign head_advance = job_valid && job_head;
+  assign head_advance = job_valid && job_fresh;
 
   // CURRENT JOB
   // A head group whose line has more work makes that line current, and the drain register copies it from
@@ -730,7 +746,7 @@ module ipf_extract
     end
   end
 
-  assign prefetch         = job_valid && !job_head && job_last_group && drain_ready && pf_valid
+  assign prefetch         = job_valid && !job_fresh && job_last_group && drain_ready && pf_valid
                             && !(|(pf_entry & cur_entry));
   assign prefetch_granted = prefetch && read_grant;
 
@@ -740,10 +756,15 @@ module ipf_extract
   logic clear_cur;
   logic cur_change;
 
-  assign switch_to_head = take && sel_head && !done;
-  assign cur_finished   = take && !sel_head && done;
+  // A new head group that is not cut short leaves the current line to a job that still owes head words,
+  // and the rest of its own line is read back from the buffer later.
+  logic cur_owes;                         // the current job owes head words
+  logic [LANES-1:0] cur_rest;
+
+  assign switch_to_head = take && job_fresh && !done && (!(cur_valid && cur_owes) || !rest_fits);
+  assign cur_finished   = take && !job_fresh && done;
   assign switch_to_pick = !switch_to_head && !(cur_finished && prefetch_granted) && pick_valid
-                          && (!cur_valid || cur_finished || (!cur_eligible && !take));
+                          && (!cur_valid || cur_finished || (!cur_eligible && !cur_owes && !take));
   assign clear_cur      = !switch_to_head && !pick_valid && cur_finished && !prefetch_granted;
   assign cur_change     = switch_to_head || cur_finished || switch_to_pick || clear_cur;
 
@@ -779,6 +800,21 @@ module ipf_extract
     end
   end
 
+  // Head words owed by the current job.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cur_rest <= '0;
+    end else if (switch_to_head) begin
+      cur_rest <= rest_lanes;
+    end else if (cur_change) begin
+      cur_rest <= '0;
+    end else if (take && !job_fresh) begin
+      cur_rest <= rest_lanes;
+    end
+  end
+
+  assign cur_owes = |cur_rest;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       pf_valid <= 1'b0;
@@ -804,7 +840,8 @@ module ipf_extract
   logic job_load_head;
   logic job_load_other;
 
-  assign job_continue   = job_valid && (take ? !done : (!sel_head && !switch_to_pick));
+  assign job_continue   = job_valid && (take ? !done && (!job_fresh || switch_to_head)
+                                             : !job_fresh && !switch_to_pick);
   assign job_load_head  = match_any && candidate_loaded[0];
   assign job_load_other = (cur_finished && prefetch_granted) || (cur_valid && !cur_change && !job_continue);
 
@@ -834,6 +871,13 @@ module ipf_extract
   logic         kept_last_group;
   logic         kept_carry;
   logic         kept_first_done;
+
+  // A job loaded back from the current entry takes up the head words that it still owes.
+  logic             fresh_owes;
+  logic [LANES-1:0] fresh_rest;
+
+  assign fresh_rest = (job_valid && !job_fresh && job_last_group) ? '0 : cur_rest;
+  assign fresh_owes = !job_load_head && |fresh_rest;
 
   always_comb begin
     int k;
@@ -870,7 +914,9 @@ module ipf_extract
 
   always_ff @(posedge clk) begin
     if (job_continue && !job_load_head) begin
-      job_head       <= 1'b0;
+      job_head       <= take ? head_rest : job_head;
+      job_fresh      <= 1'b0;
+      job_head_lanes <= take ? rest_lanes : job_head_lanes;
       job_bitmap     <= kept_bitmap;
       job_total      <= kept_total;
       job_last_word  <= kept_last_word;
@@ -878,7 +924,9 @@ module ipf_extract
       job_carry_flag <= kept_carry;
       job_first_done <= kept_first_done;
     end else begin
-      job_head       <= job_load_head;
+      job_head       <= job_load_head || fresh_owes;
+      job_fresh      <= job_load_head;
+      job_head_lanes <= job_load_head ? '1 : fresh_rest;
       job_entry      <= fresh_entry;
       job_bitmap     <= fresh_bitmap;
       job_total      <= fresh_total;
@@ -924,6 +972,7 @@ module ipf_extract
 
   always_ff @(posedge s2_clk) begin
     s2_head         <= sel_head;
+    s2_fresh        <= job_fresh;
     s2_leaf         <= !target_next;
     s2_ranged       <= kind_ranged;
     s2_straddle     <= straddle;
@@ -954,7 +1003,7 @@ module ipf_extract
   logic [LANES-1:0][63:0]  value;
   logic [LANES-1:0]        port_bit;
 
-  assign source = s2_head ? head_line : drain_line;
+  assign source = s2_fresh ? head_line : drain_line;
 
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
