@@ -610,16 +610,16 @@ module ipf_extract
   assign take_leaf      = take && !target_next;
   assign take_head_leaf = take_leaf && sel_head;
 
-  // A head group may use the whole queue, other groups leave one head group's leaves free, so that a
-  // head group is cut short only when several come in a row. The first leaf of a head group goes to the
-  // head queue. Each lane compares both ports' counts with a constant.
+  // A head group may use the whole queue. Other groups need one leaf of room more than their lanes, so
+  // that a head group behind a full group gets at least its first two lanes. The first leaf of a head
+  // group goes to the head queue. Each lane compares both ports' counts with a constant.
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
       logic head_fits;
       logic group_fits;
       head_fits    = $signed(leaf_credit[0]) >= $signed(7'(j)) && $signed(leaf_credit[1]) >= $signed(7'(j));
-      group_fits   = $signed(leaf_credit[0]) >= $signed(7'(j + LANES))
-                     && $signed(leaf_credit[1]) >= $signed(7'(j + LANES));
+      group_fits   = $signed(leaf_credit[0]) >= $signed(7'(j + 2))
+                     && $signed(leaf_credit[1]) >= $signed(7'(j + 2));
       lane_room[j] = sel_head ? (j == 0 || head_fits) && job_head_lanes[j] : group_fits;
     end
     lanes_allowed = count_ones(lane_room);

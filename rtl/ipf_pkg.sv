@@ -46,7 +46,7 @@ package ipf_pkg;
 
   // REQUEST QUEUES
   localparam int HEAD_QUEUE_DEPTH    = 6;    // per port, head-group leaves
-  localparam int LEAF_QUEUE_DEPTH    = 20;   // per port, rounded up to a multiple of LANES
+  localparam int LEAF_QUEUE_DEPTH    = 24;   // per port, rounded up to a multiple of LANES
   localparam int HISTORY_WRITE_DEPTH = 4;    // per port, inserts waiting for the history bank
 
   // TRACKER ROOM
