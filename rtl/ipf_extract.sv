@@ -732,10 +732,18 @@ module ipf_extract
 
   // The pool leaves out the current job and the job in the group select, and a job matched at the last
   // edge is not ready yet, so the job of a group taken this cycle is never picked.
+  // A line set aside with owed head words is picked first.
+  logic             aside_valid;
+  logic [N-1:0]     aside_entry;
+  logic [LANES-1:0] aside_rest;
+  logic             pick_aside;
+  logic             pf_aside;
+
   always_comb begin
     logic [N-1:0] pool;
     pool       = entry_ready & eligible & ~(cur_valid ? cur_entry : '0) & ~(job_valid ? job_entry : '0);
-    pick       = lowest(pool);
+    pick_aside = aside_valid && |(pool & aside_entry);
+    pick       = pick_aside ? aside_entry : lowest(pool);
     pick_valid = |pool;
   end
 
@@ -800,20 +808,45 @@ module ipf_extract
     end
   end
 
-  // Head words owed by the current job.
+  // HEAD WORDS OWED
+  // The current line keeps the head words that it owes. When a newer head group that is cut short too
+  // takes the current line, the older one is set aside with its owed words, and takes them up again when
+  // it comes back from the pool.
+  logic aside_back;
+
+  assign pf_aside   = aside_valid && |(pf_entry & aside_entry);
+  assign aside_back = (cur_finished && prefetch_granted && pf_aside) || (switch_to_pick && pick_aside);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       cur_rest <= '0;
     end else if (switch_to_head) begin
       cur_rest <= rest_lanes;
     end else if (cur_change) begin
-      cur_rest <= '0;
+      cur_rest <= aside_back ? aside_rest : '0;
     end else if (take && !job_fresh) begin
       cur_rest <= rest_lanes;
     end
   end
 
   assign cur_owes = |cur_rest;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      aside_valid <= 1'b0;
+    end else if (switch_to_head && cur_valid && cur_owes) begin
+      aside_valid <= 1'b1;
+    end else if (aside_back) begin
+      aside_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (switch_to_head && cur_valid && cur_owes) begin
+      aside_entry <= cur_entry;
+      aside_rest  <= cur_rest;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -876,7 +909,7 @@ module ipf_extract
   logic             fresh_owes;
   logic [LANES-1:0] fresh_rest;
 
-  assign fresh_rest = (job_valid && !job_fresh && job_last_group) ? '0 : cur_rest;
+  assign fresh_rest = (job_valid && !job_fresh && job_last_group) ? (pf_aside ? aside_rest : '0) : cur_rest;
   assign fresh_owes = !job_load_head && |fresh_rest;
 
   always_comb begin
