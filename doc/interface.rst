@@ -579,6 +579,10 @@ Weaknesses of the RTL as it stands:
 
 - Packets on every cycle hold back the tracker's descriptor reads and the detector's writes with no limit.
   Lines served meanwhile wait, the fill bound does not hold for them, and learning stops.
+- A next-level request that its port takes in the cycle in which the entry's descriptor read finds the
+  descriptor invalid still leaves, and its return is ignored.
+- A straddle request that merges into an entry already holding a carried value clocks the entry's carry
+  register and overwrites that value. This was found by reading the tracker and no bench phase shows it.
 - A fill that serves an entry before its request leaves does not stop the request, so the L2 fetches the
   line again and its return is ignored. A demand fill in the cycle of the allocation is not used, and the
   entry waits for its own return.

@@ -798,7 +798,9 @@ every run on the synthesized and on the final netlist, from random starts and fr
 that no SRAM content from before reset reaches an output. Our own scripts add the scan shift simulation
 and a short four-state simulation in Icarus in which no control output is unknown after reset. Its
 traffic after reset (packets, loads, misses, fills and credits) carries known payloads where a valid bit
-is high and unknown ones elsewhere, and at least 8 index-line and 32 leaf requests must leave.
+is high and unknown ones elsewhere, and at least 8 index-line and 32 leaf requests must leave. It simulates the RTL as Yosys writes it, whose parallel-case
+multiplexers return their default value rather than an unknown when the select is unknown, so it can miss
+an unknown that a gate-level netlist would carry.
 
 Estimates and measured figures
 ------------------------------
