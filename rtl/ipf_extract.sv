@@ -420,6 +420,7 @@ module ipf_extract
   logic [N-1:0]       pick;
   logic               pick_valid;
   logic               cur_eligible;
+  logic [N-1:0]       owing;              // the line owes head words and waits in the buffer
 
   for (genvar e = 0; e < N; e++) begin : gen_eligible
     logic room_ok;
@@ -436,7 +437,7 @@ module ipf_extract
       end else if (entry_next[e]) begin
         eligible[e] = room_ok;
       end else begin
-        eligible[e] = leaf_room_ok;
+        eligible[e] = owing[e] ? head_room_ok : leaf_room_ok;
       end
     end
   end
@@ -451,7 +452,8 @@ module ipf_extract
   // and counts that the group leaves, since the tracker's copy is written only at that edge.
   logic               job_valid;
   logic               job_head;
-  logic               job_fresh;          // first part of a head group, its line in the head stage
+  logic               job_fresh;          // words come from the head stage
+  logic               job_again;          // rest of the head group in the head stage
   logic [LANES-1:0]   job_head_lanes;     // lanes still owed to the head group
   logic [N-1:0]       job_entry;
   logic [15:0]        job_bitmap;
@@ -485,6 +487,7 @@ module ipf_extract
   // The head job is read through the matched entry, any other through the current entry or, during the
   // current job's last group, the entry read ahead.
   logic [N-1:0]       other_select;
+  logic [N-1:0]       stage_entry;        // the line in the head stage
   logic [1:0][15:0]   candidate_bitmap;
   logic [1:0]         candidate_carry;
   logic [1:0]         candidate_first_done;
@@ -502,7 +505,7 @@ module ipf_extract
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       logic [N-1:0] select;
-      select                  = k == 0 ? match_winner : other_select;
+      select                  = k == 0 ? (match_any ? match_winner : stage_entry) : other_select;
       candidate_bitmap[k]     = '0;
       candidate_carry[k]      = 1'b0;
       candidate_first_done[k] = 1'b0;
@@ -626,17 +629,17 @@ module ipf_extract
   end
 
   // HEAD REST
-  // A head group that the leaf queues cut short owes its other words. They stay a head group, taken from
-  // the drain register in later cycles ahead of other work, so that they keep the guard and the port
-  // priority. Only single-valued leaf groups can be cut short.
+  // A head group that the leaf queues cut short owes its other words, and a head group that finds the
+  // head queue full owes all of them. They stay a head group, taken in later cycles ahead of other work,
+  // so that they keep the guard and the port priority. Only single-valued leaf groups can be cut short.
   logic [LANES-1:0] rest_lanes;
-  logic             rest_fits;            // every lane has room, so a fresh head group is not cut short
   logic             head_rest;
+  logic             head_refused;
 
-  assign rest_lanes = (sel_head && !kind_ranged && !target_next && !words_done)
-                      ? job_head_lanes >> lanes_allowed : '0;
-  assign head_rest  = |rest_lanes;
-  assign rest_fits  = lane_room[LANES-1];
+  assign rest_lanes   = (sel_head && !kind_ranged && !target_next && !words_done)
+                        ? job_head_lanes >> lanes_allowed : '0;
+  assign head_rest    = |rest_lanes;
+  assign head_refused = job_valid && job_fresh && !take && !kind_ranged && !target_next && words_left;
 
   always_comb begin
     lane     = '0;
@@ -719,7 +722,7 @@ module ipf_extract
   // The head copy takes every matched line, and the head stage every line whose job is in the group select,
   // whether or not its head group gets the lanes, so that their gates need no late enable.
   assign head_load    = match_any;
-  assign head_advance = job_valid && job_fresh;
+  assign head_advance = job_valid && job_fresh && !job_again;
 
   // CURRENT JOB
   // A head group whose line has more work makes that line current, and the drain register copies it from
@@ -731,19 +734,31 @@ module ipf_extract
   logic               prefetch_granted;
 
   // The pool leaves out the current job and the job in the group select, and a job matched at the last
-  // edge is not ready yet, so the job of a group taken this cycle is never picked.
-  // A line set aside with owed head words is picked first.
-  logic             aside_valid;
-  logic [N-1:0]     aside_entry;
-  logic [LANES-1:0] aside_rest;
-  logic             pick_aside;
-  logic             pf_aside;
+  // edge is not ready yet, so the job of a group taken this cycle is never picked. A line that owes head
+  // words is picked first, except the one in the head stage, which is taken from there.
+  logic [N-1:0][LANES-1:0] owed;          // head lanes still owed, for each entry
+  logic [LANES-1:0]        stage_owed;
+  logic [LANES-1:0]        cur_rest;
+  logic                    stage_pending;
+  logic                    pick_owing;
+
+  always_comb begin
+    stage_owed = '0;
+    cur_rest   = '0;
+    for (int e = 0; e < N; e++) begin
+      owing[e]   = |owed[e] && !stage_entry[e];
+      stage_owed = stage_owed | (owed[e] & {LANES{stage_entry[e]}});
+      cur_rest   = cur_rest | (owed[e] & {LANES{cur_entry[e]}});
+    end
+  end
 
   always_comb begin
     logic [N-1:0] pool;
+    logic [N-1:0] pool_owing;
     pool       = entry_ready & eligible & ~(cur_valid ? cur_entry : '0) & ~(job_valid ? job_entry : '0);
-    pick_aside = aside_valid && |(pool & aside_entry);
-    pick       = pick_aside ? aside_entry : lowest(pool);
+    pool_owing = pool & owing;
+    pick_owing = |pool_owing;
+    pick       = pick_owing ? lowest(pool_owing) : lowest(pool);
     pick_valid = |pool;
   end
 
@@ -763,16 +778,18 @@ module ipf_extract
   logic switch_to_pick;
   logic clear_cur;
   logic cur_change;
+  logic cur_owes;                         // the current line owes head words
+  logic preempt;
 
-  // A new head group that is not cut short leaves the current line to a job that still owes head words,
-  // and the rest of its own line is read back from the buffer later.
-  logic cur_owes;                         // the current job owes head words
-  logic [LANES-1:0] cur_rest;
-
-  assign switch_to_head = take && job_fresh && !done && (!(cur_valid && cur_owes) || !rest_fits);
+  // A head group whose line goes on makes that line current unless the current line owes head words.
+  // Its rest then stays in the head stage and takes turns with the current line's rest. A line that
+  // owes head words and waits in the buffer displaces a current line that owes none.
+  assign cur_owes       = cur_valid && |cur_rest;
+  assign preempt        = pick_owing && cur_valid && !cur_owes && !(job_valid && job_head);
+  assign switch_to_head = take && job_fresh && !done && !cur_owes;
   assign cur_finished   = take && !job_fresh && done;
   assign switch_to_pick = !switch_to_head && !(cur_finished && prefetch_granted) && pick_valid
-                          && (!cur_valid || cur_finished || (!cur_eligible && !cur_owes && !take));
+                          && (!cur_valid || cur_finished || (!cur_eligible && !cur_owes && !take) || preempt);
   assign clear_cur      = !switch_to_head && !pick_valid && cur_finished && !prefetch_granted;
   assign cur_change     = switch_to_head || cur_finished || switch_to_pick || clear_cur;
 
@@ -809,42 +826,28 @@ module ipf_extract
   end
 
   // HEAD WORDS OWED
-  // The current line keeps the head words that it owes. When a newer head group that is cut short too
-  // takes the current line, the older one is set aside with its owed words, and takes them up again when
-  // it comes back from the pool.
-  logic aside_back;
-
-  assign pf_aside   = aside_valid && |(pf_entry & aside_entry);
-  assign aside_back = (cur_finished && prefetch_granted && pf_aside) || (switch_to_pick && pick_aside);
-
+  // A match clears the entry's record, and every head group taken or refused writes what it still owes.
   always_ff @(posedge clk) begin
     if (reset) begin
-      cur_rest <= '0;
-    end else if (switch_to_head) begin
-      cur_rest <= rest_lanes;
-    end else if (cur_change) begin
-      cur_rest <= aside_back ? aside_rest : '0;
-    end else if (take && !job_fresh) begin
-      cur_rest <= rest_lanes;
-    end
-  end
-
-  assign cur_owes = |cur_rest;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      aside_valid <= 1'b0;
-    end else if (switch_to_head && cur_valid && cur_owes) begin
-      aside_valid <= 1'b1;
-    end else if (aside_back) begin
-      aside_valid <= 1'b0;
+      owed <= '0;
+    end else begin
+      for (int e = 0; e < N; e++) begin
+        if (match_any && match_winner[e]) begin
+          owed[e] <= '0;
+        end else if (job_entry[e] && take && sel_head) begin
+          owed[e] <= rest_lanes;
+        end else if (job_entry[e] && head_refused) begin
+          owed[e] <= job_head_lanes;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (switch_to_head && cur_valid && cur_owes) begin
-      aside_entry <= cur_entry;
-      aside_rest  <= cur_rest;
+    if (reset) begin
+      stage_entry <= '0;
+    end else if (head_advance) begin
+      stage_entry <= job_entry;
     end
   end
 
@@ -867,14 +870,20 @@ module ipf_extract
   assign drain_load = cur_valid && drain_state == DRAIN_READ_ISSUED;
 
   // NEXT JOB
-  // A matched line's job goes first. Otherwise the job of this group goes on, or the job read ahead
-  // follows it, or the current job comes back once a head group is through.
+  // A matched line's job goes first. Then the rest of the head group in the head stage, after each
+  // group of a current line that owes head words too. Otherwise the job of this group goes on, or the
+  // job read ahead follows it, or the current job comes back once a head group is through.
   logic job_continue;
   logic job_load_head;
+  logic job_load_stage;
   logic job_load_other;
 
-  assign job_continue   = job_valid && (take ? !done && (!job_fresh || switch_to_head)
-                                             : !job_fresh && !switch_to_pick);
+  assign stage_pending  = |stage_owed && !(job_valid && |(job_entry & stage_entry))
+                          && !(cur_valid && |(cur_entry & stage_entry)) && !head_advance;
+  assign job_load_stage = !match_any && stage_pending && !(job_valid && job_head && !take);
+  assign job_continue   = job_valid && !job_load_stage
+                          && (take ? !done && (!job_fresh || switch_to_head) && !switch_to_pick
+                                   : !job_fresh && !switch_to_pick);
   assign job_load_head  = match_any && candidate_loaded[0];
   assign job_load_other = (cur_finished && prefetch_granted) || (cur_valid && !cur_change && !job_continue);
 
@@ -882,7 +891,7 @@ module ipf_extract
     if (reset) begin
       job_valid <= 1'b0;
     end else begin
-      job_valid <= job_load_head || job_continue || job_load_other;
+      job_valid <= job_load_head || job_load_stage || job_continue || job_load_other;
     end
   end
 
@@ -905,17 +914,20 @@ module ipf_extract
   logic         kept_carry;
   logic         kept_first_done;
 
-  // A job loaded back from the current entry takes up the head words that it still owes.
-  logic             fresh_owes;
+  // A job loaded back from the buffer takes up the head words that it still owes.
   logic [LANES-1:0] fresh_rest;
 
-  assign fresh_rest = (job_valid && !job_fresh && job_last_group) ? (pf_aside ? aside_rest : '0) : cur_rest;
-  assign fresh_owes = !job_load_head && |fresh_rest;
+  always_comb begin
+    fresh_rest = '0;
+    for (int e = 0; e < N; e++) begin
+      fresh_rest = fresh_rest | (owed[e] & {LANES{other_select[e]}});
+    end
+  end
 
   always_comb begin
     int k;
-    k                = job_load_head ? 0 : 1;
-    fresh_entry      = job_load_head ? match_winner : other_select;
+    k                = (job_load_head || job_load_stage) ? 0 : 1;
+    fresh_entry      = job_load_head ? match_winner : job_load_stage ? stage_entry : other_select;
     fresh_bitmap     = candidate_bitmap[k];
     fresh_total      = candidate_total[k];
     fresh_last_word  = candidate_last_word[k];
@@ -949,6 +961,7 @@ module ipf_extract
     if (job_continue && !job_load_head) begin
       job_head       <= take ? head_rest : job_head;
       job_fresh      <= 1'b0;
+      job_again      <= 1'b0;
       job_head_lanes <= take ? rest_lanes : job_head_lanes;
       job_bitmap     <= kept_bitmap;
       job_total      <= kept_total;
@@ -957,9 +970,10 @@ module ipf_extract
       job_carry_flag <= kept_carry;
       job_first_done <= kept_first_done;
     end else begin
-      job_head       <= job_load_head || fresh_owes;
-      job_fresh      <= job_load_head;
-      job_head_lanes <= job_load_head ? '1 : fresh_rest;
+      job_head       <= job_load_head || job_load_stage || |fresh_rest;
+      job_fresh      <= job_load_head || job_load_stage;
+      job_again      <= job_load_stage;
+      job_head_lanes <= job_load_head ? '1 : job_load_stage ? stage_owed : fresh_rest;
       job_entry      <= fresh_entry;
       job_bitmap     <= fresh_bitmap;
       job_total      <= fresh_total;
