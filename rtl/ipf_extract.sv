@@ -272,6 +272,12 @@ module ipf_extract
     end
   endfunction
 
+  function automatic logic [LANES-1:0] lanes_of(input logic [2:0] count);
+    for (int j = 0; j < LANES; j++) begin
+      lanes_of[j] = count > 3'(j);
+    end
+  endfunction
+
   function automatic int walk_class(input logic next, input logic [1:0] level);
     if (!next) begin
       return WALK_LEAF;
@@ -736,7 +742,8 @@ module ipf_extract
   // The pool leaves out the current job and the job in the group select, and a job matched at the last
   // edge is not ready yet, so the job of a group taken this cycle is never picked. A line that owes head
   // words is picked first, except the one in the head stage, which is taken from there.
-  logic [N-1:0][LANES-1:0] owed;          // head lanes still owed, for each entry
+  logic [N-1:0][2:0]       owed;          // head lanes still owed, for each entry
+  logic [3:0]              stage_number;
   logic [LANES-1:0]        stage_owed;
   logic [LANES-1:0]        cur_rest;
   logic                    stage_pending;
@@ -746,9 +753,10 @@ module ipf_extract
     stage_owed = '0;
     cur_rest   = '0;
     for (int e = 0; e < N; e++) begin
-      owing[e]   = |owed[e] && !stage_entry[e];
-      stage_owed = stage_owed | (owed[e] & {LANES{stage_entry[e]}});
-      cur_rest   = cur_rest | (owed[e] & {LANES{cur_entry[e]}});
+      stage_entry[e] = stage_number == 4'(e);
+      owing[e]       = owed[e] != '0 && !stage_entry[e];
+      stage_owed     = stage_owed | (lanes_of(owed[e]) & {LANES{stage_entry[e]}});
+      cur_rest       = cur_rest | (lanes_of(owed[e]) & {LANES{cur_entry[e]}});
     end
   end
 
@@ -827,6 +835,7 @@ module ipf_extract
 
   // HEAD WORDS OWED
   // A match clears the entry's record, and every head group taken or refused writes what it still owes.
+  // The owed lanes are always the lowest ones, so a count is kept.
   always_ff @(posedge clk) begin
     if (reset) begin
       owed <= '0;
@@ -835,9 +844,9 @@ module ipf_extract
         if (match_any && match_winner[e]) begin
           owed[e] <= '0;
         end else if (job_entry[e] && take && sel_head) begin
-          owed[e] <= rest_lanes;
+          owed[e] <= count_ones(rest_lanes);
         end else if (job_entry[e] && head_refused) begin
-          owed[e] <= job_head_lanes;
+          owed[e] <= count_ones(job_head_lanes);
         end
       end
     end
@@ -845,9 +854,13 @@ module ipf_extract
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage_entry <= '0;
+      stage_number <= '0;
     end else if (head_advance) begin
-      stage_entry <= job_entry;
+      for (int e = 0; e < N; e++) begin
+        if (job_entry[e]) begin
+          stage_number <= 4'(e);
+        end
+      end
     end
   end
 
@@ -920,7 +933,7 @@ module ipf_extract
   always_comb begin
     fresh_rest = '0;
     for (int e = 0; e < N; e++) begin
-      fresh_rest = fresh_rest | (owed[e] & {LANES{other_select[e]}});
+      fresh_rest = fresh_rest | (lanes_of(owed[e]) & {LANES{other_select[e]}});
     end
   end
 
