@@ -577,6 +577,9 @@ a reset. Their outcomes above come from the RTL.
 
 Weaknesses of the RTL as it stands:
 
+- A ranged head group that finds a head queue full, or a next-level head group that finds too few free
+  tracker entries, is not taken. Its words go on later as ordinary groups, without the head group's
+  priority and guard.
 - Packets on every cycle hold back the tracker's descriptor reads and the detector's writes with no limit.
   Lines served meanwhile wait, the fill bound does not hold for them, and learning stops.
 - A fill that serves an entry before its request leaves does not stop the request, so the L2 fetches the

@@ -191,6 +191,16 @@ register holds two lines: the copy of the newest matched line, from which its he
 the line that is being drained, read back from the buffer when it reaches the front of the queue. A line
 that gives up its lane cycle to a head group resumes in the next cycle.
 
+A head group can be cut short. Its lane j beyond the first needs j free leaf queue entries on both ports,
+and a group that finds a head queue full is not taken at all. The words that it owes stay a head group,
+with the guard and the port priority. Each tracker entry keeps a count of its owed lanes, and the next
+group of the line takes only those lanes. While the line is still in the head stage, its rest is taken
+from there, in turns with the rest of the current line when that line owes words too, the older first. A
+line that a newer head group has pushed out of the head stage is read back from the buffer ahead of every
+other line, needs only head queue room to be picked, and displaces a current line that owes nothing. Only
+single-valued leaf groups are held this way. A ranged or next-level head group that cannot be taken goes
+on as an ordinary group.
+
 The lanes take the words that the entry's bitmap asks for, in ascending order, ``LANES`` at a time. Each
 lane zero-extends a 32-bit index, shifts it by 0 to 3, adds the target base with a 49-bit sum and checks
 the carry, the target bound and the page. A ranged descriptor uses adjacent words as a pair, and the walk
