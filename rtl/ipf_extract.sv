@@ -745,19 +745,18 @@ module ipf_extract
   logic [N-1:0][2:0]       owed;          // head lanes still owed, for each entry
   logic [3:0]              stage_number;
   logic [LANES-1:0]        stage_owed;
-  logic [LANES-1:0]        cur_rest;
   logic                    stage_pending;
   logic                    pick_owing;
 
+  logic [N-1:0]            owes_any;
+
   always_comb begin
-    stage_owed = '0;
-    cur_rest   = '0;
     for (int e = 0; e < N; e++) begin
       stage_entry[e] = stage_number == 4'(e);
-      owing[e]       = owed[e] != '0 && !stage_entry[e];
-      stage_owed     = stage_owed | (lanes_of(owed[e]) & {LANES{stage_entry[e]}});
-      cur_rest       = cur_rest | (lanes_of(owed[e]) & {LANES{cur_entry[e]}});
+      owes_any[e]    = owed[e] != '0;
+      owing[e]       = owes_any[e] && !stage_entry[e];
     end
+    stage_owed = lanes_of(owed[stage_number]);
   end
 
   always_comb begin
@@ -792,7 +791,7 @@ module ipf_extract
   // A head group whose line goes on makes that line current unless the current line owes head words.
   // Its rest then stays in the head stage and takes turns with the current line's rest. A line that
   // owes head words and waits in the buffer displaces a current line that owes none.
-  assign cur_owes       = cur_valid && |cur_rest;
+  assign cur_owes       = cur_valid && |(owes_any & cur_entry);
   assign preempt        = pick_owing && cur_valid && !cur_owes && !(job_valid && job_head);
   assign switch_to_head = take && job_fresh && !done && !cur_owes;
   assign cur_finished   = take && !job_fresh && done;
@@ -931,10 +930,12 @@ module ipf_extract
   logic [LANES-1:0] fresh_rest;
 
   always_comb begin
-    fresh_rest = '0;
+    logic [2:0] count;
+    count = '0;
     for (int e = 0; e < N; e++) begin
-      fresh_rest = fresh_rest | (lanes_of(owed[e]) & {LANES{other_select[e]}});
+      count = count | (owed[e] & {3{other_select[e]}});
     end
+    fresh_rest = lanes_of(count);
   end
 
   always_comb begin
