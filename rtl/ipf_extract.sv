@@ -765,7 +765,7 @@ module ipf_extract
     pool       = entry_ready & eligible & ~(cur_valid ? cur_entry : '0) & ~(job_valid ? job_entry : '0);
     pool_owing = pool & owing;
     pick_owing = |pool_owing;
-    pick       = pick_owing ? lowest(pool_owing) : lowest(pool);
+    pick       = lowest(pick_owing ? pool_owing : pool);
     pick_valid = |pool;
   end
 
