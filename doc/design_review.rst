@@ -300,7 +300,7 @@ main, by reading the context RTL and the specification, by running the bench and
 check on a copy with the change, and by a k-induction equivalence proof (SymbiYosys) of the context module
 with and without it, over every port and every register but the element registers. The copies and the
 proof are scratch and are not kept. The verdict was to go with the changes in the table. The change is
-not yet made.
+made in commit ``80949d1``.
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +317,8 @@ not yet made.
      - minor
      - A phase with out-of-range loads of the same PC just before, just after and between hits, landed
        with the change. It fails on the late-read copy and passes on today's RTL and on the change.
-     - the new phase (to be added by ``make cases``)
+     - ``+test=edges`` phase 7, which fails on a scratch copy with the change and a late read of the
+       element registers, and passes on the RTL with the change
    * - E2
      - The gain on ``update`` D is estimated. Module synthesis gives 85.8 ps, so with run 42's drift of
        27 ps from the tree to global route context 4 would keep about +28 ps. That path is mostly wire
@@ -326,19 +327,20 @@ not yet made.
      - Take the change through placement and the tree in a build of its own and record the enable and
        ``update`` D slacks of contexts 1, 2 and 4. If ``update`` D still misses, register the range result
        beside the compare (16 flops, about 6 um2).
-     - a placed and tree run of the change
+     - run 44's placement and tree (runs/seventh_flow_run.rst)
    * - E3
      - The equivalence proof runs on hand-edited copies with the clock gates written as enables.
      - minor
      - Keep it only as a scratch proof in the record, or generate the copies from ``rtl/`` by a committed
        script with a target that fails on a broken copy.
-     - not done
+     - not done: the proof stays scratch, and the change is judged by the bench and sign-off's ``equiv``
+       and ``gatesim``
    * - E4
      - The specification's sentence that the match and the decoded element are registered together becomes
        false, and the change comes after RTL freeze.
      - minor
      - Specification, README list of changes after freeze and the run table follow the change.
-     - not done
+     - the specification's context section, the README and run 44's row
    * - E5
      - An out-of-range load of the context's PC hash now clocks the gate and 62 flops. The workload has
        none, and the twelve bench runs have 84, so the power figures do not show the cost.

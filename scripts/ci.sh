@@ -34,7 +34,7 @@ record function $?
 grep -A3 "^PASS\|^FAIL\|^OPEN\|^SIGNOFF" build/ci/function.log | grep -v "^        note: survivor" | head -40
 wait $flow_job
 record flow $?
-grep "^ok\|^FAIL\|^PASS\|^SIGNOFF\|wns\|tns" build/ci/flow.log | head -60
+grep "^ok\|^OPEN\|^FAIL\|^PASS\|^SIGNOFF\|wns\|tns" build/ci/flow.log | head -60
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
