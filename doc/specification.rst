@@ -349,6 +349,12 @@ after the first request.
   head groups that take the lanes.
 - With about 35 cycles from allocation to match, 0.22 index lines a cycle keep about 8 of the 16 tracker
   entries busy (estimate).
+- A group claims leaf queue entries for all its words on both ports when it is taken, and gives back the
+  surplus once its lanes and then its ports are known, and the rest once its leaves are written. At one
+  group a cycle the claims in flight hold about 14 entries a port, and an ordinary group's lane j needs
+  j + 2 more, so each port's leaf queue has 24 entries. On eight scratch draws of the workload's ports
+  (copies of the case with other seeds, not kept), 20 entries gave a mean of 1,746 requests per kcycle
+  and 24 gave 1,853, the lowest 1,801. The committed draw gives 1,895.
 
 With fewer lanes extraction sets the rate. Three lanes take six cycles a line and give at most 1,500
 requests per kcycle, and two lanes give 1,125. Four lanes are therefore the fewest that meet the goal,
