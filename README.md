@@ -22,12 +22,12 @@ between its two SRAM columns (2,262 at x = 50 to 57 um, bottom left) (runs/route
 | setup, SS 0.63 V 100 C, aged, OCV | no violation at 1.111 ns | -224.8 ps at SS with extracted parasitics (840 of 52,828 endpoints, TNS -51.9 ns), met at TT and FF; output setup -84.0 ps (2 of 96 endpoints, `scan_out[0]`). Run 42, not signed off: -188.9 ps extracted after its first route (TNS -13.9 ns), -129.3 ps after the ECO's edits before their route | run 39, runs/fifth_flow_run.rst; run 42, runs/sixth_flow_run.rst |
 | hold, FF fresh and SS aged | met | -2.3 ps at SS (1 endpoint), -2.8 ps at TT (1) and -11.6 ps at FF (12) with extracted parasitics, all between context 4's restart and next registers; run 36 read 5, 6 and 13 endpoints | run 39 |
 | SLVT share | at most 32% of cells | 10.17% of the routed cells (`make vt-share` on `final.odb`) | run 39 |
-| starting utilization | 53% | 52.98% on the fixed outline (`make utilization`); 53.42% for the RTL now on main | run 39; run 42 |
+| starting utilization | 53% | 52.98% on the fixed outline for the frozen netlist; **54.08%** for the RTL now on main, with its fault mends and 24-entry leaf queues, listed in `signoff/pending` (`start_utilization`), which `make check-floorplan` reports as open. The die is the largest that the outline rules and the die-area goal allow (runs/leaf_queue_depth.rst) | run 39; run 44 |
 | die | exactly 1.6:1, at most 48,400 um2 | 172.800 x 276.480 um, 47,775.7 um2 (`make check-floorplan`) | run 39 |
 | static IR drop | within 2% per rail | VDD 1.56% (10.9 mV), VSS 1.64% (11.5 mV), sign-off `ir` | run 39 |
 | clock wire above the leaf level | M6 and M7 only | 2,304.3 um off M6 and M7 on 344 of 2,202 trunk nets (`make clock-layers`), against 23,363.5 um in run 36 before the clock net split | run 39 |
 | clock insertion delay, spread and gate offsets at SS (`make clock-budget`) | 320, 75 and 50 ps (specification) | 478.2 ps mean, 91.3 ps spread, a gate's clock pin up to 196.0 ps before its flops' mean, on the tree; 296 clock pins over 60 ps. Run 42's tree: 475.3, 67.3 and 198.1 ps, 374 pins over 60 ps | run 39's tree; run 42's tree; run 40, a trial with gate copies: 350.9, 70.6 and 47.1 ps (runs/clock_budget.rst) |
-| throughput (`FIGURE requests_per_kcycle`) | at least 1,800 | 1,897 | sign-off's bench check in run 39's sign-off run |
+| throughput (`FIGURE requests_per_kcycle`) | at least 1,800 | 1,895 with each pair's line on a port drawn at random (1,853 on average over eight other draws, the lowest 1,801; runs/leaf_queue_depth.rst) | sign-off's bench check on the RTL of run 44 |
 | fill to first prefetch (`FIGURE fill_to_prefetch_cycles`) | at most 10 cycles | 21 cycles in `+test=fills`, from a next-level head group followed on the next cycles by three leaf head groups on its port. Head groups led by window repeats and passed by later fills give up to 19, one head group alone behind three repeats 11, and every other run 8. The bench prints these fills against the bound, and sign-off's goal `bench_max_fill_to_prefetch_cycles` fails on 21 and is listed in `signoff/pending`. A filter change for the repeats was reviewed and not taken (design review F1 to F3) | sign-off's bench check; doc/design_review.rst |
 | size | about 50,000 cells (estimate) | 130,015 cells after synthesis at `LANES` = 4, which the sign-off size check passes against the planned 100,000 (at most 1.5 times); 182,992 cells on the tree, 17,926 of them hold cells | run 39 |
 | detailed route | no violation, on the machine's 48 GB | 13,965 router violations after three passes (2 h 11 min); the router's largest batch held 46.6 GB. Run 42: 13,631 after two passes (1 h 17 min), 46.0 GB; its ECO route had not ended | run 39, run 42, runs/router_memory.rst, runs/route_padding.rst |
@@ -41,7 +41,19 @@ coverage, mutants, gate-level simulation of run 39's netlist) judge that RTL, an
 ## What is closed and open
 
 - RTL freeze: the RTL is frozen at commit `78c355a`. A later RTL change needs a reason from a report, a
-  review or a failing test, and is recorded in the run table. Two such changes have been made: the
+  review or a failing test, and is recorded in the run table. Since run 42 the RTL has these changes, each
+  with a bench phase that failed before it:
+  - a context's work register is cleared in reset, so a reset of one low edge stops it (`reset` phases
+    5 to 12);
+  - a next-level request whose descriptor is invalid takes no entry and reaches no port, and an entry
+    times out at its stated edge whatever its descriptor read (`config` phases 11 and 12);
+  - a head group cut short by a full leaf or head queue keeps its head status, guard and port priority
+    for the words it owes (`fills` phases 23 to 25);
+  - the leaf queues hold 24 entries a port and an ordinary group's lane j needs j + 2 free entries, for
+    the workload with random ports (1,679 before, 1,895 after; runs/leaf_queue_depth.rst);
+  - the element gate opens on the PC hash match alone (design review E1 to E5, `edges` phase 7).
+
+  They are all in run 44. Earlier changes after freeze: the
   filter's window and write queue (commits `7bf78aa` and `d0e4cb3`, for run 25's sign-off setup report,
   runs/filter_spare_slots.rst), and the tracker's merge compares (`c64d1ac`, for the path reports of runs
   36 and 39, whose worst paths ran from the extraction's front registers into the tracker's clock gate
@@ -88,10 +100,11 @@ coverage, mutants, gate-level simulation of run 39's netlist) judge that RTL, an
 - Hand-off: `make handoff RUN=N` builds the views for chip integration, with per-corner timing models
   whose derated figures match flat timing at every port (runs/handoff_views.rst). The integration notes
   (doc/integration.rst) and the interface's meeting points (doc/interface.rst) are written; the
-  interface lists eleven meeting points that no bench phase shows and three weaknesses of the RTL found
-  by reading (an entry's age can wrap when packets hold the descriptor table, packets on every cycle
-  starve the tracker and the detector, and a fill that serves an entry early does not cancel its
-  request).
+  interface lists the meeting points that no bench phase shows and the weaknesses of the RTL found by
+  reading and probes (packets on every cycle starve the tracker and the detector, a fill that serves an
+  entry early does not cancel its request, a request taken in the cycle of its refused descriptor read
+  still leaves, a straddle merge overwrites a carried value, and ranged and next-level head groups that
+  cannot be taken go on as ordinary groups).
 - CI (`.ci/run` with an empty HOME) on a clean clone of `eac5672` passed in 21 minutes: 3 passed, 0 failed (lock, design, bench 15 of 15, coverage, mutants, the flow through placement with its checks, the early sign-off and the four-state reset check). Later commits change records, the README and the layout picture only.
 - Run 42 (runs/sixth_flow_run.rst) is the first full run of the RTL of `c64d1ac`, from synthesis, with
   placement padding on flops, clock gates and clock buffers (runs/route_padding.rst), the scan chains
@@ -107,9 +120,9 @@ coverage, mutants, gate-level simulation of run 39's netlist) judge that RTL, an
   the global-route repair now keeps a 20% margin (not yet in a run). The ECO's first attempt had lost
   the router's patch shapes to the extraction, which now runs in a session of its own.
 - The worst paths of run 42 end on the contexts' element gate enables, through their 46-bit range
-  compares and about 400 ps of wire repeaters. A change that opens the gate on the PC hash match alone,
-  since every read of the element registers waits for the update register, was reviewed and found sound
-  with four minor changes (design review E1 to E5); it is not yet made.
+  compares and about 400 ps of wire repeaters. The gate now opens on the PC hash match alone, since every
+  read of the element registers waits for the update register (design review E1 to E5, commit
+  `80949d1`).
 - The fill bound has now missed three structures: run 38's window merge (placed timing), the early lane
   compare (area) and an age order at the port select, whose floor is 17 cycles for three head groups
   led by three repeats under any select order (design review F4 to F6). The best figure stays 21 cycles.
@@ -135,7 +148,7 @@ on the placed database, and runs the four-state reset check. `.ci/run` calls it.
 | `make pin-order` | the hand-off pin order (`flow/pin_order.py`, from the routed database) against the pin positions of the hand-off LEF |
 | `make setup` | installs `libjemalloc2` for the detailed router when it is missing |
 | `make cases` | rewrites the bench cases in `tests/cases/` from the reference model |
-| `make xprop` | four-state Icarus run: no control output is unknown after reset |
+| `make xprop` | four-state Icarus run: after reset, a script of packets, loads, misses, fills and credits with known payloads under high valid bits and unknown ones elsewhere, and no control output unknown through it (`make xprop-fails` also needs a failure without reset and with `fill_valid` unknown) |
 | `make vt-share` | SLVT share of the placed cells |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make scan-shift` | Verilator shift through the eight chains of the netlist written from `final.odb`: each chain's length at `scan_out` and every flop's content, QN inversions included, against the chain order traced on the database reordered after the clock tree (`scripts/scan_order.py`) |
@@ -145,7 +158,7 @@ on the placed database, and runs the four-state reset check. `.ci/run` calls it.
 | `make rtl-equiv` | proves `synth.v` equal to the RTL (Yosys and ABC), cut at every register, clock gate and SRAM, as a stand-in for sign-off's `rtl` check, which gives no result on this block (`runs/rtl_equivalence.rst`) |
 | `make signoff` | from a committed tree: the flow to GDS, `signoff run signoff/bulkhead_ipf.toml` and the six scripts above (xprop, scan shift, SLVT share, utilization, clock layers, RTL equivalence) |
 
-Each of the project's scripts has a `-fails` target that feeds it a bad input (no reset, an SLVT limit of
+Each of the project's scripts has a `-fails` target that feeds it a bad input (no reset, a valid input left unknown, an SLVT limit of
 1%, a swapped pin pair in the floorplan and in the hand-off pin order, a cut and a swapped scan chain, doubled cell area, M3 on the clock trunk, an OR2
 in place of an AND2 in the netlist) and passes only when the script fails.
 
