@@ -400,3 +400,185 @@ Weaknesses and what was not run
   whatever the guard does. This is why a guard that never moves costs four second leaves there and not
   six. The phase still catches that fault, and we left it as it is.
 - Coverage, gate-level simulation and ``make ci`` were not run for this change.
+
+Survivors of the check on 084946e
+---------------------------------
+
+The function check on the RTL of ``084946e`` passed with two survivors:
+
+::
+
+    signoff run signoff/bulkhead_ipf.toml --only lock,design,bench,mutants,coverage ...
+
+    survivor 8 (all): rtl/ipf_extract.sv:948: u_extract.fresh_last_group stuck at 1
+    survivor 23 (all): rtl/ipf_filter.sv:214: u_filter.gen_bank[0].write_row[1] stuck at 0 in
+        'write_row == 8'(r)', in the logic of u_filter.gen_bank[0].row_valid
+
+They are mutants 7 and 8 of the earlier draws. The extraction has changed a lot since mutant 7 was judged
+equivalent. A head group cut short by a full queue now keeps its owed lanes, lines that owe head words are
+picked first for the read-ahead, and such a line can displace the current line. We therefore checked
+mutant 8 again on this RTL.
+
+Mutant 8
+~~~~~~~~
+
+With the mutant, every job loaded from the tracker claims to be in its last group. ``job_last_group``
+reaches only the read-ahead request (``prefetch``), the source of the next job (``other_select``) and its
+own kept value, so the mutant can make two things happen early:
+
+- The read-ahead of ``pf_slot`` may be granted one or more groups before the job ends. The drain state moves
+  on a grant only in ``DRAIN_READ_NEEDED``, which the read-ahead never uses because it needs
+  ``drain_ready``, or through ``cur_finished && prefetch_granted``. ``cur_finished`` needs ``done``, and a
+  job that is done is always in its true last group, so that read is made in the same cycle with and
+  without the mutant. The SRAM output is registered and is taken only by ``drain_load``, one cycle after
+  the grant that moved the state to ``DRAIN_READ_ISSUED``. A read never holds off a fill write.
+- ``other_select`` may point at the read-ahead entry while a job is still running. The job register loads
+  from it with the job valid only through ``job_load_other``. Its first term needs ``cur_finished``, where
+  both selects agree. Its second needs ``!cur_change && !job_continue``, and for a job that is not fresh
+  ``job_continue`` falls only when the job is done or ``switch_to_pick`` is set, both of which change the
+  current job. A job read through the early select, owed head lanes included (``fresh_rest``), is
+  therefore never made valid. The rest of a head group is loaded from the head stage, not from this select.
+
+The new paths do not read ``job_last_group``. The owing-first pick, ``preempt``, ``cur_owes`` and
+``switch_to_pick`` depend on the pool, the owed counts, ``job_head`` and ``take``, which the mutant leaves
+alone. A displacement after an early read-ahead sets ``DRAIN_READ_NEEDED`` and reads the picked slot
+again, so the early data is never loaded. An early read-ahead thus cannot be taken, and it cannot change
+which line is drained next.
+
+To check this we put the mutant into a copy of the RTL outside the repository, built both copies with the
+Verilator command of the sign-off bench check, and ran all twelve runs with ``+trace`` from the project root.
+In the mutant copy line 948 reads ``fresh_last_group = 1'b1;``.
+
+::
+
+    verilator --timing --timescale 1ns/1ps ... --top-module bulkhead_ipf_tb -o bench ...
+    obj/bench +verilator+seed+1 +test=NAME +trace +period_ns=1.111
+
+Every ``TRACE`` line (requests, fills, packets, observe and miss inputs) was the same in every run, cycle by
+cycle, and all runs passed with both copies. The mutated bench of the sign-off run
+(``mutants/bench0``, ``+signoff_mutant=8`` against ``+signoff_mutant=150``) gave the same traces again.
+A third copy carried counters beside the mutant, compared with the last-group value computed from the
+job's own word count. They show that the bench reaches the changed logic and that nothing of it gets through:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - requests
+     - cycles with a wrong last group
+     - early read-aheads granted
+     - cycles with another select
+     - jobs made valid from it
+     - early select on an owing line
+   * - ``workload``
+     - 4772
+     - 235
+     - 36
+     - 61
+     - 0
+     - 0
+   * - ``single``
+     - 3945
+     - 190
+     - 59
+     - 132
+     - 0
+     - 8
+   * - ``chain``
+     - 2913
+     - 237
+     - 80
+     - 152
+     - 0
+     - 10
+   * - ``ranged``
+     - 1707
+     - 288
+     - 47
+     - 280
+     - 0
+     - 0
+   * - ``bounds``
+     - 410
+     - 32
+     - 14
+     - 22
+     - 0
+     - 0
+   * - ``learn``
+     - 742
+     - 10
+     - 0
+     - 6
+     - 0
+     - 0
+   * - ``reset``
+     - 597
+     - 102
+     - 11
+     - 96
+     - 0
+     - 4
+   * - ``fills``
+     - 2271
+     - 148
+     - 26
+     - 104
+     - 0
+     - 14
+   * - ``filter``
+     - 704
+     - 169
+     - 32
+     - 134
+     - 0
+     - 2
+   * - ``config``
+     - 1437
+     - 91
+     - 26
+     - 61
+     - 0
+     - 2
+   * - ``mix`` (seed 1)
+     - 1540
+     - 699
+     - 76
+     - 682
+     - 0
+     - 0
+   * - ``edges``
+     - 1986
+     - 428
+     - 22
+     - 241
+     - 0
+     - 0
+
+Nine early read-aheads were of a line that owes head words, and eleven were granted in a cycle in which
+the current line was switched. No early read-ahead came with a displacement (``preempt``) in these runs,
+so that case rests on the reasoning above. In the unmutated copy a job that is done was never outside its
+last group. We keep mutant 8 as equivalent at the ports.
+
+Mutant 23
+~~~~~~~~~
+
+The mutated netlist compares ``{write_row[7:2], 1'b0, write_row[0]}`` with 15, so the valid bits of row 15
+of port 0 are never set, as the analysis of mutant 8 above expects for a row with bit 1 set. The row-valid
+block of ``rtl/ipf_filter.sv`` is the same as in ``b161674``, and everything from it to the end of the file
+is the same as in ``22cfbe9``. The two later changes to the file (``7bf78aa`` and ``d0e4cb3``) touch only the
+window compare and the slots of the window and the write queue above it. The line moved from 162 to 214
+for that reason. The mutant still only loses history records, so it stays outside the interface.
+
+Its effect is now visible, however. With ``+signoff_mutant=23`` the ``chain`` run passes, but its trace
+differs. Line ``010006000780`` (row 15) leaves port 0 again at edges 1430 and 1579, and the repeat of
+``010006005680`` at edge 1654 is dropped by the history instead of leaving. Both are allowed by the
+best-effort part of the filter (Interface of bulkhead_ipf, section Extraction, filter and ordering), so the statement above that the stuck versions leave the
+traces unchanged no longer holds for this RTL. The other eleven traces were unchanged.
+
+Not run
+~~~~~~~
+
+The whole mutant check was not run again for this note. The bench check passed on the unchanged RTL
+(``--only bench``, 15 of 15 items, 1895 requests per 1,000 cycles). Mutant 8 is equivalent by the reasoning
+and the twelve runs, not by a proof, since the sign-off command left it a survivor.
