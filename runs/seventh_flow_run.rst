@@ -39,6 +39,16 @@ Timing by stage
      -
      - -10.3 (slow role)
      -
+   * - global route, after transition repair at a 20% margin
+     - -105.4
+     -
+     - -11.3 (slow role)
+     -
+   * - global route, after two hold rounds
+     - -105.4
+     - -20.9
+     - +23.6 / +11.8
+     - -149.3
 
 The placed worst paths moved from the tracker and extraction's queue room to the filter's lookup
 (``u_filter.gen_bank[0].u_sram.u_macro/addr_in[0]`` at -98.1 ps, its slot match registers at -70.9) and
@@ -96,3 +106,21 @@ Clock budget on the tree
     FIGURE clock_pin_slew_ps 115.0 at u_filter.gen_bank[1].gen_queue[4].line_q[26]_reg/CLK (229 pins over 60 ps)
 
 Hold repair on the tree added 14,997 cells in three rounds (run 42: 16,596).
+
+Global route
+------------
+
+No overflow (M3 at 65.3% of its resource, M2 at 47.2%). The transition repair at a 20% margin
+(``GRT_SLEW_MARGIN_PCT``) took 3,261 misses to 20, and hold needed 484 cells in two rounds:
+
+::
+
+    before repair: setup wns -69.4 ps, hold wns -10.3 ps (slow role), slew violations 3261
+    after slew repair: setup wns -105.4 ps, hold wns -11.3 ps, slew violations 20
+    after hold round 2: setup wns -105.4 ps, hold wns 4.0 ps (slow role), cells added 484
+
+The margin cost 36 ps of setup at this stage, on the filter's slot match registers from
+``u_extract.s5_valid`` and on the tracker's ``bitmap`` registers from ``u_extract.front`` (-105.2 ps), a
+D-pin path that the tracker's new descriptor check joins. The stage took 1 h 13 min (run 42: 12 min),
+most of it in the single-threaded ``repair_design`` with the margin. Synthesis to placement took 14.5
+min and the tree stage 20 min.
