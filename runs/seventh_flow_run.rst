@@ -124,3 +124,73 @@ The margin cost 36 ps of setup at this stage, on the filter's slot match registe
 D-pin path that the tracker's new descriptor check joins. The stage took 1 h 13 min (run 42: 12 min),
 most of it in the single-threaded ``repair_design`` with the margin. Synthesis to placement took 14.5
 min and the tree stage 20 min.
+
+First route
+-----------
+
+Two passes, as in run 42, at 12 threads under jemalloc with the swap file on:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 68709.
+    [INFO DRT-0267] cpu time = 06:53:04, elapsed time = 00:36:41, memory = 4823.93 (MB), peak = 47257.71 (MB)
+    [INFO DRT-0199]   Number of violations = 19474.
+    [INFO DRT-0267] cpu time = 16:39:39, elapsed time = 01:28:11, memory = 4623.27 (MB), peak = 47397.56 (MB)
+
+Run 42 left 60,457 and 13,631. Of the 19,474, 8,635 are end-of-line keep-out, 3,948 metal spacing and
+2,894 shorts. 5,905 lie within 8 um of the pin edge (run 42: 1,769) and 1,961 in the line buffer's
+channel (x = 50 to 57 um; run 42: 2,262). The pin edge is now the main cause: the band of red along the
+left edge in ``runs/layout.png`` is the observe and fill input registers, whose density the placement
+does not yet limit. The route's peak of 47.4 GB is above run 42's 46.0 GB.
+
+ECO stage
+---------
+
+``5_2_eco.txt``, the first line read on the extracted routed database as sign-off reads it:
+
+::
+
+    routed         setup_slow_ps  -198.5 setup_tns_ns   -44.21 hold_slow_ps   17.5 hold_fast_ps    3.7 slew_violations 272 cap_violations 0
+    after slew     setup_slow_ps  -155.0 setup_tns_ns   -51.64 hold_slow_ps   17.5 hold_fast_ps    3.7 slew_violations 37 cap_violations 0
+    after setup    setup_slow_ps   -38.9 setup_tns_ns    -0.55 hold_slow_ps   17.5 hold_fast_ps    3.7 slew_violations 35 cap_violations 0
+    after hold     setup_slow_ps   -38.9 setup_tns_ns    -0.55 hold_slow_ps   19.0 hold_fast_ps    9.0 slew_violations 35 cap_violations 0
+    instances added 482 resized 1184 moved 0; nets unrouted 3096; 1351 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 42
+     - run 44
+   * - transition misses on the routed wires
+     - 4,296
+     - 272
+   * - setup after the first route, extracted
+     - -188.9 ps, TNS -13.9 ns
+     - -198.5 ps, TNS -44.2 ns
+   * - hold after the first route, SS and FF
+     - +5.7 and -6.1 ps
+     - +17.5 and +3.7 ps
+   * - cells added by the ECO (transition, hold)
+     - 3,060
+     - 482 (354, 128)
+   * - cells resized by the ECO
+     - 1,498
+     - 1,184 (918 of them threshold swaps in setup repair)
+   * - setup after the ECO's edits
+     - -129.3 ps, TNS -1.22 ns
+     - -38.9 ps, TNS -0.55 ns
+   * - nets unrouted for the ECO's route
+     - 4,771
+     - 3,096
+
+The transition margin at global route did what it was for: the routed wires have 272 transition misses
+instead of 4,296, and the ECO adds a sixth of run 42's cells. Setup after the edits is -38.9 ps, the best
+figure of any run, with the edited nets still unextracted.
+
+What was not run
+----------------
+
+The ECO's route (``make eco-route``) started at 02:47 and had not finished its first pass when this
+record was written, so run 44 has no final views, no GDS and no sign-off run. ``make clock-budget`` was
+run on the tree only, and the sign-off ``rtl`` check was not tried, because the router held the memory.
