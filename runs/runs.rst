@@ -566,3 +566,18 @@ six threads), and at global route setup read -358.4 and -356.8 ps and fast-corne
      - 161,569 placed; 16,596 hold cells on the tree; starting utilization 53.42%; ECO added 3,060 cells
        and resized 1,498; transition misses 4,296 to 124
      - sixth_flow_run.rst, route_padding.rst, eco_stage.rst
+   * - 44
+     - ``8a99369`` (fault mends, 24-entry leaf queues, element gate on the PC hash match), flow of run 42
+       with the 20% transition margin at global route
+     - ECO edits; the ECO's route had not ended when this row was written
+     - 133,861
+     - -98.1 placed; -61.2 on the tree; -105.4 at global route; -198.5 extracted after the first route (SS);
+       -38.9 after the ECO's setup repair, before its route
+     - -31.9 placed; -2.24 on the tree; -20.9 at global route; -44.2 extracted; -0.55 after the ECO's edits
+     - +22.5 ps slow, +12.7 ps fast on the tree; +23.6 and +11.8 ps at global route; extracted +17.5 and
+       +3.7 ps; +19.0 and +9.0 ps after the ECO's 128 hold buffers
+     - 0
+     - 68,709 and 19,474 router violations after the first route's two passes
+     - 162,299 placed; 14,997 hold cells on the tree; starting utilization 54.08%; ECO added 482 cells and
+       resized 1,184; transition misses 272 to 35
+     - seventh_flow_run.rst, leaf_queue_depth.rst
