@@ -8,19 +8,20 @@ macros. It is **not signed off**: see the targets below and `signoff/pending`.
 
 ![routed layout](runs/layout.png)
 
-Run 42 after the two passes of its first route, drawn by `flow/layout_image.py` from its `5_route.odb`
+Run 44 after the two passes of its first route, drawn by `flow/layout_image.py` from its `5_route.odb`
 with the router's violation report (`make layout-image LAYOUT_DATABASE=build/flow/bulkhead_ipf/5_route.odb
 LAYOUT_DRC=build/flow/bulkhead_ipf/5_route_drc.rpt`): registers coloured by unit, other cells grey, the
-SRAMs in blue-grey, the pins on the left edge, and the router's 13,631 remaining violations in red. Nearly
-a third of them lie within 8 um of the pin edge (1,769 at x = 3 to 8 um) or in the line buffer's channel
-between its two SRAM columns (2,262 at x = 50 to 57 um, bottom left) (runs/route_padding.rst).
+SRAMs in blue-grey, the pins on the left edge, and the router's 19,474 remaining violations in red. Nearly
+a third of them lie within 8 um of the pin edge (5,905), over the observe and fill input registers, and
+1,961 in the line buffer's channel between its two SRAM columns (x = 50 to 57 um, bottom left)
+(runs/seventh_flow_run.rst).
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, aged, OCV | no violation at 1.111 ns | -224.8 ps at SS with extracted parasitics (840 of 52,828 endpoints, TNS -51.9 ns), met at TT and FF; output setup -84.0 ps (2 of 96 endpoints, `scan_out[0]`). Run 42, not signed off: -188.9 ps extracted after its first route (TNS -13.9 ns), -129.3 ps after the ECO's edits before their route | run 39, runs/fifth_flow_run.rst; run 42, runs/sixth_flow_run.rst |
-| hold, FF fresh and SS aged | met | -2.3 ps at SS (1 endpoint), -2.8 ps at TT (1) and -11.6 ps at FF (12) with extracted parasitics, all between context 4's restart and next registers; run 36 read 5, 6 and 13 endpoints | run 39 |
+| setup, SS 0.63 V 100 C, aged, OCV | no violation at 1.111 ns | -224.8 ps at SS with extracted parasitics (840 of 52,828 endpoints, TNS -51.9 ns), met at TT and FF; output setup -84.0 ps (2 of 96 endpoints, `scan_out[0]`). Run 44, not signed off: -198.5 ps extracted after its first route (TNS -44.2 ns), -38.9 ps (TNS -0.55 ns) after the ECO's edits, before their route and with the edited nets unextracted | run 39, runs/fifth_flow_run.rst; run 44, runs/seventh_flow_run.rst |
+| hold, FF fresh and SS aged | met | -2.3 ps at SS (1 endpoint), -2.8 ps at TT (1) and -11.6 ps at FF (12) with extracted parasitics, all between context 4's restart and next registers; run 36 read 5, 6 and 13 endpoints. Run 44: +17.5 ps at SS and +3.7 ps at FF extracted after its first route, +19.0 and +9.0 ps after the ECO's 128 hold buffers | run 39; run 44 |
 | SLVT share | at most 32% of cells | 10.17% of the routed cells (`make vt-share` on `final.odb`) | run 39 |
 | starting utilization | 53% | 52.98% on the fixed outline for the frozen netlist; **54.08%** for the RTL now on main, with its fault mends and 24-entry leaf queues, listed in `signoff/pending` (`start_utilization`), which `make check-floorplan` reports as open. The die is the largest that the outline rules and the die-area goal allow (runs/leaf_queue_depth.rst) | run 39; run 44 |
 | die | exactly 1.6:1, at most 48,400 um2 | 172.800 x 276.480 um, 47,775.7 um2 (`make check-floorplan`) | run 39 |
@@ -30,7 +31,7 @@ between its two SRAM columns (2,262 at x = 50 to 57 um, bottom left) (runs/route
 | throughput (`FIGURE requests_per_kcycle`) | at least 1,800 | 1,895 with each pair's line on a port drawn at random (1,853 on average over eight other draws, the lowest 1,801; runs/leaf_queue_depth.rst) | sign-off's bench check on the RTL of run 44 |
 | fill to first prefetch (`FIGURE fill_to_prefetch_cycles`) | at most 10 cycles | 21 cycles in `+test=fills`, from a next-level head group followed on the next cycles by three leaf head groups on its port. Head groups led by window repeats and passed by later fills give up to 19, one head group alone behind three repeats 11, and every other run 8. The bench prints these fills against the bound, and sign-off's goal `bench_max_fill_to_prefetch_cycles` fails on 21 and is listed in `signoff/pending`. A filter change for the repeats was reviewed and not taken (design review F1 to F3) | sign-off's bench check; doc/design_review.rst |
 | size | about 50,000 cells (estimate) | 130,015 cells after synthesis at `LANES` = 4, which the sign-off size check passes against the planned 100,000 (at most 1.5 times); 182,992 cells on the tree, 17,926 of them hold cells | run 39 |
-| detailed route | no violation, on the machine's 48 GB | 13,965 router violations after three passes (2 h 11 min); the router's largest batch held 46.6 GB. Run 42: 13,631 after two passes (1 h 17 min), 46.0 GB; its ECO route had not ended | run 39, run 42, runs/router_memory.rst, runs/route_padding.rst |
+| detailed route | no violation, on the machine's 48 GB | 13,965 router violations after three passes (2 h 11 min); the router's largest batch held 46.6 GB. Run 42: 13,631 after two passes (1 h 17 min), 46.0 GB; its ECO route had not ended. Run 44: 19,474 after two passes (1 h 28 min), 47.4 GB | run 39, run 42, run 44, runs/router_memory.rst, runs/route_padding.rst |
 
 Sign-off figures come from run 39: the RTL of run 36 (with the filter change after freeze, commits
 `7bf78aa` and `d0e4cb3`) and the flow of commit `bbb0ab2`, from the floorplan on. The sign-off run was made
@@ -105,7 +106,7 @@ coverage, mutants, gate-level simulation of run 39's netlist) judge that RTL, an
   entry early does not cancel its request, a request taken in the cycle of its refused descriptor read
   still leaves, a straddle merge overwrites a carried value, and ranged and next-level head groups that
   cannot be taken go on as ordinary groups).
-- CI (`.ci/run` with an empty HOME) on a clean clone of `eac5672` passed in 21 minutes: 3 passed, 0 failed (lock, design, bench 15 of 15, coverage, mutants, the flow through placement with its checks, the early sign-off and the four-state reset check). Later commits change records, the README and the layout picture only.
+- CI (`.ci/run` with an empty HOME) on a clean clone of `1cb38ca` passed in 18 minutes: 3 passed, 0 failed (lock, design, bench 15 of 15, coverage, mutants with two survivors re-examined in runs/mutant_survivors.rst, the flow through placement with its checks, the starting utilization reported as open, the early sign-off and the four-state reset check). Later commits change records, pending rows, the README and the layout picture only.
 - Run 42 (runs/sixth_flow_run.rst) is the first full run of the RTL of `c64d1ac`, from synthesis, with
   placement padding on flops, clock gates and clock buffers (runs/route_padding.rst), the scan chains
   ending at their pins, a first route of two passes and the new ECO stage (runs/eco_stage.rst). Setup at
@@ -119,6 +120,14 @@ coverage, mutants, gate-level simulation of run 39's netlist) judge that RTL, an
   Most of the ECO's cells were transition buffers for misses that appear only on the routed wires, so
   the global-route repair now keeps a 20% margin (not yet in a run). The ECO's first attempt had lost
   the router's patch shapes to the extraction, which now runs in a session of its own.
+- Run 44 (runs/seventh_flow_run.rst) is the first run of the mended RTL, from synthesis, with the 20%
+  transition margin at global route. Setup at SS reads -98.1 ps placed, -61.2 ps on the tree (run 42:
+  -149.3), -105.4 ps at global route after the margin's repair, and -198.5 ps (TNS -44.2 ns) extracted
+  after the first route, with hold met at both corners and 272 transition misses (run 42: 4,296). The
+  ECO's edits then read -38.9 ps (TNS -0.55 ns) with 482 added cells (run 42: 3,060). The first route
+  left 19,474 violations after two passes, 5,905 of them within 8 um of the pin edge. The ECO's route was
+  running when these records were written, so run 44 has no final views and no sign-off run, and the
+  sign-off figures above are still run 39's.
 - The worst paths of run 42 end on the contexts' element gate enables, through their 46-bit range
   compares and about 400 ps of wire repeaters. The gate now opens on the PC hash match alone, since every
   read of the element registers waits for the update register (design review E1 to E5, commit
