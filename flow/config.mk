@@ -54,6 +54,12 @@ VT_REPAIR = L SL
 # (flow/padding.tcl).
 PLACE_PAD_MASTERS = SDFH* ICG* BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 PLACE_PAD_SITES = 1
+# Global placement keeps the cells to at most PIN_EDGE_MAX_DENSITY_PCT of the area of PIN_EDGE_REGION_UM
+# (x0 y0 x1 y1 in um), the strip of the pin edge beside the observe ports. Run 44's router left 14,330 of
+# its 15,468 violations there, where the placer had packed the observe input registers, their hold
+# buffers and the detector's registers against the pins (runs/seventh_flow_run.rst, pin edge trial).
+PIN_EDGE_REGION_UM = 1.296 130.0 16.0 256.0
+PIN_EDGE_MAX_DENSITY_PCT = 45
 CLOCK_SKEW_MARGIN_PS = 25
 
 # CLOCK TREE
