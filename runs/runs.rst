@@ -569,15 +569,30 @@ six threads), and at global route setup read -358.4 and -356.8 ps and fast-corne
    * - 44
      - ``8a99369`` (fault mends, 24-entry leaf queues, element gate on the PC hash match), flow of run 42
        with the 20% transition margin at global route
-     - ECO edits; the ECO's route had not ended when this row was written
+     - GDS and sign-off (every check but ``rtl``)
      - 133,861
      - -98.1 placed; -61.2 on the tree; -105.4 at global route; -198.5 extracted after the first route (SS);
-       -38.9 after the ECO's setup repair, before its route
-     - -31.9 placed; -2.24 on the tree; -20.9 at global route; -44.2 extracted; -0.55 after the ECO's edits
+       -38.9 after the ECO's setup repair, before its route; -308.5 at sign-off after the ECO's route
+     - -31.9 placed; -2.24 on the tree; -20.9 at global route; -44.2 extracted; -0.55 after the ECO's edits;
+       -28.71 at sign-off
      - +22.5 ps slow, +12.7 ps fast on the tree; +23.6 and +11.8 ps at global route; extracted +17.5 and
-       +3.7 ps; +19.0 and +9.0 ps after the ECO's 128 hold buffers
+       +3.7 ps; +19.0 and +9.0 ps after the ECO's 128 hold buffers; sign-off +19.5 ps SS, +19.6 ps TT,
+       +9.1 ps FF, met in both modes
      - 0
-     - 68,709 and 19,474 router violations after the first route's two passes
+     - 68,709 and 19,474 router violations after the first route's two passes, 15,468 after the ECO
+       route's five; sign-off DRC fails 17 of 20 items, LVS 229 shorts
      - 162,299 placed; 14,997 hold cells on the tree; starting utilization 54.08%; ECO added 482 cells and
        resized 1,184; transition misses 272 to 35
      - seventh_flow_run.rst, leaf_queue_depth.rst
+   * - 45
+     - ``8a99369``, flow of run 44 with the density cap on the pin edge beside the observe ports
+       (``PIN_EDGE_REGION_UM``), from run 44's synthesis, floorplan and scan flops
+     - placement and repair
+     - 133,861
+     - -69.6 placed
+     - -9.71 placed (561 endpoints)
+     - not measured
+     - not measured
+     - not measured
+     - 162,822 placed; the strip at 28 to 42% density (run 44: 53 to 80%)
+     - seventh_flow_run.rst
