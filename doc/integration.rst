@@ -119,8 +119,9 @@ registers against that arrival, that is, the pin's arrival plus the block's inse
    * - spread of the port registers about their mean, run 36's tree
      - 25.5 ps at SS and 17.2 ps at FF, against 55.5 ps. Sign-off's port skew check passed on the routed
        block
-   * - clock pin transition, run 36
-     - 103.2 ps at TT against 60 ps, 220 of 25,665 pins over (open in sign-off)
+   * - clock pin transition, run 44
+     - 129.1 ps at TT against 60 ps, 154 of 26,068 pins over (open in sign-off); sign-off's port skew
+       check passed on run 44's routed block
 
 The block builds its own trunk from the pin on M6 to an M7 spine, with M6 ribs. To keep the trunk clear,
 the pin script leaves nine M6 bands of the edge without pins of either layer. ``flow/clock_tracks.txt``
@@ -233,10 +234,11 @@ buffer tree from the pin.
 - Shift runs at up to 100 MHz, with 3 ns of each 10 ns cycle outside the block at every pin.
 - The flops are SDFH, which have only an inverted output, so every stage inverts. A bit arrives at
   ``scan_out`` true after an even number of stages and inverted after an odd number.
-- Run 36 has 25,665 scan flops. ``flow/scan_stitch.py`` cuts them into eight chains of equal count, so
-  chains 0 to 6 hold 3,208 flops and chain 7 holds 3,209. The chain report of run 39 gives the lengths
-  that the patterns must use.
-- ``make scan-shift`` flushed every chain of run 36's routed netlist with no failing chain.
+- Run 44 has 26,068 scan flops. ``flow/scan_stitch.py`` cuts them into eight chains of equal count, so
+  chains 0, 2, 4 and 6 hold 3,258 flops and chains 1, 3, 5 and 7 hold 3,259. The chain file that
+  ``flow/scan_stitch.py`` writes for the hand-off's run (``scan_chains.txt``) gives the lengths that the
+  patterns must use.
+- ``make scan-shift`` flushed every chain of run 44's routed netlist with no failing chain.
 
 Estimates and what was not checked
 ----------------------------------

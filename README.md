@@ -8,42 +8,43 @@ macros. It is **not signed off**: see the targets below and `signoff/pending`.
 
 ![routed layout](runs/layout.png)
 
-Run 44 after the two passes of its first route, drawn by `flow/layout_image.py` from its `5_route.odb`
-with the router's violation report (`make layout-image LAYOUT_DATABASE=build/flow/bulkhead_ipf/5_route.odb
-LAYOUT_DRC=build/flow/bulkhead_ipf/5_route_drc.rpt`): registers coloured by unit, other cells grey, the
-SRAMs in blue-grey, the pins on the left edge, and the router's 19,474 remaining violations in red. Nearly
-a third of them lie within 8 um of the pin edge (5,905), over the observe and fill input registers, and
-1,961 in the line buffer's channel between its two SRAM columns (x = 50 to 57 um, bottom left)
+Run 44's routed block, drawn by `flow/layout_image.py` from its `final.odb` with the ECO route's violation
+report (`make layout-image LAYOUT_DATABASE=build/flow/bulkhead_ipf/final.odb
+LAYOUT_DRC=build/flow/bulkhead_ipf/5_3_eco_route_drc.rpt`): registers coloured by unit, other cells grey,
+the SRAMs in blue-grey, the pins on the left edge, and the router's 15,468 remaining violations in red.
+14,330 of them lie in one patch of the pin edge, within 20 um of the pins and between y = 160 and 240 um,
+on the detector's registers (brown) beside the pins of observe ports 1 to 3, and 758 elsewhere along the
+pin edge; the rest of the die holds 380, 290 of them in the line buffer's channel
 (runs/seventh_flow_run.rst).
 
 ## Targets
 
+Figures are run 44's sign-off run unless the row says otherwise: the RTL of commit `8a99369` (the fault
+mends and the 24-entry leaf queues) through the flow of commit `b3eda4c` to GDS, including the ECO stage,
+judged by `signoff run` at commit `ba6550f` (runs/seventh_flow_run.rst).
+
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, aged, OCV | no violation at 1.111 ns | -224.8 ps at SS with extracted parasitics (840 of 52,828 endpoints, TNS -51.9 ns), met at TT and FF; output setup -84.0 ps (2 of 96 endpoints, `scan_out[0]`). Run 44, not signed off: -198.5 ps extracted after its first route (TNS -44.2 ns), -38.9 ps (TNS -0.55 ns) after the ECO's edits, before their route and with the edited nets unextracted | run 39, runs/fifth_flow_run.rst; run 44, runs/seventh_flow_run.rst |
-| hold, FF fresh and SS aged | met | -2.3 ps at SS (1 endpoint), -2.8 ps at TT (1) and -11.6 ps at FF (12) with extracted parasitics, all between context 4's restart and next registers; run 36 read 5, 6 and 13 endpoints. Run 44: +17.5 ps at SS and +3.7 ps at FF extracted after its first route, +19.0 and +9.0 ps after the ECO's 128 hold buffers | run 39; run 44 |
-| SLVT share | at most 32% of cells | 10.17% of the routed cells (`make vt-share` on `final.odb`) | run 39 |
-| starting utilization | 53% | 52.98% on the fixed outline for the frozen netlist; **54.08%** for the RTL now on main, with its fault mends and 24-entry leaf queues, listed in `signoff/pending` (`start_utilization`), which `make check-floorplan` reports as open. The die is the largest that the outline rules and the die-area goal allow (runs/leaf_queue_depth.rst) | run 39; run 44 |
-| die | exactly 1.6:1, at most 48,400 um2 | 172.800 x 276.480 um, 47,775.7 um2 (`make check-floorplan`) | run 39 |
-| static IR drop | within 2% per rail | VDD 1.56% (10.9 mV), VSS 1.64% (11.5 mV), sign-off `ir` | run 39 |
-| clock wire above the leaf level | M6 and M7 only | 2,304.3 um off M6 and M7 on 344 of 2,202 trunk nets (`make clock-layers`), against 23,363.5 um in run 36 before the clock net split | run 39 |
-| clock insertion delay, spread and gate offsets at SS (`make clock-budget`) | 320, 75 and 50 ps (specification) | 478.2 ps mean, 91.3 ps spread, a gate's clock pin up to 196.0 ps before its flops' mean, on the tree; 296 clock pins over 60 ps. Run 42's tree: 475.3, 67.3 and 198.1 ps, 374 pins over 60 ps | run 39's tree; run 42's tree; run 40, a trial with gate copies: 350.9, 70.6 and 47.1 ps (runs/clock_budget.rst) |
-| throughput (`FIGURE requests_per_kcycle`) | at least 1,800 | 1,895 with each pair's line on a port drawn at random (1,853 on average over eight other draws, the lowest 1,801; runs/leaf_queue_depth.rst) | sign-off's bench check on the RTL of run 44 |
-| fill to first prefetch (`FIGURE fill_to_prefetch_cycles`) | at most 10 cycles | 21 cycles in `+test=fills`, from a next-level head group followed on the next cycles by three leaf head groups on its port. Head groups led by window repeats and passed by later fills give up to 19, one head group alone behind three repeats 11, and every other run 8. The bench prints these fills against the bound, and sign-off's goal `bench_max_fill_to_prefetch_cycles` fails on 21 and is listed in `signoff/pending`. A filter change for the repeats was reviewed and not taken (design review F1 to F3) | sign-off's bench check; doc/design_review.rst |
-| size | about 50,000 cells (estimate) | 130,015 cells after synthesis at `LANES` = 4, which the sign-off size check passes against the planned 100,000 (at most 1.5 times); 182,992 cells on the tree, 17,926 of them hold cells | run 39 |
-| detailed route | no violation, on the machine's 48 GB | 13,965 router violations after three passes (2 h 11 min); the router's largest batch held 46.6 GB. Run 42: 13,631 after two passes (1 h 17 min), 46.0 GB; its ECO route had not ended. Run 44: 19,474 after two passes (1 h 28 min), 47.4 GB | run 39, run 42, run 44, runs/router_memory.rst, runs/route_padding.rst |
-
-Sign-off figures come from run 39: the RTL of run 36 (with the filter change after freeze, commits
-`7bf78aa` and `d0e4cb3`) and the flow of commit `bbb0ab2`, from the floorplan on. The sign-off run was made
-at commit `eac5672`, whose RTL has the tracker change of `c64d1ac`: its function checks (bench,
-coverage, mutants, gate-level simulation of run 39's netlist) judge that RTL, and its layout checks run
-39's database. Open items with their figures are listed in `signoff/pending`.
+| setup, SS 0.63 V 100 C, aged, OCV | no violation at 1.111 ns | -308.5 ps at SS with extracted parasitics (424 of 53,638 endpoints, TNS -28.71 ns), -74.7 ps at TT (2 endpoints), met at FF (+23.3 ps); the shift mode meets. The worst paths run through the routing patch at the pin edge: from the input `obs1_addr[34]` (45.3 fF on the port net, then five hold buffers) to its register, and into a context's `update` register and the detector's load registers, each through one wire stage of 250 to 270 ps | run 44 |
+| hold, FF fresh and SS aged | met | met in both modes at every corner: +19.5 ps at SS, +19.6 ps at TT and +9.1 ps at FF | run 44 |
+| SLVT share | at most 32% of cells | 9.46% of the routed cells (`make vt-share` on `final.odb`) | run 44 |
+| starting utilization | 53% | **54.08%** for the RTL of run 44, with its fault mends and 24-entry leaf queues, listed in `signoff/pending` (`start_utilization`), which `make check-floorplan` reports as open and `make utilization` fails. The die is the largest that the outline rules and the die-area goal allow (runs/leaf_queue_depth.rst). The frozen netlist read 52.98% (run 39) | run 44 |
+| die | exactly 1.6:1, at most 48,400 um2 | 172.800 x 276.480 um, 47,775.7 um2 (`make check-floorplan`) | run 44 |
+| static IR drop | within 2% per rail | VDD 1.56% (10.9 mV), VSS 1.63% (11.4 mV), sign-off `ir` | run 44 |
+| clock wire above the leaf level | M6 and M7 only | 1,955.7 um off M6 and M7 on 462 of 2,026 trunk nets (`make clock-layers` on `final.odb`) | run 44 |
+| clock insertion delay, spread and gate offsets at SS (`make clock-budget`) | 320, 75 and 50 ps (specification) | 453.9 ps mean, 55.4 ps spread (met), a gate's clock pin up to 192.5 ps before its flops' mean, on the tree; 229 clock pins over 60 ps there. Gate copies among their flops (run 40) met every budget but the mean (350.9 ps) and lost 45 ps of setup, so they are not in the flow (runs/clock_budget.rst) | run 44's tree |
+| throughput (`FIGURE requests_per_kcycle`) | at least 1,800 | 1,895 with each pair's line on a port drawn at random (1,853 on average over eight other draws, the lowest 1,801; runs/leaf_queue_depth.rst) | sign-off's bench check in run 44's sign-off run |
+| fill to first prefetch (`FIGURE fill_to_prefetch_cycles`) | at most 10 cycles | 21 cycles in `+test=fills`, from a next-level head group followed on the next cycles by three leaf head groups on its port. Head groups led by window repeats and passed by later fills give up to 19, one head group alone behind three repeats 11, and every other run 8. Sign-off's goal `bench_max_fill_to_prefetch_cycles` fails on 21 and is listed in `signoff/pending`; three structures have missed it (design review F1 to F6) | sign-off's bench check in run 44's sign-off run |
+| size | about 50,000 cells (estimate) | 133,861 cells after synthesis at `LANES` = 4, which the sign-off size check passes against the planned 100,000 (at most 1.5 times); 162,299 placed, 14,997 hold cells on the tree | run 44 |
+| detailed route | no violation, on the machine's 48 GB | 15,468 router violations after the ECO's route (five passes, 3 h 15 min, peak 46.9 GB), 19,474 after the first route's two passes (1 h 28 min, peak 47.4 GB) | run 44, runs/router_memory.rst |
+| routing, DRC and LVS | clean | no open net; sign-off's routing check counts 15,379 rule markers and 4,807 shorts, DRC fails 17 of its 20 items (1,167 markers) on rules that stock blocks do not break, and LVS finds 229 shorts (run 39: 870), all at the router's unresolved violations | run 44 |
+| clock pin transition | at most 60 ps | 129.1 ps at TT, 154 of 26,068 clock pins over, in both modes | run 44 |
 
 ## What is closed and open
 
-- RTL freeze: the RTL is frozen at commit `78c355a`. A later RTL change needs a reason from a report, a
-  review or a failing test, and is recorded in the run table. Since run 42 the RTL has these changes, each
-  with a bench phase that failed before it:
+- RTL freeze: the RTL was frozen at commit `78c355a`. A later change needs a reason from a report, a
+  review or a failing test, and is recorded in the run table. The RTL of run 44 (`8a99369`, unchanged on
+  main since) has these changes after run 42, each with a bench phase that failed before it:
   - a context's work register is cleared in reset, so a reset of one low edge stops it (`reset` phases
     5 to 12);
   - a next-level request whose descriptor is invalid takes no entry and reaches no port, and an entry
@@ -54,89 +55,68 @@ coverage, mutants, gate-level simulation of run 39's netlist) judge that RTL, an
     the workload with random ports (1,679 before, 1,895 after; runs/leaf_queue_depth.rst);
   - the element gate opens on the PC hash match alone (design review E1 to E5, `edges` phase 7).
 
-  They are all in run 44. Earlier changes after freeze: the
-  filter's window and write queue (commits `7bf78aa` and `d0e4cb3`, for run 25's sign-off setup report,
-  runs/filter_spare_slots.rst), and the tracker's merge compares (`c64d1ac`, for the path reports of runs
-  36 and 39, whose worst paths ran from the extraction's front registers into the tracker's clock gate
-  enables). The second takes placement from -130.8 to -84.7 ps at 53.42% starting utilization
-  (run 41, runs/tracker_enables.rst). It is on main but in no routed run yet: run 39's layout is of the
-  RTL before it.
+  Earlier changes after freeze: the filter's window and write queue (`7bf78aa`, `d0e4cb3`,
+  runs/filter_spare_slots.rst) and the tracker's merge compares (`c64d1ac`, runs/tracker_enables.rst).
 - Outline: the die is fixed at 172.800 x 276.480 um, exactly 1.6:1 and 47,775.7 um2 against the
   die-area goal of 48,400 um2, with the derivation in the specification ("Outline at RTL freeze").
-  `make check-floorplan` holds it. On the new die, placement reads -130.8 ps where run 36's die gave
-  -36.0 ps with the same netlist and flow (runs/fifth_flow_run.rst), so the timing below is worse than
-  run 36's.
-- Run 39 is the first full pass on the fixed outline: from the floorplan (synthesis reused) to GDS, a
-  sign-off run of every check but `rtl` and the scripts of `make signoff` (runs/fifth_flow_run.rst). It
-  passes the function, logic, placement, grid, macro, power, IR, corner, parasitic and crossing checks,
-  and fails setup and hold, slew, DRC and LVS, each listed in `signoff/pending`.
-  The routing, clock, constraint, exception, goal, level and fault checks had not reported when these
-  records were written, so the run has no verdict line.
-- Detailed route: the router now runs three passes under jemalloc, which returns each batch's memory when
-  it ends (runs/router_memory.rst). Run 39's passes took 38.8, 52.7 and 39.2 minutes and
-  left 63,118, 15,901 and 13,965 violations. A single batch still peaks at 42 to 46.6 GB, so
-  the route does not fit 48 GB without swap: run 39's first route was killed by the kernel at 42.7 GB
-  with other work beside it, and the second ran with swap on as a guard. After the second pass the
-  violations follow the cell density (3.7 a 10 um bin below 50% density, 62 at 70 to 80%, 83 at 80 to
-  90%), with the worst bins in the line buffer's channel and along the pin edge (observe and fill
-  input registers at 78 to 83%). Those are the placement fixes to make before a route that ends.
-- The worst setup paths still end on the tracker's carry and allocation clock gates and context 4's
-  element gate. The gate's clock pin is reached up to 196 ps before its flops' mean (`make
-  clock-budget`, against a budget of 50 ps derived in the specification). Gate copies among their flops
-  (run 40) met every clock budget but the mean insertion delay (350.9 against 320 ps), halved the hold
-  cells and cleared clock pin slew, but lost 45 ps of setup at global route, so they are not in the flow
-  (runs/clock_budget.rst).
-- Each scan chain now ends on the flop nearest its own `scan_out` pin (3.8 to 5.8 um on run 39's
-  placement, against up to 237.6 um), for the output setup that failed in run 36. It is in the flow
-  from the next run (runs/scan_reorder.rst).
-- The fill bound: the bench now drives fills on consecutive cycles, and the worst case is 21 cycles
-  against 10. A change that checks each head group's first lanes against the window a stage earlier was
-  reviewed before any RTL was written and not taken (design review F1 to F3), and so was a port select
-  by age (F4 to F6).
-- Sign-off's `rtl` check has not given a result in any run: it proves every point within about an hour
-  and then runs on for hours past 50 GB. It is listed as a fault of the command (`tool:`), and it was not
-  tried again in run 39, because the machine was not free of the router for the hour it needs. `make
-  rtl-equiv` stands in for the synthesized netlist (runs/rtl_equivalence.rst), and sign-off's `equiv`
-  check proves the final netlist equal to it.
-- Hand-off: `make handoff RUN=N` builds the views for chip integration, with per-corner timing models
-  whose derated figures match flat timing at every port (runs/handoff_views.rst). The integration notes
-  (doc/integration.rst) and the interface's meeting points (doc/interface.rst) are written; the
-  interface lists the meeting points that no bench phase shows and the weaknesses of the RTL found by
-  reading and probes (packets on every cycle starve the tracker and the detector, a fill that serves an
-  entry early does not cancel its request, a request taken in the cycle of its refused descriptor read
-  still leaves, a straddle merge overwrites a carried value, and ranged and next-level head groups that
-  cannot be taken go on as ordinary groups).
-- CI (`.ci/run` with an empty HOME) on a clean clone of `1cb38ca` passed in 18 minutes: 3 passed, 0 failed (lock, design, bench 15 of 15, coverage, mutants with two survivors re-examined in runs/mutant_survivors.rst, the flow through placement with its checks, the starting utilization reported as open, the early sign-off and the four-state reset check). Later commits change records, pending rows, the README and the layout picture only.
-- Run 42 (runs/sixth_flow_run.rst) is the first full run of the RTL of `c64d1ac`, from synthesis, with
-  placement padding on flops, clock gates and clock buffers (runs/route_padding.rst), the scan chains
-  ending at their pins, a first route of two passes and the new ECO stage (runs/eco_stage.rst). Setup at
-  SS reads -77.1 ps placed, -149.3 ps on the tree and at global route, and -188.9 ps (TNS -13.9 ns)
-  extracted after the first route, against run 39's -224.8 ps (TNS -52.0 ns). The first route left
-  13,631 violations after two passes (run 39: 15,901 after its second), with a quarter fewer on the
-  padded cells. The ECO's edits read -129.3 ps (TNS -1.22 ns), hold met and 124 transition misses
-  (from 4,296) before the ECO's route, with the edited nets unextracted. The ECO's route took the
-  violations from 13,631 to 45,731 in its first pass and back to 16,753 in its third, passes which route
-  only the nets that the edits touched, and had not ended when these records were written, so run 42 has no final views and no sign-off run.
-  Most of the ECO's cells were transition buffers for misses that appear only on the routed wires, so
-  the global-route repair now keeps a 20% margin (not yet in a run). The ECO's first attempt had lost
-  the router's patch shapes to the extraction, which now runs in a session of its own.
-- Run 44 (runs/seventh_flow_run.rst) is the first run of the mended RTL, from synthesis, with the 20%
-  transition margin at global route. Setup at SS reads -98.1 ps placed, -61.2 ps on the tree (run 42:
-  -149.3), -105.4 ps at global route after the margin's repair, and -198.5 ps (TNS -44.2 ns) extracted
-  after the first route, with hold met at both corners and 272 transition misses (run 42: 4,296). The
-  ECO's edits then read -38.9 ps (TNS -0.55 ns) with 482 added cells (run 42: 3,060). The first route
-  left 19,474 violations after two passes, 5,905 of them within 8 um of the pin edge. The ECO's route was
-  running when these records were written, so run 44 has no final views and no sign-off run, and the
-  sign-off figures above are still run 39's.
-- The worst paths of run 42 end on the contexts' element gate enables, through their 46-bit range
-  compares and about 400 ps of wire repeaters. The gate now opens on the PC hash match alone, since every
-  read of the element registers waits for the update register (design review E1 to E5, commit
-  `80949d1`).
-- The fill bound has now missed three structures: run 38's window merge (placed timing), the early lane
+  `make check-floorplan` holds it.
+- Run 44 is the first layout of the mended RTL, from synthesis to GDS through the ECO stage, and its
+  sign-off run is the block's current sign-off figure (runs/seventh_flow_run.rst). The run's checks were
+  split in two, each with its own output folder: lock, design, coverage and mutants, and then every other
+  check but `rtl` on the final database.
+  - Passed: lock, design, bench (15 of 15), coverage, mutants (two survivors, runs/mutant_survivors.rst),
+    size, equiv, structure, crossings, gate-level simulation of the final netlist (24 of 24), placement,
+    macros, grid, power, IR, corners and parasitics; frozen, rebuilt and antenna have nothing to judge.
+    The clock, constraint and exception audits pass but for clock pin transition: `sdc` (22 of 22),
+    `constrained` (19 of 19) and `exceptions` (3 of 3), and `clocks` 8 of 10.
+  - Open, each listed in `signoff/pending` and none failing outside it: setup at SS and TT, transitions
+    (253 pins over 100 ps at SS), clock pin transition (154 pins over 60 ps at TT), routing (no open
+    net, 15,379 rule markers and 4,807 shorts), DRC (17 of 20 items), LVS (229 shorts) and the fill
+    bound goal. `levels` and `faults` have nothing to judge.
+  - The project's scripts on run 44: `make vt-share` (9.46%), `make scan-shift` (eight chains of 3,258
+    and 3,259 flops, none failing), `make xprop` and `make rtl-equiv` (54,477 of 54,477 points proved)
+    pass; `make clock-layers` (1,955.7 um) and `make utilization` (54.08%) fail, both listed.
+- The pin edge is the block's open cause. After the ECO's five passes, 14,330 of the 15,468 router
+  violations lie in one patch beside the pins of observe ports 1 to 3, where the placer packed the
+  observe input registers, their hold buffers and the detector's registers against the 1,218 pins of the
+  left edge (a pin every 0.219 um). The same patch holds the worst setup paths, whose nets the router
+  detoured (one stage of 250 to 270 ps, 45.3 fF on a port net), and 203 of the 253 transition misses.
+  Away from it the ECO's route left 380 violations on the whole die, and setup after the ECO's edits read
+  -38.9 ps before the route. The fix is a density limit along the pin edge at global placement: a trial
+  on run 44's netlist (run 45, placement only) takes the strip from 53 to 80% density to 28 to 42% and
+  placed setup from -98.1 to -69.6 ps (TNS -31.9 to -9.71 ns), and is in the flow from the next run
+  (`PIN_EDGE_REGION_UM`, runs/seventh_flow_run.rst). Whether the router clears the patch is not yet
+  known.
+- ECO route: the first pass on the routed database took the first route's 19,474 violations to 67,764,
+  and the next four brought them to 15,468, in 3 h 15 min. The ECO's setup gain (-198.5 to -38.9 ps
+  before its route) did not survive the route, since the repaired nets in the patch were rerouted
+  around it.
+- Clock budget: the mean insertion delay (453.9 ps against 320), the gate offsets (192.5 ps against 50)
+  and clock pin transition (229 pins over 60 ps on the tree) are open. The spread meets (55.4 ps).
+- The fill bound has missed three structures: run 38's window merge (placed timing), the early lane
   compare (area) and an age order at the port select, whose floor is 17 cycles for three head groups
-  led by three repeats under any select order (design review F4 to F6). The best figure stays 21 cycles.
-- Open: timing closure, a route that ends within the machine's memory, the clock budget, the fill bound
-  and the release. The design is **not signed off**.
+  led by three repeats under any select order (design review F1 to F6). The best figure stays 21 cycles.
+- Sign-off's `rtl` check has not given a result in any run: it proves every point within about an hour
+  and then runs on for hours past 40 GB, in six tries with the command at 1.6d. It is listed as a fault
+  of the command (`tool:`). It was not tried on run 44: the ECO's route and then the sign-off run held the
+  machine until an hour before this record was written, less than the check has run in any try. `make rtl-equiv` stands
+  in for the synthesized netlist (runs/rtl_equivalence.rst), and sign-off's `equiv` check proves the
+  final netlist equal to it.
+- Hand-off: `make handoff RUN=N` builds the views for chip integration, with per-corner timing models
+  whose derated figures match flat timing at every port (runs/handoff_views.rst, on run 39). It was not
+  run on run 44. The integration notes (doc/integration.rst) and the interface's meeting points
+  (doc/interface.rst) are written; the interface lists the meeting points that no bench phase shows and
+  the weaknesses of the RTL found by reading and probes (packets on every cycle starve the tracker and
+  the detector, a fill that serves an entry early does not cancel its request, a request taken in the
+  cycle of its refused descriptor read still leaves, a straddle merge overwrites a carried value, and
+  ranged and next-level head groups that cannot be taken go on as ordinary groups).
+- CI (`.ci/run` with an empty HOME) on a clean clone of `4251194` passed in 16 minutes: 3 passed,
+  0 failed (lock, design, bench, coverage, mutants, the flow through placement with the pin edge cap
+  and its checks, the starting utilization reported as open, the early sign-off and the four-state
+  reset check). Later commits change records, pending rows, the README and documents only.
+- Open: timing closure, a route that ends clean within the machine's memory, the clock budget, the fill
+  bound, the starting utilization and the release. The design is **not signed off**.
+
 
 ## Running it
 
@@ -147,7 +127,7 @@ on the placed database, and runs the four-state reset check. `.ci/run` calls it.
 | command | what it does |
 |---|---|
 | `make ci` | everything that continuous integration runs |
-| `make place` | synthesis, floorplan, pins, SRAM placement, taps, power grid, scan, placement and repair |
+| `make place` | synthesis, floorplan, pins, SRAM placement, taps, power grid, scan, global placement with a density cap on the pin edge beside the observe ports, placement and repair |
 | `make cts` | the clock trunk, the tree below its taps and clock gates, the latency balance, the scan chains reordered by leaf clock net, each ending on its flop nearest its `scan_out` pin (`flow/scan_reorder.py`), slew repair, the SLVT swap of the cells on failing paths (`flow/vt_swap.tcl`; and setup repair of the worst endpoint when `CTS_REPAIR` names it), hold repair by buffer chains (`flow/hold_fix.tcl`) with each corner read under its own derates, and the tree's reports |
 | `make route` | global route, slew repair and two rounds of hold chains on global-route parasitics, each with an incremental global route, two passes of detailed route under jemalloc, then fillers (no decaps: see `flow/detail_route.tcl`) |
 | `make eco` | the ECO stage's edits on the routed database: extraction in its own session (`flow/eco_extract.tcl`), then transition, setup (sizing and threshold swaps) and hold repair on it, legalisation of the edited cells only, and the touched nets unrouted (`flow/eco.tcl`, runs/eco_stage.rst) |
@@ -176,11 +156,16 @@ block off), OpenROAD and its OpenSTA (`sta`), Yosys with `read_slang`, Verilator
 ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `libjemalloc2`, which `make setup`
 installs. Build output goes to `build/`. The detailed router runs under jemalloc, which returns each
 batch of routed tiles to the system when the batch ends; under glibc's allocator run 36's first pass
-held 46 GB. Run 39's largest batch still held 46.6 GB, so the router needs the 48 GB machine to itself,
-and swap as a guard: its first route was killed at 42.7 GB with other work beside it
-(runs/router_memory.rst). Run 42 took 4 min for synthesis, 15 min to placement, about 15 min for the tree, 12 min for global route, 1 h 17 min for the first route's two passes and 20 min for the ECO's edits (runs/sixth_flow_run.rst). From the floorplan to GDS, run 39 took about 3 h 10 min, 2 h 17 min of it in
-the router and fill, and the sign-off run without `rtl` gave its layout and timing checks within 23 minutes at 12 cores. Its
-timing audits, which took about two hours in run 36, had not ended when these records were written.
+held 46 GB. A batch still peaks at 46 to 47.4 GB (run 44), so the router needs the 48 GB machine to
+itself, with swap as a guard: run 39's first route was killed at 42.7 GB with other work beside it
+(runs/router_memory.rst), and run 44's routes used at most 1.9 GB of swap. Run 44 took 14.5 min from
+synthesis to placement, 20 min for the tree, 1 h 13 min for global route (most of it in the transition
+repair at a 20% margin), 1 h 28 min for the first route's two passes, 22 min for the ECO's edits, 3 h
+20 min for the ECO's route (five passes), and 6 min for the final views and the GDS: about 7 h 5 min in
+all at six threads, the router at 12 (runs/seventh_flow_run.rst). Its sign-off run without `rtl` gave
+every layout and timing check but the audits within 26 minutes at 10 cores, and the function checks
+(mutants the longest) within 19 minutes at 6. The timing audits (clocks, sdc, constrained,
+exceptions) ended at 66 minutes and the routing check at 90 minutes.
 
 ## Layout of the repository
 
