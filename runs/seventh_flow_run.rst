@@ -370,7 +370,8 @@ The project's scripts on run 44's final database (``make`` with ``VT_DATABASE`` 
     PASS rtl-equiv      netlist equal to the RTL at 54477 of 54477 points
 
 ``make handoff`` was not run on run 44, and sign-off's ``rtl`` check was not tried: the ECO's route held
-the memory until 06:31 and the sign-off run took the rest of the session.
+the memory, and the sign-off run followed it until an hour before this record was written, less than
+the ``rtl`` check has run in any try.
 
 Pin edge trial (run 45, placement only)
 ---------------------------------------
@@ -433,5 +434,5 @@ Between y = 140 and 260 um the strip falls from 53 to 80% to 28 to 42%, while th
 20 um) stays at 64 to 69%, so the cells that left it are spread further into the die. Below y = 120 um the
 edge is unchanged. ``make check-floorplan``
 passes on run 45's placed database but for the starting utilization, which is listed. Whether the
-router clears the patch, and what global route and the tree read, is for the next full run: the session
-had no room for one after run 44's sign-off.
+router clears the patch, and what global route and the tree read, is for the next full run, which
+did not fit after run 44's sign-off (about seven hours from synthesis to GDS).
