@@ -28,6 +28,7 @@ module bulkhead_ipf_tb;
   localparam int OP_FILTER_FIGURES = 23;
   localparam int OP_PAYLOAD = 24;
   localparam int OP_FORBID = 25;
+  localparam int OP_L2_STALL = 26;
   localparam int OP_HEADER = 254;
 
   localparam int SCRIPT_SIZE = 8192;
@@ -170,6 +171,7 @@ module bulkhead_ipf_tb;
   int           credits_held [2] = '{0, 0};
   int           credits_pending [2] = '{0, 0};
   int           credit_view [2] = '{0, 0};
+  bit           l2_stalled [2] = '{0, 0};   // port's L2 holds its requests and returns no credit
   int           batch = 1;
   bit           bursting = 1'b0;
   longint       hold_delay [longint unsigned];
@@ -634,6 +636,7 @@ module bulkhead_ipf_tb;
         OP_L2_KIND: kind_override[longint'(x_of(r))] = a_of(r);
         OP_L2_DOUBLE: double_gap[longint'(x_of(r))] = n_of(r);
         OP_L2_RESERVED: reserved_lead[longint'(x_of(r))] = n_of(r);
+        OP_L2_STALL: l2_stalled[a_of(r)] = n_of(r) != 0;
         OP_CREDITS: begin
           // A second figure in w gives port 1 its own credits
           credits_total[0] = int'(n_of(r));
@@ -794,7 +797,8 @@ module bulkhead_ipf_tb;
   // CREDIT RETURNS
   task automatic run_credits(bit released, bit drive);
     for (int p = 0; p < 2; p++) begin
-      while (credit_due[p].size() > 0 && credit_due[p][0] <= edge_count) begin
+      // A stalled L2 keeps its credits due, and returns them one a cycle once it drains again
+      while (!l2_stalled[p] && credit_due[p].size() > 0 && credit_due[p][0] <= edge_count) begin
         void'(credit_due[p].pop_front());
         credits_held[p]--;
         credits_pending[p]++;
@@ -855,6 +859,9 @@ module bulkhead_ipf_tb;
     if (reset_now) begin
       recent[0].delete();
       recent[1].delete();
+      foreach (open_fill[k]) begin
+        if (latency_bound.exists(k)) fail($sformatf("no request traced back to the fill of %h before the reset", {k[41:0], 6'd0}));
+      end
       open_fill.delete();
       open_starved.delete();
       if (phase_switch) begin
