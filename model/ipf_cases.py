@@ -37,6 +37,7 @@ OP_RESET_ON_REQUEST = 22
 OP_FILTER_FIGURES = 23
 OP_PAYLOAD = 24
 OP_FORBID = 25
+OP_L2_STALL = 26
 OP_HEADER = 254
 
 BARRIER = 100_000
@@ -228,10 +229,20 @@ class Case:
     # BENCH SETTINGS
 
     def start(self, credits=24, credit_delay=8, latency=30, spread=0, noise=True):
-        self.records.append(record(OP_CREDITS, n=credits, x=credit_delay, y=latency, z=spread))
+        self.credits(credits, credit_delay, latency, spread)
         self.records.append(record(OP_NOISE, a=int(noise)))
         self.records.append(record(OP_WAIT, n=3))
         self.step(40)
+
+    def credits(self, credits, credit_delay, latency=30, spread=0, port_one=0):
+        """The L2's queue on each port, which is the credits that it grants, its credit and data delays. Port 1
+        takes port_one credits where that is given. A new queue size is granted at the next reset of the L2."""
+        self.records.append(record(OP_CREDITS, n=credits, x=credit_delay, y=latency, z=spread, w=port_one))
+
+    def stall(self, port, stalled):
+        """The L2 of port stops draining, so it holds the requests that it took and returns no credit, until it
+        drains again."""
+        self.records.append(record(OP_L2_STALL, a=port, n=int(stalled)))
 
     def batch(self, count):
         self.records.append(record(OP_BATCH, n=count))
@@ -795,6 +806,10 @@ def case_ranged():
     case.context_loads([(2, overlap, 0)], gap=40)
     case.step(600)
     case.check()
+
+    head_group_behind_full_port(case, 20, ranged=True)
+    head_group_behind_full_port(case, 22, ranged=True, recorded=False)
+    head_group_behind_full_port(case, 24, ranged=True, starved=0)
     return case
 
 
@@ -1438,6 +1453,9 @@ def case_fills():
             case.report_latency({(d.index_base >> 6) + 1 for d in heads})
             case.check()
     head_groups_at_full_queue(case)
+    head_group_behind_full_port(case, 100)
+    head_group_behind_full_port(case, 102, recorded=False)
+    head_group_behind_full_port(case, 104, starved=0)
     return case
 
 
@@ -1527,6 +1545,90 @@ def head_groups_at_full_queue(case):
     case.next_phase()
     send_burst()
     case.reissue({(target >> 6) + line for line in recorded_lines})
+    case.check()
+
+
+# HEAD GROUP BEHIND ANOTHER PORT'S FULL HEAD QUEUE
+
+def head_group_behind_full_port(case, first_region, ranged=False, recorded=True, starved=1):
+    """Two phases. The first issues line X on its port and pushes it out of that port's window with 46 newer
+    leaves, so that X stays in the history only. The second stops the L2 of the other port, the starved one,
+    fills its head queue with the head groups of ten lines, and then fills a line whose head group is X alone.
+    X's port has credits throughout, so X must leave within the fill bound and must not be dropped by the
+    history. The starved port drains again once X is due, so that every request of the phase leaves."""
+    rng = case.rng
+    span = 0x100000
+    port = 1 - starved
+    index_base = region(first_region)
+    target = region(first_region + 1)
+    beyond = span >> 2
+
+    def history_row(line):
+        return (((target >> 6) + line) >> 1) & 0xFF
+
+    x_line = rng.randrange(port, span // 64, 2)
+    window_lines = rng.sample([line for line in range(port, span // 64, 2)
+                               if history_row(line) != history_row(x_line) and line != x_line], 46)
+    filler_lines = rng.sample(range(starved, span // 64, 2), 10)
+
+    # Short arrays, one a line on X's port
+    short_lines = iter(range(4, 64, 2))
+
+    def short_array(number, values, core, ranged=ranged):
+        base = index_base + 64 * (next(short_lines) + port)
+        d = descriptor(base, len(values), target, span, shift=2, ranged=ranged, pc_hash=0x300 + number)
+        case.memory.write_array(base, values, 4)
+        return d, [packet_write(number, d), packet_arm(number, number, core)]
+
+    def pair(line):
+        return [line * 16, line * 16 + 16] if ranged else [line * 16, beyond]
+
+    # Port credits, the starved port's L2 holding two requests
+    case.drain()
+    if starved:
+        case.credits(31, 2, port_one=2)
+    else:
+        case.credits(2, 2, port_one=31)
+    case.reset(2, l2=True)
+    case.step(4)
+    case.batch(1)
+
+    setup = [packet_control(learning=False)]
+    window = descriptor(index_base, 48, target, span, shift=2, pc_hash=0x300, distance=63)
+    case.memory.write_array(window.index_base, [0, 0] + [line * 16 for line in window_lines], 4)
+    setup += [packet_write(0, window), packet_arm(0, 0, 0)]
+    fillers = []
+    for k in range(10):
+        d, packets = short_array(1 + k, [0] + pair(filler_lines[k]), (1 + k) % 4)
+        fillers.append(d)
+        setup += packets
+    probe, packets = short_array(11, [0] + pair(x_line), 3)
+    setup += packets
+    recording, packets = short_array(12, [0, x_line * 16], 0, ranged=False)
+    setup += packets
+    case.packets(*setup)
+
+    # X out of the window, and in the history where recorded
+    if recorded:
+        case.observe(0, recording.pc_hash, recording.element_addr(0))
+        case.step(115)
+    case.observe(0, window.pc_hash, window.element_addr(1))
+    case.step(100)
+    case.check()
+
+    # Starved port's head queue full when X's line is filled
+    case.next_phase()
+    case.stall(starved, True)
+    for k, d in enumerate(fillers):
+        case.observe((1 + k) % 4, d.pc_hash, d.element_addr(0))
+        case.step(4)
+    case.step(88)
+    case.observe(3, probe.pc_hash, probe.element_addr(0))
+    case.step(120)
+    case.stall(starved, False)
+    case.bound_latency({probe.index_base >> 6})
+    if recorded:
+        case.reissue({(target >> 6) + x_line})
     case.check()
 
 
