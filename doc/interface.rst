@@ -483,6 +483,13 @@ meeting up, the entry says so, and the miss is listed under the open points.
    * - a new line's head group and an older line at the lanes
      - The head group takes the lanes, and the older line resumes in the next cycle
      - ``fills`` phases 2, 3, 5 and 6 and ``filter`` phases 4 and 5, each fill timed against edge 10
+   * - a head group and a full head queue of the other port
+     - The head group does not wait for the other port. Where its own port has a credit, its first request
+       meets the fill bound, and its first leaf on the port that passes the window is not dropped by the
+       history, for single-valued elements and ranged walks alike
+     - ``fills`` phases 27, 29 and 31 and ``ranged`` phases 7, 9 and 11 (the other port's L2 stalled with
+       two requests and eight head group leaves waiting, the new head group one leaf, in the history or not,
+       on either port), each fill timed against edge 10, phase check
    * - a line-buffer write and a drain read in one cycle
      - The fill's write takes all eight banks and the read waits a cycle. A fill is written only to a free
        slot and read only from a slot that a served entry holds, and a slot given back is free from the
@@ -589,3 +596,7 @@ Weaknesses of the RTL as it stands:
 - A fill that serves an entry before its request leaves does not stop the request, so the L2 fetches the
   line again and its return is ignored. A demand fill in the cycle of the allocation is not used, and the
   entry waits for its own return.
+- A head group that meets a full head queue on the other port is not taken, although its own port has
+  credits. A single-valued one waits until that port drains, and a ranged one goes on as an ordinary group,
+  late and without its guard, so the history can drop its leaf. ``fills`` phases 27, 29 and 31 and
+  ``ranged`` phases 7, 9 and 11 fail on it.

@@ -756,7 +756,9 @@ take under 40 s (about 6 s on the RTL).
    * - ``+test=ranged``
      - ranged pairs, walks up to the 16-line limit, empty pairs, a pair that straddles two lines at a
        streamed and at a chained ranged level, and two walks of a chained ranged level that overlap by
-       nine lines while the fills are held, where each shared line must be requested exactly once
+       nine lines while the fills are held, where each shared line must be requested exactly once, and a
+       walk of one line filled while the other port's L2 is stalled and its head queue full, as in
+       ``+test=fills``
    * - ``+test=bounds``
      - an index beyond the target bound, a -1 sentinel, a carry past bit 47, a learned target in another
        page, the index array bound, a paged descriptor whose base lies below its array's offset (the sum
@@ -782,7 +784,10 @@ take under 40 s (about 6 s on the RTL).
        fresh leaf (19, 15 and 11), and a next-level head group after one leaf head group (11) and ahead
        of three (21). The last sets the run's ``FIGURE fill_to_prefetch_cycles``. Ten fills on consecutive
        cycles whose head groups meet a full leaf queue on one port are held to the bound, and a leaf of
-       theirs that has left the window but is in the history must be issued
+       theirs that has left the window but is in the history must be issued. A head group of one leaf,
+       filled while the other port's L2 is stalled with two requests and its head queue full, is held to the
+       bound, with its leaf in the history or not and on either port, and a leaf in the history must be
+       issued
    * - ``+test=filter``
      - a repeat-heavy leaf stream that holds the exact window guarantee, the merge within a group, the
        SRAM history across epochs, the insert drop rate, and head groups whose first three leaves are in
