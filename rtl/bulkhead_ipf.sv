@@ -248,6 +248,7 @@ module bulkhead_ipf
   logic                      xreq_reserved;
   logic                      xreq_carry_valid;
   logic [63:0]               xreq_carry;
+  logic                      xreq_carry_port;
   logic                      xreq_reuse;
   logic [3:0]                xreq_entry;
   logic                      hold_free;
@@ -283,6 +284,9 @@ module bulkhead_ipf
   logic [N-1:0]              entry_unsent;
   logic [N-1:0][1:0]         entry_level;
   logic [N-1:0][6:0]         entry_slot;
+  logic [N-1:0][6:0]         entry_base_low;
+  logic [N-1:0][1:0]         entry_shift;
+  logic [N-1:0]              entry_carry_port;
   logic                      wb_valid;
   logic [N-1:0]              wb_entry;
   logic [15:0]               wb_bitmap;
@@ -327,6 +331,7 @@ module bulkhead_ipf
     .xreq_reserved    (xreq_reserved),
     .xreq_carry_valid (xreq_carry_valid),
     .xreq_carry       (xreq_carry),
+    .xreq_carry_port  (xreq_carry_port),
     .xreq_reuse       (xreq_reuse),
     .xreq_entry       (xreq_entry),
     .hold_free        (hold_free),
@@ -362,6 +367,9 @@ module bulkhead_ipf
     .entry_unsent     (entry_unsent),
     .entry_level      (entry_level),
     .entry_slot       (entry_slot),
+    .entry_base_low   (entry_base_low),
+    .entry_shift      (entry_shift),
+    .entry_carry_port (entry_carry_port),
     .wb_valid         (wb_valid),
     .wb_entry         (wb_entry),
     .wb_bitmap        (wb_bitmap),
@@ -380,12 +388,14 @@ module bulkhead_ipf
   // LINE BUFFER
   logic          head_load;
   logic          head_advance;
+  logic [511:0]  fill_line;
   logic [511:0]  head_line;
   logic          drain_copy;
   logic          drain_load;
   logic          drain_read_valid;
   logic [6:0]    drain_read_slot;
   logic          drain_read_grant;
+  logic [511:0]  read_line;
   logic [511:0]  drain_line;
 
   ipf_line_buffer u_line_buffer (
@@ -398,12 +408,14 @@ module bulkhead_ipf
     .fill_slot     (fill_slot),
     .head_load     (head_load),
     .head_advance  (head_advance),
+    .fill_line     (fill_line),
     .head_line     (head_line),
     .drain_copy    (drain_copy),
     .drain_load    (drain_load),
     .read_valid    (drain_read_valid),
     .read_slot     (drain_read_slot),
     .read_grant    (drain_read_grant),
+    .read_line     (read_line),
     .drain_line    (drain_line),
     .release_valid (release_valid),
     .release_slot  (release_slot)
@@ -451,6 +463,9 @@ module bulkhead_ipf
     .entry_unsent     (entry_unsent),
     .entry_level      (entry_level),
     .entry_slot       (entry_slot),
+    .entry_base_low   (entry_base_low),
+    .entry_shift      (entry_shift),
+    .entry_carry_port (entry_carry_port),
     .wb_valid         (wb_valid),
     .wb_entry         (wb_entry),
     .wb_bitmap        (wb_bitmap),
@@ -464,12 +479,14 @@ module bulkhead_ipf
     .reserve_cancel   (reserve_cancel),
     .head_load        (head_load),
     .head_advance     (head_advance),
+    .fill_line        (fill_line),
     .head_line        (head_line),
     .drain_copy       (drain_copy),
     .drain_load       (drain_load),
     .read_valid       (drain_read_valid),
     .read_slot        (drain_read_slot),
     .read_grant       (drain_read_grant),
+    .read_line        (read_line),
     .drain_line       (drain_line),
     .xreq_valid_next  (xreq_valid_next),
     .xreq_line        (xreq_line),
@@ -480,6 +497,7 @@ module bulkhead_ipf
     .xreq_reserved    (xreq_reserved),
     .xreq_carry_valid (xreq_carry_valid),
     .xreq_carry       (xreq_carry),
+    .xreq_carry_port  (xreq_carry_port),
     .xreq_reuse       (xreq_reuse),
     .xreq_entry       (xreq_entry),
     .hold_free        (hold_free),

@@ -37,6 +37,9 @@ module ipf_extract
   input  logic [TRACKER_ENTRIES-1:0]          entry_unsent,
   input  logic [TRACKER_ENTRIES-1:0][1:0]     entry_level,
   input  logic [TRACKER_ENTRIES-1:0][6:0]     entry_slot,
+  input  logic [TRACKER_ENTRIES-1:0][6:0]     entry_base_low,   // target base, bits 6 to 0
+  input  logic [TRACKER_ENTRIES-1:0][1:0]     entry_shift,
+  input  logic [TRACKER_ENTRIES-1:0]          entry_carry_port, // port of the carried value's line
 
   // JOB WRITEBACK
   output logic                                wb_valid,
@@ -56,12 +59,14 @@ module ipf_extract
   // LINE BUFFER
   output logic                                head_load,
   output logic                                head_advance,
+  input  logic [511:0]                        fill_line,
   input  logic [511:0]                        head_line,
   output logic                                drain_copy,
   output logic                                drain_load,
   output logic                                read_valid,
   output logic [6:0]                          read_slot,
   input  logic                                read_grant,
+  input  logic [511:0]                        read_line,
   input  logic [511:0]                        drain_line,
 
   // EXTRACTION REQUESTS
@@ -74,6 +79,7 @@ module ipf_extract
   output logic                                xreq_reserved,
   output logic                                xreq_carry_valid,
   output logic [63:0]                         xreq_carry,
+  output logic                                xreq_carry_port,
   output logic                                xreq_reuse,
   output logic [3:0]                          xreq_entry,
   output logic                                hold_free,
@@ -156,6 +162,7 @@ module ipf_extract
   logic                        s3_reserved;
   logic [LANES-1:0]            s3_target;
   logic [LANES-1:0][63:0]      s3_value;
+  logic                        s3_carry_port;
   logic [48:6]                 s3_next_line;
   logic [5:0]                  s3_number;
   logic [1:0]                  s3_level;
@@ -182,6 +189,7 @@ module ipf_extract
   logic [LANES-1:0]            s4_carry_out;
   logic [LANES-1:0]            s4_scaled_over;     // the scaled index alone reaches 2^48
   logic [63:0]                 s4_carry;
+  logic                        s4_carry_port;
   logic [48:6]                 s4_next_line;
   logic [5:0]                  s4_number;
   logic [1:0]                  s4_level;
@@ -202,6 +210,7 @@ module ipf_extract
   logic [LANES-1:0][47:6]      s5_line;
   logic [15:0]                 s5_bitmap;
   logic [63:0]                 s5_carry;
+  logic                        s5_carry_port;
   logic                        s5_line_end;       // straddle past the last line of the address space
   logic [5:0]                  s5_number;
   logic [1:0]                  s5_level;
@@ -297,21 +306,22 @@ module ipf_extract
   logic [1:0][6:0]             head_credit;
   logic [1:0][4:0]             leaf_return;
   logic [1:0][2:0]             head_return;
-  logic                        head_room_ok;
+  logic [1:0]                  head_room;
   logic                        leaf_room_ok;
   logic [2:0]                  group_leaves;
   logic [2:0]                  take_claim;
   logic                        take;
   logic                        take_leaf;
-  logic                        take_head_leaf;
+  logic [1:0]                  take_head_claim;   // head queue entries claimed, for each port
 
   // CLAIMS IN FLIGHT
-  // A head group claims one head queue entry on each port, and keeps it for the ports it has leaves on.
-  // Its first leaf of each port goes to the head queue, so it claims one leaf queue entry less.
+  // A head group claims one head queue entry on each port that its lanes use, since the port of each
+  // word is known before the take. Its first leaf of each port goes to the head queue, so it claims one
+  // leaf queue entry less.
   logic [2:0]                  s2_claim;
   logic [2:0]                  s3_claim;
-  logic                        s2_head_claim;
-  logic                        s3_head_claim;
+  logic [1:0]                  s2_head_claim;
+  logic [1:0]                  s3_head_claim;
   logic [1:0][2:0]             s4_claim;
   logic [1:0][2:0]             s5_claim;
   logic [1:0][2:0]             s6_claim;
@@ -326,7 +336,7 @@ module ipf_extract
   logic [1:0]                  s3_port_any;
 
   assign s2_lanes = (s2_valid && s2_leaf) ? count_ones(s2_target) : '0;
-  assign s2_queue = (s2_head_claim && s2_lanes != '0) ? s2_lanes - 3'd1 : s2_lanes;
+  assign s2_queue = (|s2_head_claim && s2_lanes != '0) ? s2_lanes - 3'd1 : s2_lanes;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -335,8 +345,8 @@ module ipf_extract
       s4_claim      <= '0;
       s5_claim      <= '0;
       s6_claim      <= '0;
-      s2_head_claim <= 1'b0;
-      s3_head_claim <= 1'b0;
+      s2_head_claim <= '0;
+      s3_head_claim <= '0;
       s4_head_claim <= '0;
       s5_head_claim <= '0;
       s6_head_claim <= '0;
@@ -345,11 +355,11 @@ module ipf_extract
     end else begin
       s2_claim      <= take_leaf ? take_claim : '0;
       s3_claim      <= s2_queue;
-      s2_head_claim <= take_head_leaf;
-      s3_head_claim <= s2_head_claim && s2_lanes != '0;
+      s2_head_claim <= take_leaf ? take_head_claim : '0;
+      s3_head_claim <= s2_lanes != '0 ? s2_head_claim : '0;
       for (int p = 0; p < 2; p++) begin
         s4_claim[p]      <= s3_queue[p];
-        s4_head_claim[p] <= s3_head_claim && s3_port_any[p];
+        s4_head_claim[p] <= s3_head_claim[p] && s3_port_any[p];
       end
       s5_claim      <= s4_claim;
       s6_claim      <= s5_claim;
@@ -364,7 +374,7 @@ module ipf_extract
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       leaf_return[p] = 5'(s2_claim - s2_queue) + 5'(s3_claim - s3_queue[p]) + 5'(s6_claim[p] - pushed[p]);
-      head_return[p] = 3'(s2_head_claim && s2_lanes == '0) + 3'(s3_head_claim && !s3_port_any[p])
+      head_return[p] = 3'(s2_head_claim[p] && s2_lanes == '0) + 3'(s3_head_claim[p] && !s3_port_any[p])
                        + 3'(s6_head_claim[p] && !written[p]);
     end
   end
@@ -391,7 +401,7 @@ module ipf_extract
           2'b10:   leaf_credit[p] <= leaf_next_take;
           default: leaf_credit[p] <= leaf_next_take + 7'd1;
         endcase
-        case ({take_head_leaf, head_taken[p]})
+        case ({take_head_claim[p], head_taken[p]})
           2'b00:   head_credit[p] <= head_next;
           2'b01:   head_credit[p] <= head_next + 7'd1;
           2'b10:   head_credit[p] <= head_next_take;
@@ -403,7 +413,8 @@ module ipf_extract
 
   assign leaf_room_ok = $signed(leaf_credit[0]) > $signed(7'(LANES - 1))
                         && $signed(leaf_credit[1]) > $signed(7'(LANES - 1));
-  assign head_room_ok = $signed(head_credit[0]) > 0 && $signed(head_credit[1]) > 0;
+  assign head_room[0] = $signed(head_credit[0]) > 0;
+  assign head_room[1] = $signed(head_credit[1]) > 0;
 
   // ENTRY ROOM
   // A next-level request takes an entry only while enough stay free for the deeper levels, so that a
@@ -427,23 +438,44 @@ module ipf_extract
   logic               pick_valid;
   logic               cur_eligible;
   logic [N-1:0]       owing;              // the line owes head words and waits in the buffer
+  logic [N-1:0]       owes_any;
+  logic [N-1:0][1:0]  owed_port;          // ports of the owed head words
+  logic [N-1:0]       owed_eligible;      // the owed head words can go
 
+  // Owed head words wait only for the head queues of their own ports, so that a port without credits
+  // never holds back the head words of the other port.
   for (genvar e = 0; e < N; e++) begin : gen_eligible
     logic room_ok;
     logic walk_ok;
+    logic port_ok;
 
     assign room_ok = entry_level[e] == 2'd0 ? room_for_level[1] : room_for_level[2];
     assign walk_ok = walk_free[walk_class(entry_next[e], entry_level[e])];
+    assign port_ok = |(owed_port[e] & head_room);
 
     always_comb begin
       if (!entry_work[e]) begin
+        owed_eligible[e] = 1'b1;
+      end else if (entry_next[e]) begin
+        owed_eligible[e] = room_ok && !(entry_ranged[e] && entry_unsent[e]);
+      end else if (entry_ranged[e]) begin
+        owed_eligible[e] = !entry_unsent[e] && port_ok && (walk_ok || !entry_first_done[e]);
+      end else begin
+        owed_eligible[e] = port_ok;
+      end
+    end
+
+    always_comb begin
+      if (owing[e]) begin
+        eligible[e] = owed_eligible[e];
+      end else if (!entry_work[e]) begin
         eligible[e] = 1'b1;
       end else if (entry_ranged[e]) begin
         eligible[e] = !entry_unsent[e] && walk_ok && (entry_next[e] ? room_ok : leaf_room_ok);
       end else if (entry_next[e]) begin
         eligible[e] = room_ok;
       end else begin
-        eligible[e] = owing[e] ? head_room_ok : leaf_room_ok;
+        eligible[e] = leaf_room_ok;
       end
     end
   end
@@ -537,11 +569,75 @@ module ipf_extract
     end
   end
 
+  // WORD PORTS
+  // Bit 6 of each word's target, found from the low seven bits of the word and the base while the line
+  // waits in the head copy or arrives in the drain register, so that a head group knows the ports of its
+  // lanes when it is taken. The stage copy follows the head stage, and the drain register copies it.
+  function automatic logic port_of(input logic [6:0] low, input logic [6:0] base, input logic [1:0] shift);
+    logic [6:0] sum;
+    sum = base + (low << shift);
+    return sum[6];
+  endfunction
+
+  function automatic logic [15:0] line_ports(input logic [511:0] line, input logic [6:0] base,
+                                             input logic [1:0] shift);
+    for (int w = 0; w < 16; w++) begin
+      line_ports[w] = port_of(line[32*w +: 7], base, shift);
+    end
+  endfunction
+
+  logic [6:0]   match_base;
+  logic [1:0]   match_shift;
+  logic [6:0]   cur_base;
+  logic [1:0]   cur_shift;
+  logic [15:0]  head_port;
+  logic [15:0]  stage_port;
+  logic [15:0]  drain_port;
+  logic [15:0]  word_port;
+  logic         ports_known;
+  logic         job_carry_port;
+
+  always_comb begin
+    match_base     = '0;
+    match_shift    = '0;
+    cur_base       = '0;
+    cur_shift      = '0;
+    job_carry_port = 1'b0;
+    for (int e = 0; e < N; e++) begin
+      match_base     = match_base | (entry_base_low[e] & {7{match_winner[e]}});
+      match_shift    = match_shift | (entry_shift[e] & {2{match_winner[e]}});
+      cur_base       = cur_base | (entry_base_low[e] & {7{cur_entry[e]}});
+      cur_shift      = cur_shift | (entry_shift[e] & {2{cur_entry[e]}});
+      job_carry_port = job_carry_port | (entry_carry_port[e] && job_entry[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_port <= line_ports(fill_line, match_base, match_shift);
+    end
+    if (head_advance) begin
+      stage_port <= head_port;
+    end
+    if (drain_copy) begin
+      drain_port <= stage_port;
+    end else if (drain_load) begin
+      drain_port <= line_ports(read_line, cur_base, cur_shift);
+    end
+  end
+
+  // A line read back from the buffer knows its ports a cycle after the read, when it is in the drain
+  // register.
+  assign word_port   = job_fresh ? (job_again ? stage_port : head_port)
+                                 : (drain_state == DRAIN_COPY ? stage_port : drain_port);
+  assign ports_known = job_fresh || drain_state == DRAIN_COPY || drain_state == DRAIN_LOADED;
+
   // GROUP SELECT
   // The head group of a matched line takes the lanes ahead of the current job. A ranged pair sends its
   // first line through lane 0, a leaf pair its second line through lane 2 as well, and leaves the rest
-  // to a walk slot. When a head group finds its walk slot busy, it sends only these lines and leaves the
-  // pair in its entry, marked so that the later group skips them.
+  // to a walk slot. When a ranged head group finds its walk slot busy or the second line's head queue
+  // full, it sends only the first line and leaves the pair in its entry, marked so that the later group
+  // skips that line. The later group is a head group too.
   logic                    sel_head;
   logic                    kind_ranged;
   logic                    kind_next;
@@ -557,8 +653,13 @@ module ipf_extract
   logic                    target_room;
   logic                    job_unsent;
   logic                    job_eligible;
+  logic                    head_leaf;        // a head group of leaf prefetches
+  logic                    pair_port;        // port of a ranged pair's first line
+  logic                    second_line;      // a ranged pair may send its second line
+  logic [LANES-1:0]        present;          // the lane has a word
+  logic [LANES-1:0]        lane_port;
   logic [LANES-1:0]        lane_room;        // the queues take a leaf in this lane
-  logic [2:0]              lanes_allowed;
+  logic [LANES-1:0]        taken_lanes;
   logic [LANES-1:0]        lane;
   logic [LANES-1:0]        target;
   logic                    first_target;
@@ -596,9 +697,13 @@ module ipf_extract
   assign straddle    = kind_ranged && !carry_pending && job_last_word;
   assign skip_first  = kind_ranged && !straddle && job_first_done;
   assign walk_ok     = walk_free[walk_class(target_next, job_level)];
-  assign first_only  = kind_ranged && !straddle && !skip_first && sel_head && !walk_ok;
+  assign head_leaf   = sel_head && !target_next;
+  assign pair_port   = carry_pending ? job_carry_port : |(first & word_port);
+  assign second_line = LANES > 2 && !target_next;
+  assign first_only  = kind_ranged && !straddle && !skip_first && sel_head
+                       && (!walk_ok || (second_line && !head_room[!pair_port]));
   assign target_room = target_next ? (job_level == 2'd0 ? room_for_level[1] : room_for_level[2])
-                                   : (sel_head ? head_room_ok : leaf_room_ok);
+                                   : leaf_room_ok;
   assign job_unsent  = |(job_entry & entry_unsent);
 
   always_comb begin
@@ -607,45 +712,119 @@ module ipf_extract
     end else if (straddle) begin
       job_eligible = !job_unsent;
     end else if (skip_first) begin
-      job_eligible = walk_ok;
+      if (!second_line) begin
+        job_eligible = walk_ok;
+      end else begin
+        job_eligible = walk_ok && (sel_head ? ports_known && head_room[!pair_port] : leaf_room_ok);
+      end
     end else if (kind_ranged) begin
-      job_eligible = (walk_ok || sel_head) && target_room;
+      if (target_next) begin
+        job_eligible = (walk_ok || sel_head) && target_room;
+      end else begin
+        job_eligible = sel_head ? ports_known && head_room[pair_port] : walk_ok && target_room;
+      end
+    end else if (head_leaf) begin
+      job_eligible = |taken_lanes;
     end else begin
       job_eligible = target_room;
     end
   end
 
-  assign take           = job_valid && job_eligible && (job_fresh || drain_ready);
-  assign take_leaf      = take && !target_next;
-  assign take_head_leaf = take_leaf && sel_head;
+  assign take      = job_valid && job_eligible && (job_fresh || drain_ready);
+  assign take_leaf = take && !target_next;
 
-  // A head group may use the whole queue. Other groups need one leaf of room more than their lanes, so
-  // that a head group behind a full group gets at least its first two lanes. The first leaf of a head
-  // group goes to the head queue. Each lane compares both ports' counts with a constant.
+  // LANE ROOM
+  // A head group's lane needs the head queue of its own port, and no other. Its first lane on a port
+  // goes to that port's head queue, and any further lane needs as many leaves of room as there are lanes
+  // below it. Other groups need one leaf of room more than their lanes, so that a head group behind a
+  // full group gets at least its first two lanes. Each lane compares both ports' counts with a constant.
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
       logic head_fits;
       logic group_fits;
+      logic port_first;
+      present[j]   = job_total > 5'(j);
+      lane_port[j] = |(nth[j] & word_port);
+      port_first   = 1'b1;
+      for (int i = 0; i < j; i++) begin
+        if (present[i] && lane_port[i] == lane_port[j]) begin
+          port_first = 1'b0;
+        end
+      end
       head_fits    = $signed(leaf_credit[0]) >= $signed(7'(j)) && $signed(leaf_credit[1]) >= $signed(7'(j));
       group_fits   = $signed(leaf_credit[0]) >= $signed(7'(j + 2))
                      && $signed(leaf_credit[1]) >= $signed(7'(j + 2));
-      lane_room[j] = sel_head ? (j == 0 || head_fits) && job_head_lanes[j] : group_fits;
+      lane_room[j] = head_leaf ? ports_known && job_head_lanes[j] && head_room[lane_port[j]]
+                                 && (port_first || head_fits)
+                               : group_fits;
     end
-    lanes_allowed = count_ones(lane_room);
+    taken_lanes = lane_room & present;
+  end
+
+  // HEAD CLAIMS
+  always_comb begin
+    take_head_claim = '0;
+    if (take_leaf && sel_head) begin
+      if (kind_ranged) begin
+        take_head_claim[pair_port]  = !straddle && !skip_first;
+        take_head_claim[!pair_port] = second_line && !straddle && !first_only;
+      end else begin
+        for (int j = 0; j < LANES; j++) begin
+          take_head_claim[lane_port[j]] = take_head_claim[lane_port[j]] || taken_lanes[j];
+        end
+      end
+    end
   end
 
   // HEAD REST
-  // A head group that the leaf queues cut short owes its other words, and a head group that finds the
-  // head queue full owes all of them. They stay a head group, taken in later cycles ahead of other work,
-  // so that they keep the guard and the port priority. Only single-valued leaf groups can be cut short.
+  // A head group owes the words that it could not send, and keeps them as a head group, taken in later
+  // cycles ahead of other work, so that they keep the guard and the port priority. Words whose port has
+  // no room in its head queue or leaf queue are owed, a ranged pair owes its second line, and a group
+  // that is refused owes all of them. The ports of the owed words are kept with their count.
+  logic [LANES-1:0] owed_lanes;
+  logic [2:0]       owed_count;
+  logic [1:0]       owed_ports;
   logic [LANES-1:0] rest_lanes;
   logic             head_rest;
   logic             head_refused;
+  logic [2:0]       refused_count;
+  logic [1:0]       refused_ports;
 
-  assign rest_lanes   = (sel_head && !kind_ranged && !target_next && !words_done)
-                        ? job_head_lanes >> lanes_allowed : '0;
+  assign owed_lanes = job_head_lanes & present & ~lane_room;
+
+  always_comb begin
+    owed_count = '0;
+    owed_ports = '0;
+    if (sel_head && kind_ranged) begin
+      owed_count = 3'(first_only && second_line);
+      owed_ports[!pair_port] = first_only && second_line;
+    end else if (head_leaf) begin
+      owed_count = count_ones(owed_lanes);
+      for (int j = 0; j < LANES; j++) begin
+        owed_ports[lane_port[j]] = owed_ports[lane_port[j]] || owed_lanes[j];
+      end
+    end
+  end
+
+  always_comb begin
+    refused_count = '0;
+    refused_ports = '0;
+    if (kind_ranged) begin
+      refused_count = 3'(!straddle && (carry_pending || words_left));
+      refused_ports[pair_port ^ skip_first] = !target_next;
+    end else if (target_next) begin
+      refused_count = 3'(words_left);
+    end else begin
+      refused_count = count_ones(job_head_lanes & present);
+      for (int j = 0; j < LANES; j++) begin
+        refused_ports[lane_port[j]] = refused_ports[lane_port[j]] || (job_head_lanes[j] && present[j]);
+      end
+    end
+  end
+
+  assign rest_lanes   = lanes_of(owed_count);
   assign head_rest    = |rest_lanes;
-  assign head_refused = job_valid && job_fresh && !take && !kind_ranged && !target_next && words_left;
+  assign head_refused = job_valid && job_fresh && !take && refused_count != '0;
 
   always_comb begin
     lane     = '0;
@@ -659,7 +838,7 @@ module ipf_extract
       position[1] = carry_pending ? 16'h0001 : (job_elem64 ? first << 2 : first << 1);
       if (LANES > 2) begin
         lane[LANE2]     = lane[1] && !target_next;
-        target[LANE2]   = lane[LANE2] && !skip_first;
+        target[LANE2]   = lane[LANE2] && !first_only;
         position[LANE2] = position[0];
       end
     end else if (kind_next) begin
@@ -668,14 +847,14 @@ module ipf_extract
       position[0] = first;
     end else begin
       for (int j = 0; j < LANES; j++) begin
-        lane[j]     = |nth[j] && lane_room[j];
+        lane[j]     = taken_lanes[j];
         position[j] = lane[j] ? nth[j] : 16'h0000;
       end
       target = lane;
     end
   end
 
-  // The same decisions from the counts alone, which come earlier than the lanes.
+  // The same decisions from the counts, and for single-valued groups from the lane room.
   always_comb begin
     if (kind_ranged) begin
       first_target = (carry_pending || words_left) && !straddle && !skip_first;
@@ -688,10 +867,10 @@ module ipf_extract
       taken_count  = words_left ? 5'd1 : 5'd0;
       words_done   = job_total <= 5'd1;
     end else begin
-      first_target = words_left && lane_room[0];
+      first_target = |taken_lanes;
       any_lane     = first_target;
-      taken_count  = (job_total > 5'(lanes_allowed)) ? 5'(lanes_allowed) : job_total;
-      words_done   = job_total <= 5'(lanes_allowed);
+      taken_count  = 5'(count_ones(taken_lanes));
+      words_done   = job_total <= 5'(LANES) && (present & ~lane_room) == '0;
     end
   end
 
@@ -741,14 +920,14 @@ module ipf_extract
 
   // The pool leaves out the current job and the job in the group select, and a job matched at the last
   // edge is not ready yet, so the job of a group taken this cycle is never picked. A line that owes head
-  // words is picked first, except the one in the head stage, which is taken from there.
+  // words is picked first, except the one in the head stage, which is taken from there and stays out of
+  // the pool until it owes none, since a pick would read its bitmap ahead of the stage group's writeback.
   logic [N-1:0][2:0]       owed;          // head lanes still owed, for each entry
   logic [3:0]              stage_number;
   logic [LANES-1:0]        stage_owed;
   logic                    stage_pending;
   logic                    pick_owing;
 
-  logic [N-1:0]            owes_any;
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
@@ -762,7 +941,8 @@ module ipf_extract
   always_comb begin
     logic [N-1:0] pool;
     logic [N-1:0] pool_owing;
-    pool       = entry_ready & eligible & ~(cur_valid ? cur_entry : '0) & ~(job_valid ? job_entry : '0);
+    pool       = entry_ready & eligible & ~(cur_valid ? cur_entry : '0) & ~(job_valid ? job_entry : '0)
+                 & ~(stage_entry & owes_any);
     pool_owing = pool & owing;
     pick_owing = |pool_owing;
     pick       = lowest(pick_owing ? pool_owing : pool);
@@ -785,13 +965,14 @@ module ipf_extract
   logic switch_to_pick;
   logic clear_cur;
   logic cur_change;
-  logic cur_owes;                         // the current line owes head words
+  logic cur_owes;                         // the current line owes head words that can go
   logic preempt;
 
-  // A head group whose line goes on makes that line current unless the current line owes head words.
-  // Its rest then stays in the head stage and takes turns with the current line's rest. A line that
-  // owes head words and waits in the buffer displaces a current line that owes none.
-  assign cur_owes       = cur_valid && |(owes_any & cur_entry);
+  // A head group whose line goes on makes that line current unless the current line owes head words
+  // that can go. Its rest then stays in the head stage and takes turns with the current line's rest. A
+  // line that owes head words and waits in the buffer displaces a current line that owes none. A line
+  // whose owed words wait for a full head queue gives way to the others.
+  assign cur_owes       = cur_valid && |(owes_any & owed_eligible & cur_entry);
   assign preempt        = pick_owing && cur_valid && !cur_owes && !(job_valid && job_head);
   assign switch_to_head = take && job_fresh && !done && !cur_owes;
   assign cur_finished   = take && !job_fresh && done;
@@ -834,18 +1015,22 @@ module ipf_extract
 
   // HEAD WORDS OWED
   // A match clears the entry's record, and every head group taken or refused writes what it still owes.
-  // The owed lanes are always the lowest ones, so a count is kept.
+  // The owed words are always the lowest ones left in the bitmap, so a count is kept.
   always_ff @(posedge clk) begin
     if (reset) begin
-      owed <= '0;
+      owed      <= '0;
+      owed_port <= '0;
     end else begin
       for (int e = 0; e < N; e++) begin
         if (match_any && match_winner[e]) begin
-          owed[e] <= '0;
+          owed[e]      <= '0;
+          owed_port[e] <= '0;
         end else if (job_entry[e] && take && sel_head) begin
-          owed[e] <= count_ones(rest_lanes);
+          owed[e]      <= owed_count;
+          owed_port[e] <= owed_ports;
         end else if (job_entry[e] && head_refused) begin
-          owed[e] <= count_ones(job_head_lanes);
+          owed[e]      <= refused_count;
+          owed_port[e] <= refused_ports;
         end
       end
     end
@@ -890,7 +1075,8 @@ module ipf_extract
   logic job_load_stage;
   logic job_load_other;
 
-  assign stage_pending  = |stage_owed && !(job_valid && |(job_entry & stage_entry))
+  assign stage_pending  = |stage_owed && |(stage_entry & owed_eligible)
+                          && !(job_valid && |(job_entry & stage_entry))
                           && !(cur_valid && |(cur_entry & stage_entry)) && !head_advance;
   assign job_load_stage = !match_any && stage_pending && !(job_valid && job_head && !take);
   assign job_continue   = job_valid && !job_load_stage
@@ -1108,7 +1294,7 @@ module ipf_extract
           port[j] = s2_target[j] && port_bit[j] == 1'(p);
         end
         count          = (s2_valid && s2_leaf) ? count_ones(port) : '0;
-        s3_queue[p]    <= (s2_head_claim && count != '0) ? count - 3'd1 : count;
+        s3_queue[p]    <= (s2_head_claim[p] && count != '0) ? count - 3'd1 : count;
         s3_port_any[p] <= count != '0;
       end
     end
@@ -1167,6 +1353,7 @@ module ipf_extract
     s3_reserved     <= s2_reserved;
     s3_target       <= s2_target;
     s3_value        <= value;
+    s3_carry_port   <= port_bit[0];
     s3_next_line    <= next_line;
     s3_number       <= s2_number;
     s3_level        <= s2_level;
@@ -1283,6 +1470,7 @@ module ipf_extract
     s4_carry_out    <= carry_out;
     s4_scaled_over  <= scaled_over;
     s4_carry        <= s3_value[0];
+    s4_carry_port   <= s3_carry_port;
     s4_next_line    <= s3_next_line;
     s4_number       <= s3_number;
     s4_level        <= s3_level;
@@ -1425,6 +1613,7 @@ module ipf_extract
     end
     s5_bitmap   <= s4_ranged ? range_words : 16'h0001 << s4_sum[0][5:2];
     s5_carry    <= s4_carry;
+    s5_carry_port <= s4_carry_port;
     s5_line_end <= s4_next_line[48];
     s5_number   <= s4_straddle ? s4_number : s4_next_number;
     s5_level    <= s4_straddle ? s4_level : s4_level + 2'd1;
@@ -1444,6 +1633,7 @@ module ipf_extract
   assign xreq_reserved    = s5_next;
   assign xreq_carry_valid = s5_straddle;
   assign xreq_carry       = s5_carry;
+  assign xreq_carry_port  = s5_carry_port;
   assign xreq_reuse       = s5_straddle;
   assign xreq_entry       = s5_entry;
   assign hold_free        = s5_valid && s5_straddle && s5_line_end;

@@ -15,6 +15,7 @@ module ipf_line_buffer
   // HEAD COPY
   input  logic          head_load,
   input  logic          head_advance,      // the head copy moves on to the head stage
+  output logic [511:0]  fill_line,         // line written at the last edge, for the head copy
   output logic [511:0]  head_line,
 
   // DRAIN REGISTER
@@ -23,6 +24,7 @@ module ipf_line_buffer
   input  logic          read_valid,
   input  logic [6:0]    read_slot,
   output logic          read_grant,        // read this cycle, data valid in the next
+  output logic [511:0]  read_line,
   output logic [511:0]  drain_line,
 
   // SLOT RELEASE
@@ -40,7 +42,6 @@ module ipf_line_buffer
   logic [6:0]            sram_address;
   logic                  sram_enable;
   logic [511:0]          copy_line;
-  logic [511:0]          read_line;
 
   // FREE SLOT
   // The lowest free slot, found in two steps of 16 groups and 8 slots to keep the search shallow.
@@ -189,6 +190,7 @@ module ipf_line_buffer
       drain_slice <= copy_line[64*k +: 64];
     end
 
+    assign fill_line[64*k +: 64]  = fill_slice;
     assign head_line[64*k +: 64]  = stage_slice;
     assign drain_line[64*k +: 64] = drain_slice;
   end

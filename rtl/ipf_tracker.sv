@@ -39,6 +39,7 @@ module ipf_tracker
   input  logic                               xreq_reserved,
   input  logic                               xreq_carry_valid,
   input  logic [63:0]                        xreq_carry,
+  input  logic                               xreq_carry_port,
   input  logic                               xreq_reuse,     // straddle request from a held entry
   input  logic [3:0]                         xreq_entry,
   input  logic                               hold_free,      // held entry gives up its straddle request
@@ -82,6 +83,9 @@ module ipf_tracker
   output logic [TRACKER_ENTRIES-1:0]         entry_unsent,
   output logic [TRACKER_ENTRIES-1:0][1:0]    entry_level,
   output logic [TRACKER_ENTRIES-1:0][6:0]    entry_slot,
+  output logic [TRACKER_ENTRIES-1:0][6:0]    entry_base_low, // target base, bits 6 to 0
+  output logic [TRACKER_ENTRIES-1:0][1:0]    entry_shift,
+  output logic [TRACKER_ENTRIES-1:0]         entry_carry_port,
 
   // JOB WRITEBACK
   input  logic                               wb_valid,
@@ -124,6 +128,7 @@ module ipf_tracker
   logic [N-1:0][5:0]   e_number;
   logic [N-1:0][1:0]   e_level;
   logic [N-1:0][63:0]  e_carry;
+  logic [N-1:0]        e_carry_port;
   logic [N-1:0][6:0]   e_slot;
   logic [N-1:0][47:0]  e_target_base;
   logic [N-1:0][47:0]  e_target_bound;
@@ -555,6 +560,7 @@ module ipf_tracker
     logic [5:0]   number_q;
     logic [1:0]   level_q;
     logic [63:0]  carry_q;
+    logic         carry_port_q;
     logic [47:0]  target_base_q;
     logic [47:0]  target_bound_q;
     logic [1:0]   shift_q;
@@ -573,7 +579,8 @@ module ipf_tracker
     end
 
     always_ff @(posedge carry_clk) begin
-      carry_q <= xreq_carry;
+      carry_q      <= xreq_carry;
+      carry_port_q <= xreq_carry_port;
     end
 
     always_ff @(posedge desc_clk) begin
@@ -596,6 +603,7 @@ module ipf_tracker
     assign e_number[e]       = number_q;
     assign e_level[e]        = level_q;
     assign e_carry[e]        = carry_q;
+    assign e_carry_port[e]   = carry_port_q;
     assign e_target_base[e]  = target_base_q;
     assign e_target_bound[e] = target_bound_q;
     assign e_shift[e]        = shift_q;
@@ -648,6 +656,9 @@ module ipf_tracker
     assign entry_unsent[e]     = st_unsent[e];
     assign entry_level[e]      = e_level[e];
     assign entry_slot[e]       = e_slot[e];
+    assign entry_base_low[e]   = e_target_base[e][6:0];
+    assign entry_shift[e]      = e_shift[e];
+    assign entry_carry_port[e] = e_carry_port[e];
   end
 
   // SLOT RELEASE
