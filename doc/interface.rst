@@ -346,9 +346,10 @@ fill finds no entry and is ignored.
 An entry waits for its fill from its allocation on, which comes before its request reaches the port. A
 fill of kind 0 or 1 is compared with every waiting entry in the cycle after it is sampled. Every entry with
 the same line address is served by that fill. A served entry is freed once its line has been extracted, and
-the line is kept in the line buffer until then. Extraction waits while a port's queue has no room for a
-group, and the served entries stay meanwhile. A port without credits can therefore leave the tracker full,
-and then no index line is fetched on either port until that port has credits again. Entries with the same
+the line is kept in the line buffer until then. An ordinary group waits while either port's leaf queue
+has no room for it, and the served entries stay meanwhile. A port without credits can therefore leave the
+tracker full, and then no index line is fetched on either port until that port has credits again.
+Head groups wait only for their own ports, as given below. Entries with the same
 line but other descriptors or levels are each served, so two descriptors over one index array both see the
 line. The entry with the lowest number is served first. A fill that matches no entry is ignored, so a
 second fill of the same line after the first has served its entries does nothing.
@@ -360,6 +361,13 @@ Each served entry gives the elements that its bitmap asks for, in ascending orde
 The first group of each newly filled line, the head group, takes the lanes in the cycle after the fill is
 matched, ahead of older lines. Its leaf prefetches and index-line requests go ahead of queued requests at
 the filter and at the port.
+
+A head group never waits for the queues of a port that none of its elements uses. Where the head queue of
+a port is full, or a leaf queue lacks room, the head group sends the elements whose ports have room and
+keeps the others. A ranged head group then sends its first line alone and keeps the rest of its pair, and a
+next-level head group that lacks a free tracker entry keeps its element. The kept elements stay part of
+the head group. They go as soon as their port's queue has room, ahead of the groups of other lines, with
+the head group's priority at the port, and the guard below holds for them.
 
 Leaf prefetches pass a recent-prefetch filter on their port:
 
@@ -381,7 +389,7 @@ Apart from the head group's priority, the order of requests is free: between por
 and leaf requests, and between lines. A testbench compares the requests that it sees as a set with those
 that the model gives, and holds the exact filter rule and the latency below as ordered checks.
 
-Apart from the filter, no request is lost. When a port's queue is full, extraction waits.
+Apart from the filter, no request is lost. When a port's queue is full, the groups that need it wait.
 
 Fill to first prefetch
 ----------------------
@@ -486,7 +494,8 @@ meeting up, the entry says so, and the miss is listed under the open points.
    * - a head group and a full head queue of the other port
      - The head group does not wait for the other port. Where its own port has a credit, its first request
        meets the fill bound, and its first leaf on the port that passes the window is not dropped by the
-       history, for single-valued elements and ranged walks alike
+       history, for single-valued elements and ranged walks alike. Its elements on the full port go when
+       that port's head queue has room
      - ``fills`` phases 27, 29 and 31 and ``ranged`` phases 7, 9 and 11 (the other port's L2 stalled with
        two requests and eight head group leaves waiting, the new head group one leaf, in the history or not,
        on either port), each fill timed against edge 10, phase check
@@ -584,9 +593,6 @@ a reset. Their outcomes above come from the RTL.
 
 Weaknesses of the RTL as it stands:
 
-- A ranged head group that finds a head queue full, or a next-level head group that finds too few free
-  tracker entries, is not taken. Its words go on later as ordinary groups, without the head group's
-  priority and guard.
 - Packets on every cycle hold back the tracker's descriptor reads and the detector's writes with no limit.
   Lines served meanwhile wait, the fill bound does not hold for them, and learning stops.
 - A next-level request that its port takes in the cycle in which the entry's descriptor read finds the
@@ -596,7 +602,7 @@ Weaknesses of the RTL as it stands:
 - A fill that serves an entry before its request leaves does not stop the request, so the L2 fetches the
   line again and its return is ignored. A demand fill in the cycle of the allocation is not used, and the
   entry waits for its own return.
-- A head group that meets a full head queue on the other port is not taken, although its own port has
-  credits. A single-valued one waits until that port drains, and a ranged one goes on as an ordinary group,
-  late and without its guard, so the history can drop its leaf. ``fills`` phases 27, 29 and 31 and
-  ``ranged`` phases 7, 9 and 11 fail on it.
+- A ranged head group that sends its first line alone keeps its tracker entry until the second line's
+  head queue has room, also when the walk turns out to be that one line, so a port without credits holds
+  the entries of such walks on the other port too. This follows from reading the extraction and no bench
+  phase measures it.

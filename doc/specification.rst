@@ -191,15 +191,27 @@ register holds two lines: the copy of the newest matched line, from which its he
 the line that is being drained, read back from the buffer when it reaches the front of the queue. A line
 that gives up its lane cycle to a head group resumes in the next cycle.
 
-A head group can be cut short. Its lane j beyond the first needs j free leaf queue entries on both ports,
-and a group that finds a head queue full is not taken at all. The words that it owes stay a head group,
-with the guard and the port priority. Each tracker entry keeps a count of its owed lanes, and the next
-group of the line takes only those lanes. While the line is still in the head stage, its rest is taken
-from there, in turns with the rest of the current line when that line owes words too, the older first. A
-line that a newer head group has pushed out of the head stage is read back from the buffer ahead of every
-other line, needs only head queue room to be picked, and displaces a current line that owes nothing. Only
-single-valued leaf groups are held this way. A ranged or next-level head group that cannot be taken goes
-on as an ordinary group.
+A head group needs room only in the head queues of the ports that its lanes use, and it knows those
+ports when it is taken. Bit 6 of each word's target follows from the word's low seven bits and the low
+seven bits of the target base, so it is found for all 16 words while the line waits in the head copy, and
+again when a line arrives in the drain register. A lane is taken when the head queue of its port has room.
+The first lane on each port goes to that port's head queue, and a further lane j needs j free leaf queue
+entries on both ports. A lane that cannot be taken is owed. A port without credits and with a full head
+queue therefore holds back only the head group's words on that port, and the others go at once.
+
+The owed words stay a head group, with the guard and the port priority. Each tracker entry keeps a count
+of its owed words and the ports that they use, and the next group of the line takes only those words. While
+the line is still in the head stage, its rest is taken from there, in turns with the rest of the current
+line when that line owes words too, the older first. A line that a newer head group has pushed out of the
+head stage is read back from the buffer ahead of every other line once a head queue of its owed ports has
+room, and then displaces a current line that owes nothing. A current line whose owed words cannot go gives
+way to the other lines.
+
+A ranged head group sends its pair's first line through its port's head queue. When the second line's head
+queue is full or the walk slot is busy, it sends the first line alone and owes the rest of the pair, which
+goes later as a head group with the second line and the walk. A next-level head group that finds too few
+free tracker entries owes its word and goes as a head group once the entries are there. The port of a value
+carried over from the previous line is kept in the tracker entry with the value.
 
 The lanes take the words that the entry's bitmap asks for, in ascending order, ``LANES`` at a time. Each
 lane zero-extends a 32-bit index, shifts it by 0 to 3, adds the target base with a 49-bit sum and checks
