@@ -21,10 +21,11 @@ A later change to the architecture is reviewed the same way and gets a row here.
      - serious
      - The head group of every new line takes the lanes in the cycle after its match, and its survivors
        go ahead of queued requests at the filter and at port arbitration. The bound is stated for a port
-       that has a credit.
-     - ``+test=fills`` (back-to-back fills at full port load), ``FIGURE fill_to_prefetch_cycles`` in every
-       run that drives fills, placed and routed timing of the head path in the flow run records under
-       runs/
+       that has a credit, and a head group waits only for the queues of the ports that its elements use.
+     - ``+test=fills`` (back-to-back fills at full port load, and phases 27, 29 and 31 with the other
+       port's L2 stalled), ``+test=ranged`` phases 7, 9 and 11 (the same for a ranged walk),
+       ``FIGURE fill_to_prefetch_cycles`` in every run that drives fills, placed and routed timing of the
+       head path in the flow run records under runs/
    * - R2
      - A single-port filter bank cannot both look up and record every leaf at full rate. At 1,800 requests
        per kcycle a bank needs about 0.8 reads and 0.8 writes a cycle, so at least three inserts in four
