@@ -22,9 +22,11 @@ yosys -q -l "$out/yosys.log" -p "
 "
 
 # SIMULATION
-simcells=$(yosys-config --datdir)/simcells.v
+# The netlist keeps Yosys's word-level cells, such as the $bwmux of a write to a variable bit, whose
+# models are in simlib.v.
+datdir=$(yosys-config --datdir)
 iverilog -g2012 -o "$out/xprop.vvp" -s xprop_tb \
-  tests/xprop/xprop_tb.v "$out/netlist.v" "$simcells" \
+  tests/xprop/xprop_tb.v "$out/netlist.v" "$datdir/simcells.v" "$datdir/simlib.v" \
   tb/models/fakeram7_128x64.sv tb/models/fakeram7_64x256.sv tb/models/fakeram7_256x34.sv \
   tb/models/ICGx1_ASAP7_75t_R.v
 vvp -n "$out/xprop.vvp" $plusargs | tee "$out/xprop.log"
