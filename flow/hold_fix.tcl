@@ -78,7 +78,9 @@ proc fix_hold {cell margin setup_margin delays rounds parasitics report {prefix 
         if {$inserted == 0} {
             break
         }
-        detailed_placement
+        # The chains land on their pins, which packs the strips beside the line buffer's SRAM pins to about
+        # 75%. With the default search of 27 um a few cells there found no site (DPL-0036).
+        detailed_placement -max_displacement {1000 200}
         estimate_parasitics $parasitics
     }
 }
