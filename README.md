@@ -21,21 +21,23 @@ pin edge; the rest of the die holds 380, 290 of them in the line buffer's channe
 
 Figures are run 44's sign-off run unless the row says otherwise: the RTL of commit `8a99369` (the fault
 mends and the 24-entry leaf queues) through the flow of commit `b3eda4c` to GDS, including the ECO stage,
-judged by `signoff run` at commit `ba6550f` (runs/seventh_flow_run.rst).
+judged by `signoff run` at commit `ba6550f` (runs/seventh_flow_run.rst). The RTL on main is that of
+run 46 (`f79e248`), whose layout has not yet been signed off; rows marked run 46 come from it
+(runs/eighth_flow_run.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | setup, SS 0.63 V 100 C, aged, OCV | no violation at 1.111 ns | -308.5 ps at SS with extracted parasitics (424 of 53,638 endpoints, TNS -28.71 ns), -74.7 ps at TT (2 endpoints), met at FF (+23.3 ps); the shift mode meets. The worst paths run through the routing patch at the pin edge: from the input `obs1_addr[34]` (45.3 fF on the port net, then five hold buffers) to its register, and into a context's `update` register and the detector's load registers, each through one wire stage of 250 to 270 ps | run 44 |
 | hold, FF fresh and SS aged | met | met in both modes at every corner: +19.5 ps at SS, +19.6 ps at TT and +9.1 ps at FF | run 44 |
 | SLVT share | at most 32% of cells | 9.46% of the routed cells (`make vt-share` on `final.odb`) | run 44 |
-| starting utilization | 53% | **54.08%** for the RTL of run 44, with its fault mends and 24-entry leaf queues, listed in `signoff/pending` (`start_utilization`), which `make check-floorplan` reports as open and `make utilization` fails. The die is the largest that the outline rules and the die-area goal allow (runs/leaf_queue_depth.rst). The frozen netlist read 52.98% (run 39) | run 44 |
+| starting utilization | 53% | **54.60%** for the RTL on main, with its fault mends, 24-entry leaf queues and per-port head queue room (run 44: 54.08%), listed in `signoff/pending` (`start_utilization`), which `make check-floorplan` reports as open and `make utilization` fails. The die is the largest that the outline rules and the die-area goal allow (runs/leaf_queue_depth.rst). The frozen netlist read 52.98% (run 39) | run 46 |
 | die | exactly 1.6:1, at most 48,400 um2 | 172.800 x 276.480 um, 47,775.7 um2 (`make check-floorplan`) | run 44 |
 | static IR drop | within 2% per rail | VDD 1.56% (10.9 mV), VSS 1.63% (11.4 mV), sign-off `ir` | run 44 |
 | clock wire above the leaf level | M6 and M7 only | 1,955.7 um off M6 and M7 on 462 of 2,026 trunk nets (`make clock-layers` on `final.odb`) | run 44 |
 | clock insertion delay, spread and gate offsets at SS (`make clock-budget`) | 320, 75 and 50 ps (specification) | 453.9 ps mean, 55.4 ps spread (met), a gate's clock pin up to 192.5 ps before its flops' mean, on the tree; 229 clock pins over 60 ps there. Gate copies among their flops (run 40) met every budget but the mean (350.9 ps) and lost 45 ps of setup, so they are not in the flow (runs/clock_budget.rst) | run 44's tree |
 | throughput (`FIGURE requests_per_kcycle`) | at least 1,800 | 1,895 with each pair's line on a port drawn at random (1,853 on average over eight other draws, the lowest 1,801; runs/leaf_queue_depth.rst) | sign-off's bench check in run 44's sign-off run |
 | fill to first prefetch (`FIGURE fill_to_prefetch_cycles`) | at most 10 cycles | 21 cycles in `+test=fills`, from a next-level head group followed on the next cycles by three leaf head groups on its port. Head groups led by window repeats and passed by later fills give up to 19, one head group alone behind three repeats 11, and every other run 8. Sign-off's goal `bench_max_fill_to_prefetch_cycles` fails on 21 and is listed in `signoff/pending`; three structures have missed it (design review F1 to F6) | sign-off's bench check in run 44's sign-off run |
-| size | about 50,000 cells (estimate) | 133,861 cells after synthesis at `LANES` = 4, which the sign-off size check passes against the planned 100,000 (at most 1.5 times); 162,299 placed, 14,997 hold cells on the tree | run 44 |
+| size | about 50,000 cells (estimate) | 133,861 cells after synthesis at `LANES` = 4, which the sign-off size check passes against the planned 100,000 (at most 1.5 times); 162,299 placed, 14,997 hold cells on the tree. The RTL on main gives 135,956 at the flow's synthesis (run 46; run 44's read 133,846 there) | run 44 |
 | detailed route | no violation, on the machine's 48 GB | 15,468 router violations after the ECO's route (five passes, 3 h 15 min, peak 46.9 GB), 19,474 after the first route's two passes (1 h 28 min, peak 47.4 GB) | run 44, runs/router_memory.rst |
 | routing, DRC and LVS | clean | no open net; sign-off's routing check counts 15,379 rule markers and 4,807 shorts, DRC fails 17 of its 20 items (1,167 markers) on rules that stock blocks do not break, and LVS finds 229 shorts (run 39: 870), all at the router's unresolved violations | run 44 |
 | clock pin transition | at most 60 ps | 129.1 ps at TT, 154 of 26,068 clock pins over, in both modes | run 44 |
@@ -43,8 +45,15 @@ judged by `signoff run` at commit `ba6550f` (runs/seventh_flow_run.rst).
 ## What is closed and open
 
 - RTL freeze: the RTL was frozen at commit `78c355a`. A later change needs a reason from a report, a
-  review or a failing test, and is recorded in the run table. The RTL of run 44 (`8a99369`, unchanged on
-  main since) has these changes after run 42, each with a bench phase that failed before it:
+  review or a failing test, and is recorded in the run table. The RTL on main (`f79e248`, laid out by
+  run 46) has one change after run 44's `8a99369`, with bench phases that failed before it:
+  - a head group waits only for the queues of the ports that its elements use, so that a port without
+    credits and with a full head queue no longer holds back the other port's head words, and a ranged or
+    next-level head group that meets a full queue or too few tracker entries keeps its head status, guard
+    and port priority for what it owes (`fills` phases 26 to 31, `ranged` phases 6 to 11,
+    runs/eighth_flow_run.rst).
+
+  The RTL of run 44 has these changes after run 42, each with a bench phase that failed before it:
   - a context's work register is cleared in reset, so a reset of one low edge stops it (`reset` phases
     5 to 12);
   - a next-level request whose descriptor is invalid takes no entry and reaches no port, and an entry
@@ -108,8 +117,9 @@ judged by `signoff run` at commit `ba6550f` (runs/seventh_flow_run.rst).
   (doc/interface.rst) are written; the interface lists the meeting points that no bench phase shows and
   the weaknesses of the RTL found by reading and probes (packets on every cycle starve the tracker and
   the detector, a fill that serves an entry early does not cancel its request, a request taken in the
-  cycle of its refused descriptor read still leaves, a straddle merge overwrites a carried value, and
-  ranged and next-level head groups that cannot be taken go on as ordinary groups).
+  cycle of its refused descriptor read still leaves, a straddle merge overwrites a carried value, and a
+  ranged head group that sends its first line alone keeps its tracker entry until its second line's head
+  queue has room).
 - CI (`.ci/run` with an empty HOME) on a clean clone of `4251194` passed in 16 minutes: 3 passed,
   0 failed (lock, design, bench, coverage, mutants, the flow through placement with the pin edge cap
   and its checks, the starting utilization reported as open, the early sign-off and the four-state
