@@ -388,14 +388,18 @@ module bulkhead_ipf
   // LINE BUFFER
   logic          head_load;
   logic          head_advance;
-  logic [511:0]  fill_line;
   logic [511:0]  head_line;
+  logic [6:0]    fill_base;
+  logic [1:0]    fill_shift;
+  logic [15:0]   fill_port;
+  logic [6:0]    read_base;
+  logic [1:0]    read_shift;
+  logic [15:0]   read_port;
   logic          drain_copy;
   logic          drain_load;
   logic          drain_read_valid;
   logic [6:0]    drain_read_slot;
   logic          drain_read_grant;
-  logic [511:0]  read_line;
   logic [511:0]  drain_line;
 
   ipf_line_buffer u_line_buffer (
@@ -408,14 +412,18 @@ module bulkhead_ipf
     .fill_slot     (fill_slot),
     .head_load     (head_load),
     .head_advance  (head_advance),
-    .fill_line     (fill_line),
     .head_line     (head_line),
+    .fill_base     (fill_base),
+    .fill_shift    (fill_shift),
+    .fill_port     (fill_port),
+    .read_base     (read_base),
+    .read_shift    (read_shift),
+    .read_port     (read_port),
     .drain_copy    (drain_copy),
     .drain_load    (drain_load),
     .read_valid    (drain_read_valid),
     .read_slot     (drain_read_slot),
     .read_grant    (drain_read_grant),
-    .read_line     (read_line),
     .drain_line    (drain_line),
     .release_valid (release_valid),
     .release_slot  (release_slot)
@@ -479,14 +487,18 @@ module bulkhead_ipf
     .reserve_cancel   (reserve_cancel),
     .head_load        (head_load),
     .head_advance     (head_advance),
-    .fill_line        (fill_line),
     .head_line        (head_line),
+    .fill_base        (fill_base),
+    .fill_shift       (fill_shift),
+    .fill_port        (fill_port),
+    .read_base        (read_base),
+    .read_shift       (read_shift),
+    .read_port        (read_port),
     .drain_copy       (drain_copy),
     .drain_load       (drain_load),
     .read_valid       (drain_read_valid),
     .read_slot        (drain_read_slot),
     .read_grant       (drain_read_grant),
-    .read_line        (read_line),
     .drain_line       (drain_line),
     .xreq_valid_next  (xreq_valid_next),
     .xreq_line        (xreq_line),

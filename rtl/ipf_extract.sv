@@ -59,14 +59,18 @@ module ipf_extract
   // LINE BUFFER
   output logic                                head_load,
   output logic                                head_advance,
-  input  logic [511:0]                        fill_line,
   input  logic [511:0]                        head_line,
+  output logic [6:0]                          fill_base,
+  output logic [1:0]                          fill_shift,
+  input  logic [15:0]                         fill_port,
+  output logic [6:0]                          read_base,
+  output logic [1:0]                          read_shift,
+  input  logic [15:0]                         read_port,
   output logic                                drain_copy,
   output logic                                drain_load,
   output logic                                read_valid,
   output logic [6:0]                          read_slot,
   input  logic                                read_grant,
-  input  logic [511:0]                        read_line,
   input  logic [511:0]                        drain_line,
 
   // EXTRACTION REQUESTS
@@ -570,26 +574,10 @@ module ipf_extract
   end
 
   // WORD PORTS
-  // Bit 6 of each word's target, found from the low seven bits of the word and the base while the line
-  // waits in the head copy or arrives in the drain register, so that a head group knows the ports of its
-  // lanes when it is taken. The stage copy follows the head stage, and the drain register copies it.
-  function automatic logic port_of(input logic [6:0] low, input logic [6:0] base, input logic [1:0] shift);
-    logic [6:0] sum;
-    sum = base + (low << shift);
-    return sum[6];
-  endfunction
-
-  function automatic logic [15:0] line_ports(input logic [511:0] line, input logic [6:0] base,
-                                             input logic [1:0] shift);
-    for (int w = 0; w < 16; w++) begin
-      line_ports[w] = port_of(line[32*w +: 7], base, shift);
-    end
-  endfunction
-
-  logic [6:0]   match_base;
-  logic [1:0]   match_shift;
-  logic [6:0]   cur_base;
-  logic [1:0]   cur_shift;
+  // Bit 6 of each word's target, which the line buffer's slices find from the low seven bits of the word
+  // and of the base while the line waits in the head copy or arrives in the drain register, so that a
+  // head group knows the ports of its lanes when it is taken. The stage copy follows the head stage, and
+  // the drain register copies it.
   logic [15:0]  head_port;
   logic [15:0]  stage_port;
   logic [15:0]  drain_port;
@@ -598,23 +586,23 @@ module ipf_extract
   logic         job_carry_port;
 
   always_comb begin
-    match_base     = '0;
-    match_shift    = '0;
-    cur_base       = '0;
-    cur_shift      = '0;
+    fill_base      = '0;
+    fill_shift     = '0;
+    read_base      = '0;
+    read_shift     = '0;
     job_carry_port = 1'b0;
     for (int e = 0; e < N; e++) begin
-      match_base     = match_base | (entry_base_low[e] & {7{match_winner[e]}});
-      match_shift    = match_shift | (entry_shift[e] & {2{match_winner[e]}});
-      cur_base       = cur_base | (entry_base_low[e] & {7{cur_entry[e]}});
-      cur_shift      = cur_shift | (entry_shift[e] & {2{cur_entry[e]}});
+      fill_base      = fill_base | (entry_base_low[e] & {7{match_winner[e]}});
+      fill_shift     = fill_shift | (entry_shift[e] & {2{match_winner[e]}});
+      read_base      = read_base | (entry_base_low[e] & {7{cur_entry[e]}});
+      read_shift     = read_shift | (entry_shift[e] & {2{cur_entry[e]}});
       job_carry_port = job_carry_port | (entry_carry_port[e] && job_entry[e]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head_port <= line_ports(fill_line, match_base, match_shift);
+      head_port <= fill_port;
     end
     if (head_advance) begin
       stage_port <= head_port;
@@ -622,7 +610,7 @@ module ipf_extract
     if (drain_copy) begin
       drain_port <= stage_port;
     end else if (drain_load) begin
-      drain_port <= line_ports(read_line, cur_base, cur_shift);
+      drain_port <= read_port;
     end
   end
 

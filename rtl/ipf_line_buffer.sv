@@ -15,8 +15,15 @@ module ipf_line_buffer
   // HEAD COPY
   input  logic          head_load,
   input  logic          head_advance,      // the head copy moves on to the head stage
-  output logic [511:0]  fill_line,         // line written at the last edge, for the head copy
   output logic [511:0]  head_line,
+
+  // WORD PORTS
+  input  logic [6:0]    fill_base,         // target base of the matched entry, bits 6 to 0
+  input  logic [1:0]    fill_shift,
+  output logic [15:0]   fill_port,         // bit 6 of each word's target, for the head copy
+  input  logic [6:0]    read_base,         // the same for the line being read back
+  input  logic [1:0]    read_shift,
+  output logic [15:0]   read_port,
 
   // DRAIN REGISTER
   input  logic          drain_copy,        // take the head copy at the next edge
@@ -24,7 +31,6 @@ module ipf_line_buffer
   input  logic          read_valid,
   input  logic [6:0]    read_slot,
   output logic          read_grant,        // read this cycle, data valid in the next
-  output logic [511:0]  read_line,
   output logic [511:0]  drain_line,
 
   // SLOT RELEASE
@@ -34,6 +40,12 @@ module ipf_line_buffer
 
   localparam int BANKS = 8;
 
+  function automatic logic port_of(input logic [6:0] low, input logic [6:0] base, input logic [1:0] shift);
+    logic [6:0] sum;
+    sum = base + (low << shift);
+    return sum[6];
+  endfunction
+
   logic [LINE_SLOTS-1:0] slot_valid;
   logic [6:0]            free_slot;
   logic                  free_found;
@@ -42,6 +54,7 @@ module ipf_line_buffer
   logic [6:0]            sram_address;
   logic                  sram_enable;
   logic [511:0]          copy_line;
+  logic [511:0]          read_line;
 
   // FREE SLOT
   // The lowest free slot, found in two steps of 16 groups and 8 slots to keep the search shallow.
@@ -190,8 +203,13 @@ module ipf_line_buffer
       drain_slice <= copy_line[64*k +: 64];
     end
 
-    assign fill_line[64*k +: 64]  = fill_slice;
     assign head_line[64*k +: 64]  = stage_slice;
+
+    // Each slice finds the ports of its own two words, so that only their port bits leave it.
+    for (genvar i = 0; i < 2; i++) begin : gen_word_port
+      assign fill_port[2*k+i] = port_of(fill_slice[32*i +: 7], fill_base, fill_shift);
+      assign read_port[2*k+i] = port_of(read_line[64*k+32*i +: 7], read_base, read_shift);
+    end
     assign drain_line[64*k +: 64] = drain_slice;
   end
 
