@@ -596,3 +596,26 @@ six threads), and at global route setup read -358.4 and -356.8 ps and fast-corne
      - not measured
      - 162,822 placed; the strip at 28 to 42% density (run 44: 53 to 80%)
      - seventh_flow_run.rst
+   * - 46
+     - ``f79e248`` (a head group waits only for the queues of its own ports), flow of run 44 with the pin
+       edge cap and, from the tree on, the hold rounds' wider legalisation (``4f14fe7``)
+     - global route, stopped in its repair
+     - 135,956
+     - -59.6 placed; -64.9 on the tree; -104.9 at global route before repair
+     - -5.98 placed; -0.31 on the tree
+     - +5.3 ps slow, +1.2 ps fast on the tree
+     - 116, all beside line buffer bank 0
+     - not measured
+     - starting utilization 54.60%; 15,294 hold cells on the tree
+     - eighth_flow_run.rst
+   * - 47
+     - ``269c5e2`` (the word ports found in the line buffer's slices), flow of ``4f14fe7``
+     - tree; global route stopped after 1 h 25 min without converging
+     - 135,826
+     - -62.4 placed; -65.4 on the tree
+     - -13.6 placed; -5.42 on the tree
+     - +18.9 ps slow, +3.2 ps fast on the tree
+     - 3,486 in an ad-hoc global route, 1,072 of 1,107 regions around line buffer banks 0 and 2
+     - not measured
+     - starting utilization 54.55%; 15,400 hold cells on the tree
+     - eighth_flow_run.rst
