@@ -105,7 +105,9 @@ run 47 (`269c5e2`), whose layout has not yet been signed off; rows marked run 47
   to the tracker's bitmap at -43.0 ps. Its global route did not converge: stopped after 1 h 25 min,
   an ad-hoc global route read an overflow of 3,486, nearly all around line buffer banks 0 and 2. That
   corner (fill inputs, slices, head and drain registers, the SRAM pins' hold chains) is the open cause of
-  the layout of the RTL on main, and no detailed route, ECO or sign-off has run on it.
+  the layout of the RTL on main, and no detailed route, ECO or sign-off has run on it. Run 47's tree
+  is drawn in runs/layout_run47_tree.png (`flow/layout_image.py` on its `4_cts.odb`), with the eight line
+  buffer banks at the bottom left.
 - The tree stage's hold rounds now legalise with a search of 1000 by 200 um (`4f14fe7`): run 46's first
   try stopped with DPL-0036 on three slice flops in the strip beside bank 0, which the hold chains pack
   to about 75%.
