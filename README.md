@@ -135,10 +135,10 @@ run 47 (`269c5e2`), whose layout has not yet been signed off; rows marked run 47
   cycle of its refused descriptor read still leaves, a straddle merge overwrites a carried value, and a
   ranged head group that sends its first line alone keeps its tracker entry until its second line's head
   queue has room).
-- CI (`.ci/run` with an empty HOME) on a clean clone of `4251194` passed in 16 minutes: 3 passed,
+- CI (`.ci/run` with an empty HOME) on a clean clone of `73ddbae` passed in 19 minutes: 3 passed,
   0 failed (lock, design, bench, coverage, mutants, the flow through placement with the pin edge cap
   and its checks, the starting utilization reported as open, the early sign-off and the four-state
-  reset check). Later commits change records, pending rows, the README and documents only.
+  reset check). Later commits change records and the README only.
 - Open: timing closure, a route that ends clean within the machine's memory, the clock budget, the fill
   bound, the starting utilization and the release. The design is **not signed off**.
 
