@@ -810,6 +810,10 @@ def case_ranged():
     head_group_behind_full_port(case, 20, ranged=True)
     head_group_behind_full_port(case, 22, ranged=True, recorded=False)
     head_group_behind_full_port(case, 24, ranged=True, starved=0)
+
+    # Empty first pair while another line's walk holds the slot
+    empty_pair_behind_walk(case)
+    empty_pair_behind_walk(case, third=False)
     return case
 
 
@@ -1629,6 +1633,50 @@ def head_group_behind_full_port(case, first_region, ranged=False, recorded=True,
     case.bound_latency({probe.index_base >> 6})
     if recorded:
         case.reissue({(target >> 6) + x_line})
+    case.check()
+
+
+# RANGED HEAD GROUP BEHIND A BUSY WALK
+
+def empty_pair_behind_walk(case, third=True):
+    """One phase of ranged index lines on port 0, each the one-line array of its own context and core. The
+    first line's 14 pairs walk 16 lines each, so the walk slot stays busy for at least 224 cycles. The
+    second line is filled 12 cycles after it, and its head group starts with an empty pair, followed by a
+    pair that walks line X alone on port 1. Where third is set, a third line of 16-line walks is filled two
+    cycles after the second. X, and the third line's first walk line, must meet the fill bound."""
+    case.drain()
+    case.credits(31, 2)
+    case.reset(2, l2=True)
+    case.step(4)
+    case.batch(1)
+
+    # Arrays, targets and distances
+    walks = [128 + 256 * k for k in range(16)]
+    layouts = [
+        (0x100_0000, walks, region(0), 14),
+        (0x100_2000, [128, 144, 144, 160, 176, 192], region(1) + 0x1000, 4),
+    ]
+    if third:
+        layouts.append((0x100_4000, walks, region(2) + 0x2000, 4))
+    setup = [packet_control(learning=False)]
+    arrays = []
+    for number, (index_base, values, target_base, distance) in enumerate(layouts, start=1):
+        d = descriptor(index_base, 16, target_base, 16 << 20, shift=2, ranged=True, pc_hash=0x320 + number,
+                       distance=distance)
+        case.memory.write_array(index_base, values, 4)
+        setup += [packet_write(number, d), packet_arm(number, number, number - 1)]
+        arrays.append(d)
+    case.packets(*setup)
+
+    # Loads timed for fills 12 and then 2 cycles apart
+    case.observe(0, arrays[0].pc_hash, arrays[0].element_addr(0))
+    case.step(12)
+    case.observe(1, arrays[1].pc_hash, arrays[1].element_addr(0))
+    case.step(2)
+    if third:
+        case.observe(2, arrays[2].pc_hash, arrays[2].element_addr(0))
+    case.step(300)
+    case.bound_latency({d.index_base >> 6 for d in arrays[1:]})
     case.check()
 
 
