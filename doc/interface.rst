@@ -362,12 +362,19 @@ The first group of each newly filled line, the head group, takes the lanes in th
 matched, ahead of older lines. Its leaf prefetches and index-line requests go ahead of queued requests at
 the filter and at the port.
 
+The head group of a ranged line is the pairs that start at its first ``LANES`` asked elements, and a
+carried pair ahead of them. It sends the first line of each of these pairs before any walk, and then the
+second line and the walk of each pair, lowest pair first. So a pair that gives no line (empty, falling,
+or dropped by the bounds) holds back neither the next pair nor the group's first request, and no first
+line waits for a walk slot. A next-level head group sends one pair's first line a cycle.
+
 A head group never waits for the queues of a port that none of its elements uses. Where the head queue of
 a port is full, or a leaf queue lacks room, the head group sends the elements whose ports have room and
-keeps the others. A ranged head group then sends its first line alone and keeps the rest of its pair, and a
-next-level head group that lacks a free tracker entry keeps its element. The kept elements stay part of
-the head group. They go as soon as their port's queue has room, ahead of the groups of other lines, with
-the head group's priority at the port, and the guard below holds for them.
+keeps the others. A next-level head group that lacks a free tracker entry keeps its element. The rest of a
+ranged pair waits for its walk slot and for the head queue of its second line's port. The kept elements
+stay part of the head group. They go as soon as their port's queue has room, ahead of the groups of other
+lines, with the head group's priority at the port, and the guard below holds for them. A ranged line's
+kept rests also take their walk slot ahead of the pairs of other lines.
 
 Leaf prefetches pass a recent-prefetch filter on their port:
 
@@ -499,6 +506,11 @@ meeting up, the entry says so, and the miss is listed under the open points.
      - ``fills`` phases 27, 29 and 31 and ``ranged`` phases 7, 9 and 11 (the other port's L2 stalled with
        two requests and eight head group leaves waiting, the new head group one leaf, in the history or not,
        on either port), each fill timed against edge 10, phase check
+   * - a ranged head group led by a pair that gives no line, while another line's walk holds the slot
+     - The head group's first lines do not wait for the walk slot, so the first line of its first pair
+       that gives one meets the fill bound. A ranged line filled two cycles later does not delay it
+     - ``ranged`` phases 12 and 13 (an empty first pair and a one-line second pair behind 16-line walks,
+       with and without a third line's fill two cycles later), each fill timed against edge 10, phase check
    * - a line-buffer write and a drain read in one cycle
      - The fill's write takes all eight banks and the read waits a cycle. A fill is written only to a free
        slot and read only from a slot that a served entry holds, and a slot given back is free from the
@@ -602,7 +614,14 @@ Weaknesses of the RTL as it stands:
 - A fill that serves an entry before its request leaves does not stop the request, so the L2 fetches the
   line again and its return is ignored. A demand fill in the cycle of the allocation is not used, and the
   entry waits for its own return.
-- A ranged head group that sends its first line alone keeps its tracker entry until the second line's
-  head queue has room, also when the walk turns out to be that one line, so a port without credits holds
-  the entries of such walks on the other port too. This follows from reading the extraction and no bench
-  phase measures it.
+- The rest of a ranged head group's pair waits for the walk slot and for the head queue of its second
+  line's port, also when the pair turns out to give one line or none, so the line keeps its tracker entry
+  meanwhile, and a port without credits holds the entries of such lines on the other port too. This
+  follows from reading the extraction and no bench phase measures it.
+- When the window drops every first line of a ranged head group, its next request is the second line or a
+  walk line of its lowest pair, which waits for the walk slot, so the fill bound does not hold for such a
+  line while another line's walk holds the slot. This follows from reading the extraction. The RTL before
+  the first-line change waited for the slot in the same way, and no bench phase measures it.
+- At ``LANES`` = 6 the head groups of ``fills`` phase 23 (single-valued groups cut short by a full queue)
+  give their first requests at edges 22 to 32. This was seen in a bench build with ``LANES`` = 6, which
+  the committed runs do not use, and it is the same with the RTL before the ranged head group change.

@@ -207,11 +207,19 @@ head stage is read back from the buffer ahead of every other line once a head qu
 room, and then displaces a current line that owes nothing. A current line whose owed words cannot go gives
 way to the other lines.
 
-A ranged head group sends its pair's first line through its port's head queue. When the second line's head
-queue is full or the walk slot is busy, it sends the first line alone and owes the rest of the pair, which
-goes later as a head group with the second line and the walk. A next-level head group that finds too few
-free tracker entries owes its word and goes as a head group once the entries are there. The port of a value
-carried over from the previous line is kept in the tracker entry with the value.
+A ranged head group holds the pairs that start at the line's first ``LANES`` asked words, and a carried
+pair ahead of them. It first sends their first lines. The lanes then take consecutive words from the lowest
+pair whose first line has not gone (or from the carried value), each lane but the last starts a pair that
+ends in the next lane, and each lane's leaf is kept only when its pair is open and its start lies within
+the bounds. A next-level head group sends one first line a group, because it makes one index-line
+request. The tracker entry marks each pair whose first line has gone. The rest of each marked pair (the
+second line through lane 2 and the walk of the further lines) then goes as a head group of its own, lowest
+pair first, once the walk slot is free and the second line's head queue has room, and a rest that waits
+for its slot holds the pairs of other lines back from that slot. So an empty or falling pair, or one that
+the bounds drop, delays neither the next pair's first line nor the group's first request. A next-level
+head group that finds too few free tracker entries owes its word and goes as a head group once the
+entries are there. The port of a value carried over from the previous line is kept in the tracker entry
+with the value.
 
 The lanes take the words that the entry's bitmap asks for, in ascending order, ``LANES`` at a time. Each
 lane zero-extends a 32-bit index, shifts it by 0 to 3, adds the target base with a 49-bit sum and checks
@@ -770,7 +778,8 @@ take under 40 s (about 6 s on the RTL).
        streamed and at a chained ranged level, and two walks of a chained ranged level that overlap by
        nine lines while the fills are held, where each shared line must be requested exactly once, and a
        walk of one line filled while the other port's L2 is stalled and its head queue full, as in
-       ``+test=fills``
+       ``+test=fills``, and a head group led by an empty pair while another line's 16-line walks hold the
+       walk slot
    * - ``+test=bounds``
      - an index beyond the target bound, a -1 sentinel, a carry past bit 47, a learned target in another
        page, the index array bound, a paged descriptor whose base lies below its array's offset (the sum

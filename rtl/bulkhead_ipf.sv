@@ -278,6 +278,7 @@ module bulkhead_ipf
   logic [N-1:0][15:0]        entry_bitmap;
   logic [N-1:0]              entry_carry;
   logic [N-1:0]              entry_first_done;
+  logic [N-1:0][15:0]        entry_first_sent;
   logic [N-1:0]              entry_ranged;
   logic [N-1:0]              entry_elem64;
   logic [N-1:0]              entry_next;
@@ -294,6 +295,7 @@ module bulkhead_ipf
   logic                      wb_done;
   logic                      wb_hold;
   logic                      wb_first_done;
+  logic [15:0]               wb_first_sent;
   logic                      release_valid;
   logic [6:0]                release_slot;
   logic [1:0]                index_valid;
@@ -361,6 +363,7 @@ module bulkhead_ipf
     .entry_bitmap     (entry_bitmap),
     .entry_carry      (entry_carry),
     .entry_first_done (entry_first_done),
+    .entry_first_sent (entry_first_sent),
     .entry_ranged     (entry_ranged),
     .entry_elem64     (entry_elem64),
     .entry_next       (entry_next),
@@ -377,6 +380,7 @@ module bulkhead_ipf
     .wb_done          (wb_done),
     .wb_hold          (wb_hold),
     .wb_first_done    (wb_first_done),
+    .wb_first_sent    (wb_first_sent),
     .release_valid    (release_valid),
     .release_slot     (release_slot),
     .index_valid      (index_valid),
@@ -465,6 +469,7 @@ module bulkhead_ipf
     .entry_bitmap     (entry_bitmap),
     .entry_carry      (entry_carry),
     .entry_first_done (entry_first_done),
+    .entry_first_sent (entry_first_sent),
     .entry_ranged     (entry_ranged),
     .entry_elem64     (entry_elem64),
     .entry_next       (entry_next),
@@ -481,6 +486,7 @@ module bulkhead_ipf
     .wb_done          (wb_done),
     .wb_hold          (wb_hold),
     .wb_first_done    (wb_first_done),
+    .wb_first_sent    (wb_first_sent),
     .entry_room       (entry_room),
     .reserve_select   (reserve_select),
     .reserve_walk     (reserve_walk),

@@ -30,7 +30,8 @@ module ipf_extract
   input  logic [TRACKER_ENTRIES-1:0]          entry_work,
   input  logic [TRACKER_ENTRIES-1:0][15:0]    entry_bitmap,
   input  logic [TRACKER_ENTRIES-1:0]          entry_carry,
-  input  logic [TRACKER_ENTRIES-1:0]          entry_first_done,
+  input  logic [TRACKER_ENTRIES-1:0]          entry_first_done, // the carried pair's first line is sent
+  input  logic [TRACKER_ENTRIES-1:0][15:0]    entry_first_sent, // pairs whose first line is sent
   input  logic [TRACKER_ENTRIES-1:0]          entry_ranged,
   input  logic [TRACKER_ENTRIES-1:0]          entry_elem64,
   input  logic [TRACKER_ENTRIES-1:0]          entry_next,       // targets are index lines of the next level
@@ -49,6 +50,7 @@ module ipf_extract
   output logic                                wb_done,
   output logic                                wb_hold,
   output logic                                wb_first_done,
+  output logic [15:0]                         wb_first_sent,
 
   // ENTRY RESERVATIONS
   input  logic [4:0]                          entry_room,
@@ -139,7 +141,8 @@ module ipf_extract
   logic                        s2_leaf;            // targets are leaf prefetches
   logic                        s2_ranged;
   logic                        s2_straddle;
-  logic                        s2_first_only;      // ranged pair of a head group, first line only
+  logic                        s2_first_only;      // ranged head group, first lines only
+  logic                        s2_lines;           // first lines of several leaf pairs, one a lane
   logic                        s2_carry_sel;
   logic                        s2_reserved;
   logic [LANES-1:0]            s2_target;
@@ -163,6 +166,7 @@ module ipf_extract
   logic                        s3_ranged;
   logic                        s3_straddle;
   logic                        s3_first_only;
+  logic                        s3_lines;
   logic                        s3_reserved;
   logic [LANES-1:0]            s3_target;
   logic [LANES-1:0][63:0]      s3_value;
@@ -186,6 +190,8 @@ module ipf_extract
   logic                        s4_ranged;
   logic                        s4_straddle;
   logic                        s4_first_only;
+  logic                        s4_lines;
+  logic [LANES-1:0]            s4_lane_open;       // the pair started by the lane is open
   logic                        s4_reserved;
   logic                        s4_pair_open;
   logic [LANES-1:0]            s4_target;
@@ -228,6 +234,12 @@ module ipf_extract
       logic [N-1:0] below;
       below     = (N)'((1 << i) - 1);
       lowest[i] = bits[i] && !(|(bits & below));
+    end
+  endfunction
+
+  function automatic logic [15:0] lowest_word(input logic [15:0] bits);
+    for (int i = 0; i < 16; i++) begin
+      lowest_word[i] = bits[i] && !(|(bits & 16'((1 << i) - 1)));
     end
   endfunction
 
@@ -443,27 +455,34 @@ module ipf_extract
   logic               cur_eligible;
   logic [N-1:0]       owing;              // the line owes head words and waits in the buffer
   logic [N-1:0]       owes_any;
+  logic [N-1:0][2:0]  owed;               // head lanes still owed, for each entry
   logic [N-1:0][1:0]  owed_port;          // ports of the owed head words
   logic [N-1:0]       owed_eligible;      // the owed head words can go
+  logic [N-1:0]       entry_rest;         // a ranged head group's pair still owes its walk
+  logic [WALKS-1:0]   rest_waiting;       // a pair's rest waits for this walk slot
 
   // Owed head words wait only for the head queues of their own ports, so that a port without credits
-  // never holds back the head words of the other port.
+  // never holds back the head words of the other port. The first lines of a ranged head group need no
+  // walk slot, and the rest of each of its pairs needs the slot and the second line's head queue.
   for (genvar e = 0; e < N; e++) begin : gen_eligible
     logic room_ok;
     logic walk_ok;
     logic port_ok;
 
-    assign room_ok = entry_level[e] == 2'd0 ? room_for_level[1] : room_for_level[2];
-    assign walk_ok = walk_free[walk_class(entry_next[e], entry_level[e])];
-    assign port_ok = |(owed_port[e] & head_room);
+    assign room_ok       = entry_level[e] == 2'd0 ? room_for_level[1] : room_for_level[2];
+    assign walk_ok       = walk_free[walk_class(entry_next[e], entry_level[e])];
+    assign port_ok       = |(owed_port[e] & head_room);
+    assign entry_rest[e] = entry_ranged[e] && (|entry_first_sent[e] || (entry_carry[e] && entry_first_done[e]));
 
     always_comb begin
       if (!entry_work[e]) begin
         owed_eligible[e] = 1'b1;
+      end else if (entry_next[e] && entry_ranged[e]) begin
+        owed_eligible[e] = !entry_unsent[e] && (owed[e] != '0 ? room_ok : walk_ok);
       end else if (entry_next[e]) begin
-        owed_eligible[e] = room_ok && !(entry_ranged[e] && entry_unsent[e]);
+        owed_eligible[e] = room_ok;
       end else if (entry_ranged[e]) begin
-        owed_eligible[e] = !entry_unsent[e] && port_ok && (walk_ok || !entry_first_done[e]);
+        owed_eligible[e] = !entry_unsent[e] && (owed[e] != '0 ? port_ok : walk_ok && (LANES == 2 || port_ok));
       end else begin
         owed_eligible[e] = port_ok;
       end
@@ -481,6 +500,26 @@ module ipf_extract
       end else begin
         eligible[e] = leaf_room_ok;
       end
+    end
+  end
+
+  // REST ORDER
+  // The rest of a head group's pair goes ahead of the other lines' pairs at its walk slot, as long as its
+  // own head queue has room. The flag comes a cycle late, which only holds an ordinary pair back a cycle
+  // after the last rest has gone.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rest_waiting <= '0;
+    end else begin
+      logic [WALKS-1:0] waiting;
+      waiting = '0;
+      for (int e = 0; e < N; e++) begin
+        if (entry_rest[e] && entry_work[e] && owed[e] == '0
+            && (LANES == 2 || entry_next[e] || |(owed_port[e] & head_room))) begin
+          waiting[walk_class(entry_next[e], entry_level[e])] = 1'b1;
+        end
+      end
+      rest_waiting <= waiting;
     end
   end
 
@@ -504,6 +543,7 @@ module ipf_extract
   logic               job_last_group;     // the job fits in its next group, so the next job is read ahead
   logic               job_carry_flag;
   logic               job_first_done;
+  logic [15:0]        job_first_sent;
   logic [1:0]         job_level;
   logic               job_elem64;
   logic               job_ranged;
@@ -533,6 +573,8 @@ module ipf_extract
   logic [1:0][15:0]   candidate_bitmap;
   logic [1:0]         candidate_carry;
   logic [1:0]         candidate_first_done;
+  logic [1:0][15:0]   candidate_first_sent;
+  logic [1:0]         candidate_rest;
   logic [1:0]         candidate_loaded;
   logic [1:0][1:0]    candidate_level;
   logic [1:0]         candidate_elem64;
@@ -551,6 +593,8 @@ module ipf_extract
       candidate_bitmap[k]     = '0;
       candidate_carry[k]      = 1'b0;
       candidate_first_done[k] = 1'b0;
+      candidate_first_sent[k] = '0;
+      candidate_rest[k]       = 1'b0;
       candidate_loaded[k]     = 1'b0;
       candidate_level[k]      = '0;
       candidate_elem64[k]     = 1'b0;
@@ -560,6 +604,8 @@ module ipf_extract
         candidate_bitmap[k]     = candidate_bitmap[k] | (entry_bitmap[e] & {16{select[e]}});
         candidate_carry[k]      = candidate_carry[k] | (entry_carry[e] && select[e]);
         candidate_first_done[k] = candidate_first_done[k] | (entry_first_done[e] && select[e]);
+        candidate_first_sent[k] = candidate_first_sent[k] | (entry_first_sent[e] & {16{select[e]}});
+        candidate_rest[k]       = candidate_rest[k] | (entry_rest[e] && select[e]);
         candidate_loaded[k]     = candidate_loaded[k] | (entry_loaded[e] && select[e]);
         candidate_level[k]      = candidate_level[k] | (entry_level[e] & {2{select[e]}});
         candidate_elem64[k]     = candidate_elem64[k] | (entry_elem64[e] && select[e]);
@@ -621,11 +667,9 @@ module ipf_extract
   assign ports_known = job_fresh || drain_state == DRAIN_COPY || drain_state == DRAIN_LOADED;
 
   // GROUP SELECT
-  // The head group of a matched line takes the lanes ahead of the current job. A ranged pair sends its
-  // first line through lane 0, a leaf pair its second line through lane 2 as well, and leaves the rest
-  // to a walk slot. When a ranged head group finds its walk slot busy or the second line's head queue
-  // full, it sends only the first line and leaves the pair in its entry, marked so that the later group
-  // skips that line. The later group is a head group too.
+  // The head group of a matched line takes the lanes ahead of the current job. An ordinary ranged group
+  // sends one pair: its first line through lane 0, a leaf pair's second line through lane 2 as well, and
+  // the rest through a walk slot.
   logic                    sel_head;
   logic                    kind_ranged;
   logic                    kind_next;
@@ -637,7 +681,9 @@ module ipf_extract
   logic                    straddle;
   logic                    skip_first;
   logic                    walk_ok;
+  logic                    walk_open;        // the walk slot is free and no other line's rest waits for it
   logic                    first_only;
+  logic                    first_lines;
   logic                    target_room;
   logic                    job_unsent;
   logic                    job_eligible;
@@ -681,15 +727,61 @@ module ipf_extract
     end
   end
 
+  // FIRST LINES OF A RANGED HEAD GROUP
+  // A ranged head group sends the first line of each of its pairs before any walk, so that a pair that
+  // gives nothing holds back neither the next pair nor the group's first request, and no walk slot is
+  // needed. The lanes hold consecutive elements from the lowest pair whose first line has not gone, or
+  // from the carried value, and each lane but the last starts a pair that ends in the next lane. A
+  // next-level group sends one first line, since it makes one index-line request. The second line and
+  // the walk of each pair go later, lowest pair first, as head groups of their own.
+  logic [15:0]             unsent;           // pairs whose first line has not gone
+  logic [15:0]             start_word;
+  logic                    start_carry;      // the carried pair's first line has not gone
+  logic [LANES-1:0][15:0]  line_position;
+  logic [LANES-1:0]        line_present;
+  logic [LANES-1:0]        line_start;       // the lane starts a pair of the head group
+  logic [LANES-1:0]        line_port;
+  logic [LANES-1:0]        line_room;
+  logic [LANES-1:0]        line_taken;
+  logic [15:0]             line_words;       // the pairs whose first lines this group sends
+  logic [15:0]             beyond_word;      // the next pair of the head group after this group's lanes
+  logic [15:0]             last_word_mask;
+  logic [15:0]             start_words;      // the pairs that this group starts
+
+  assign unsent         = job_bitmap & ~job_first_sent;
+  assign start_word     = lowest_word(unsent);
+  assign start_carry    = carry_pending && !job_first_done;
+  assign last_word_mask = job_elem64 ? 16'h4000 : 16'h8000;
+
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      if (start_carry) begin
+        line_position[j] = j == 0 ? 16'h0000 : job_elem64 ? 16'h0001 << (2 * (j - 1)) : 16'h0001 << (j - 1);
+      end else begin
+        line_position[j] = job_elem64 ? start_word << (2 * j) : start_word << j;
+      end
+      line_present[j] = (start_carry && j == 0) || |line_position[j];
+      line_port[j]    = (start_carry && j == 0) ? job_carry_port : |(line_position[j] & word_port);
+    end
+    line_start = '0;
+    for (int j = 0; j < LANES - 1; j++) begin
+      logic opens;
+      opens         = line_present[j + 1] && ((start_carry && j == 0) || |(line_position[j] & unsent));
+      line_start[j] = opens && job_head_lanes[j] && (j == 0 || line_start[j - 1]) && !(target_next && j > 0);
+    end
+  end
+
   assign first       = nth[0];
   assign straddle    = kind_ranged && !carry_pending && job_last_word;
-  assign skip_first  = kind_ranged && !straddle && job_first_done;
+  assign first_only  = sel_head && kind_ranged && !straddle && line_start[0];
+  assign first_lines = first_only && !target_next;
+  assign skip_first  = kind_ranged && !straddle && !first_only
+                       && (carry_pending ? job_first_done : |(first & job_first_sent));
   assign walk_ok     = walk_free[walk_class(target_next, job_level)];
+  assign walk_open   = walk_ok && !rest_waiting[walk_class(target_next, job_level)];
   assign head_leaf   = sel_head && !target_next;
   assign pair_port   = carry_pending ? job_carry_port : |(first & word_port);
   assign second_line = LANES > 2 && !target_next;
-  assign first_only  = kind_ranged && !straddle && !skip_first && sel_head
-                       && (!walk_ok || (second_line && !head_room[!pair_port]));
   assign target_room = target_next ? (job_level == 2'd0 ? room_for_level[1] : room_for_level[2])
                                    : leaf_room_ok;
   assign job_unsent  = |(job_entry & entry_unsent);
@@ -699,6 +791,8 @@ module ipf_extract
       job_eligible = 1'b1;
     end else if (straddle) begin
       job_eligible = !job_unsent;
+    end else if (first_only) begin
+      job_eligible = |line_taken;
     end else if (skip_first) begin
       if (!second_line) begin
         job_eligible = walk_ok;
@@ -707,9 +801,11 @@ module ipf_extract
       end
     end else if (kind_ranged) begin
       if (target_next) begin
-        job_eligible = (walk_ok || sel_head) && target_room;
+        job_eligible = walk_open && target_room;
+      end else if (sel_head) begin
+        job_eligible = walk_ok && ports_known && head_room[pair_port] && (!second_line || head_room[!pair_port]);
       end else begin
-        job_eligible = sel_head ? ports_known && head_room[pair_port] : walk_ok && target_room;
+        job_eligible = walk_open && target_room;
       end
     end else if (head_leaf) begin
       job_eligible = |taken_lanes;
@@ -731,12 +827,17 @@ module ipf_extract
       logic head_fits;
       logic group_fits;
       logic port_first;
+      logic line_first;
       present[j]   = job_total > 5'(j);
       lane_port[j] = |(nth[j] & word_port);
       port_first   = 1'b1;
+      line_first   = 1'b1;
       for (int i = 0; i < j; i++) begin
         if (present[i] && lane_port[i] == lane_port[j]) begin
           port_first = 1'b0;
+        end
+        if (line_start[i] && line_port[i] == line_port[j]) begin
+          line_first = 1'b0;
         end
       end
       head_fits    = $signed(leaf_credit[0]) >= $signed(7'(j)) && $signed(leaf_credit[1]) >= $signed(7'(j));
@@ -745,6 +846,8 @@ module ipf_extract
       lane_room[j] = head_leaf ? ports_known && job_head_lanes[j] && head_room[lane_port[j]]
                                  && (port_first || head_fits)
                                : group_fits;
+      line_room[j] = ports_known && line_start[j] && head_room[line_port[j]] && (line_first || head_fits);
+      line_taken[j] = target_next ? line_start[j] && target_room : line_room[j];
     end
     taken_lanes = lane_room & present;
   end
@@ -753,9 +856,13 @@ module ipf_extract
   always_comb begin
     take_head_claim = '0;
     if (take_leaf && sel_head) begin
-      if (kind_ranged) begin
+      if (first_lines) begin
+        for (int j = 0; j < LANES; j++) begin
+          take_head_claim[line_port[j]] = take_head_claim[line_port[j]] || line_taken[j];
+        end
+      end else if (kind_ranged) begin
         take_head_claim[pair_port]  = !straddle && !skip_first;
-        take_head_claim[!pair_port] = second_line && !straddle && !first_only;
+        take_head_claim[!pair_port] = second_line && !straddle;
       end else begin
         for (int j = 0; j < LANES; j++) begin
           take_head_claim[lane_port[j]] = take_head_claim[lane_port[j]] || taken_lanes[j];
@@ -764,11 +871,40 @@ module ipf_extract
     end
   end
 
+  // FIRST LINES SENT
+  // A pair's first line is marked when it goes, and the mark is cleared with the pair when its rest goes.
+  logic [15:0]  sent_after;
+  logic         carry_sent_after;
+
+  always_comb begin
+    line_words  = '0;
+    start_words = '0;
+    for (int j = 0; j < LANES; j++) begin
+      if (line_taken[j] && !(start_carry && j == 0)) begin
+        line_words = line_words | line_position[j];
+      end
+      if (line_start[j] && !(start_carry && j == 0)) begin
+        start_words = start_words | line_position[j];
+      end
+    end
+    sent_after       = job_first_sent;
+    carry_sent_after = job_first_done;
+    if (first_only) begin
+      sent_after       = job_first_sent | line_words;
+      carry_sent_after = job_first_done || (start_carry && line_taken[0]);
+    end else if (skip_first) begin
+      sent_after       = carry_pending ? job_first_sent : job_first_sent & ~first;
+      carry_sent_after = 1'b0;
+    end
+  end
+
   // HEAD REST
   // A head group owes the words that it could not send, and keeps them as a head group, taken in later
   // cycles ahead of other work, so that they keep the guard and the port priority. Words whose port has
-  // no room in its head queue or leaf queue are owed, a ranged pair owes its second line, and a group
-  // that is refused owes all of them. The ports of the owed words are kept with their count.
+  // no room in its head queue or leaf queue are owed, and a group that is refused owes all of them. A
+  // ranged head group owes the first lines of its pairs that have not gone, and the rests of the pairs
+  // whose first lines have gone, which the tracker's marks give. The ports of the owed words are kept with
+  // their count, and for a rest the port of its second line.
   logic [LANES-1:0] owed_lanes;
   logic [2:0]       owed_count;
   logic [1:0]       owed_ports;
@@ -777,29 +913,72 @@ module ipf_extract
   logic             head_refused;
   logic [2:0]       refused_count;
   logic [1:0]       refused_ports;
+  logic [2:0]       line_owed_count;
+  logic [1:0]       line_owed_ports;
+  logic             rests_after;
+  logic [15:0]      rest_word;
+  logic [1:0]       rest_port_now;
+  logic [1:0]       rest_port_after;
 
-  assign owed_lanes = job_head_lanes & present & ~lane_room;
+  assign owed_lanes  = job_head_lanes & present & ~lane_room;
+  assign beyond_word = lowest_word(unsent & ~start_words & ~last_word_mask);
+
+  // The head group's pairs beyond this group's lanes are owed too, as long as the line has any.
+  always_comb begin
+    logic [LANES-1:0] missed;
+    logic [2:0]       head_count;
+    missed          = line_start & ~line_taken;
+    head_count      = count_ones(job_head_lanes);
+    line_owed_ports = '0;
+    for (int j = 0; j < LANES; j++) begin
+      line_owed_ports[line_port[j]] = line_owed_ports[line_port[j]] || missed[j];
+    end
+    if (|beyond_word && head_count > count_ones(line_taken) + count_ones(missed)) begin
+      line_owed_count = head_count - count_ones(line_taken);
+      line_owed_ports[|(beyond_word & word_port)] = 1'b1;
+    end else begin
+      line_owed_count = count_ones(missed);
+    end
+  end
+
+  // The rest that goes next, before and after this group.
+  assign rest_word   = lowest_word(remaining);
+  assign rests_after = kind_ranged && (|(sent_after & remaining) || (carry_left && carry_sent_after));
+
+  always_comb begin
+    logic port_now;
+    logic port_after;
+    port_now        = pair_port;
+    port_after      = (carry_left && carry_sent_after) ? job_carry_port : |(rest_word & word_port);
+    rest_port_now   = port_now ? 2'b01 : 2'b10;
+    rest_port_after = port_after ? 2'b01 : 2'b10;
+  end
 
   always_comb begin
     owed_count = '0;
     owed_ports = '0;
-    if (sel_head && kind_ranged) begin
-      owed_count = 3'(first_only && second_line);
-      owed_ports[!pair_port] = first_only && second_line;
-    end else if (head_leaf) begin
+    if (first_only) begin
+      owed_count = line_owed_count;
+      owed_ports = line_owed_ports;
+    end else if (head_leaf && !kind_ranged) begin
       owed_count = count_ones(owed_lanes);
       for (int j = 0; j < LANES; j++) begin
         owed_ports[lane_port[j]] = owed_ports[lane_port[j]] || owed_lanes[j];
       end
+    end
+    if (owed_count == '0) begin
+      owed_ports = rest_port_after;
     end
   end
 
   always_comb begin
     refused_count = '0;
     refused_ports = '0;
-    if (kind_ranged) begin
-      refused_count = 3'(!straddle && (carry_pending || words_left));
-      refused_ports[pair_port ^ skip_first] = !target_next;
+    if (first_only) begin
+      refused_count = line_owed_count;
+      refused_ports = line_owed_ports;
+    end else if (kind_ranged) begin
+      refused_count = '0;
     end else if (target_next) begin
       refused_count = 3'(words_left);
     end else begin
@@ -808,22 +987,32 @@ module ipf_extract
         refused_ports[lane_port[j]] = refused_ports[lane_port[j]] || (job_head_lanes[j] && present[j]);
       end
     end
+    if (refused_count == '0) begin
+      refused_ports = rest_port_now;
+    end
   end
 
   assign rest_lanes   = lanes_of(owed_count);
-  assign head_rest    = |rest_lanes;
-  assign head_refused = job_valid && job_fresh && !take && refused_count != '0;
+  assign head_rest    = |rest_lanes || rests_after;
+  assign head_refused = job_valid && job_fresh && !take && (refused_count != '0 || kind_ranged);
 
   always_comb begin
     lane     = '0;
     target   = '0;
     position = '0;
-    if (kind_ranged) begin
+    if (first_lines) begin
+      for (int j = 0; j < LANES; j++) begin
+        lane[j]     = line_present[j];
+        target[j]   = line_taken[j];
+        position[j] = line_position[j];
+      end
+    end else if (kind_ranged) begin
       lane[0]     = carry_pending || words_left;
       lane[1]     = (carry_pending || words_left) && !straddle;
       target[0]   = lane[0] && !straddle && !skip_first;
-      position[0] = carry_pending ? 16'h0000 : first;
-      position[1] = carry_pending ? 16'h0001 : (job_elem64 ? first << 2 : first << 1);
+      position[0] = first_only ? line_position[0] : carry_pending ? 16'h0000 : first;
+      position[1] = first_only ? line_position[1] : carry_pending ? 16'h0001
+                                                  : (job_elem64 ? first << 2 : first << 1);
       if (LANES > 2) begin
         lane[LANE2]     = lane[1] && !target_next;
         target[LANE2]   = lane[LANE2] && !first_only;
@@ -873,7 +1062,8 @@ module ipf_extract
     end
   end
 
-  assign group_leaves = kind_ranged ? 3'd2 : (job_total >= 5'(LANES)) ? 3'(LANES) : job_total[2:0];
+  assign group_leaves = first_lines ? count_ones(line_start) : kind_ranged ? 3'd2
+                        : (job_total >= 5'(LANES)) ? 3'(LANES) : job_total[2:0];
   assign take_claim   = (sel_head && group_leaves != '0) ? group_leaves - 3'd1 : group_leaves;
 
   assign remaining   = job_bitmap & ~taken_words;
@@ -888,7 +1078,8 @@ module ipf_extract
   assign wb_carry_clear = !carry_left;
   assign wb_done        = done;
   assign wb_hold        = done && straddle;
-  assign wb_first_done  = first_only;
+  assign wb_first_done  = carry_sent_after;
+  assign wb_first_sent  = sent_after & remaining;
 
   assign reserve_select = take && target_next && first_target;
 
@@ -910,7 +1101,6 @@ module ipf_extract
   // edge is not ready yet, so the job of a group taken this cycle is never picked. A line that owes head
   // words is picked first, except the one in the head stage, which is taken from there and stays out of
   // the pool until it owes none, since a pick would read its bitmap ahead of the stage group's writeback.
-  logic [N-1:0][2:0]       owed;          // head lanes still owed, for each entry
   logic [3:0]              stage_number;
   logic [LANES-1:0]        stage_owed;
   logic                    stage_pending;
@@ -920,7 +1110,7 @@ module ipf_extract
   always_comb begin
     for (int e = 0; e < N; e++) begin
       stage_entry[e] = stage_number == 4'(e);
-      owes_any[e]    = owed[e] != '0;
+      owes_any[e]    = owed[e] != '0 || entry_rest[e];
       owing[e]       = owes_any[e] && !stage_entry[e];
     end
     stage_owed = lanes_of(owed[stage_number]);
@@ -1063,7 +1253,7 @@ module ipf_extract
   logic job_load_stage;
   logic job_load_other;
 
-  assign stage_pending  = |stage_owed && |(stage_entry & owed_eligible)
+  assign stage_pending  = (|stage_owed || |(stage_entry & entry_rest)) && |(stage_entry & owed_eligible)
                           && !(job_valid && |(job_entry & stage_entry))
                           && !(cur_valid && |(cur_entry & stage_entry)) && !head_advance;
   assign job_load_stage = !match_any && stage_pending && !(job_valid && job_head && !take);
@@ -1099,6 +1289,9 @@ module ipf_extract
   logic         kept_last_group;
   logic         kept_carry;
   logic         kept_first_done;
+  logic [15:0]  kept_first_sent;
+  logic [15:0]  fresh_first_sent;
+  logic         fresh_rest_pairs;
 
   // A job loaded back from the buffer takes up the head words that it still owes.
   logic [LANES-1:0] fresh_rest;
@@ -1122,6 +1315,8 @@ module ipf_extract
     fresh_last_group = candidate_last_group[k];
     fresh_carry      = candidate_carry[k];
     fresh_first_done = candidate_first_done[k];
+    fresh_first_sent = candidate_first_sent[k];
+    fresh_rest_pairs = candidate_rest[k];
     fresh_level      = candidate_level[k];
     fresh_elem64     = candidate_elem64[k];
     fresh_ranged     = candidate_ranged[k];
@@ -1135,13 +1330,15 @@ module ipf_extract
     kept_last_group = job_last_group;
     kept_carry      = job_carry_flag;
     kept_first_done = job_first_done;
+    kept_first_sent = job_first_sent;
     if (take) begin
       kept_bitmap     = remaining;
       kept_total      = total_after;
       kept_last_word  = total_after == 5'd1 && (job_elem64 ? job_bitmap[14] : job_bitmap[15]);
       kept_last_group = last_group_of(total_after, carry_left, job_ranged, job_next_level);
       kept_carry      = carry_left;
-      kept_first_done = first_only;
+      kept_first_done = carry_sent_after;
+      kept_first_sent = sent_after & remaining;
     end
   end
 
@@ -1157,8 +1354,9 @@ module ipf_extract
       job_last_group <= kept_last_group;
       job_carry_flag <= kept_carry;
       job_first_done <= kept_first_done;
+      job_first_sent <= kept_first_sent;
     end else begin
-      job_head       <= job_load_head || job_load_stage || |fresh_rest;
+      job_head       <= job_load_head || job_load_stage || |fresh_rest || fresh_rest_pairs;
       job_fresh      <= job_load_head || job_load_stage;
       job_again      <= job_load_stage;
       job_head_lanes <= job_load_head ? '1 : job_load_stage ? stage_owed : fresh_rest;
@@ -1169,6 +1367,7 @@ module ipf_extract
       job_last_group <= fresh_last_group;
       job_carry_flag <= fresh_carry;
       job_first_done <= fresh_first_done;
+      job_first_sent <= fresh_first_sent;
       job_level      <= fresh_level;
       job_elem64     <= fresh_elem64;
       job_ranged     <= fresh_ranged;
@@ -1212,7 +1411,8 @@ module ipf_extract
     s2_ranged       <= kind_ranged;
     s2_straddle     <= straddle;
     s2_first_only   <= first_only;
-    s2_carry_sel    <= carry_pending;
+    s2_lines        <= first_lines;
+    s2_carry_sel    <= first_only ? start_carry : carry_pending;
     s2_reserved     <= reserve_select;
     s2_target       <= target;
     s2_position     <= position;
@@ -1256,7 +1456,7 @@ module ipf_extract
     end
     if (s2_carry_sel) begin
       value[0] = s2_carry;
-      if (LANES > 2) begin
+      if (LANES > 2 && !s2_lines) begin
         value[LANE2] = s2_carry;
       end
     end
@@ -1265,7 +1465,7 @@ module ipf_extract
       logic       carry_6;
       scaled_low  = value[j][6:0] << s2_shift;
       carry_6     = 7'(s2_target_base[5:0]) + 7'(scaled_low[5:0]) >= 7'd64;
-      port_bit[j] = s2_target_base[6] ^ scaled_low[6] ^ carry_6 ^ (s2_ranged && j == 2);
+      port_bit[j] = s2_target_base[6] ^ scaled_low[6] ^ carry_6 ^ (s2_ranged && !s2_lines && j == 2);
     end
   end
 
@@ -1338,6 +1538,7 @@ module ipf_extract
     s3_ranged       <= s2_ranged;
     s3_straddle     <= s2_straddle;
     s3_first_only   <= s2_first_only;
+    s3_lines        <= s2_lines;
     s3_reserved     <= s2_reserved;
     s3_target       <= s2_target;
     s3_value        <= value;
@@ -1375,9 +1576,9 @@ module ipf_extract
 
     always_comb begin
       base = {1'b0, s3_target_base};
-      if (s3_ranged && j == 1) begin
+      if (s3_ranged && !s3_lines && j == 1) begin
         base = s3_base_less;
-      end else if (s3_ranged && j == LANE2 && LANES > 2) begin
+      end else if (s3_ranged && !s3_lines && j == LANE2 && LANES > 2) begin
         base = s3_base_next;
       end
     end
@@ -1395,8 +1596,10 @@ module ipf_extract
     assign scaled_over[j] = |scaled[66:48];
   end
 
-  // A pair is open when its end lies above its start.
-  logic pair_open;
+  // A pair is open when its end lies above its start. Each lane but the last starts a pair when a group
+  // sends first lines only.
+  logic             pair_open;
+  logic [LANES-1:0] lane_open;
 
   ipf_less_than #(
     .WIDTH (64)
@@ -1405,6 +1608,19 @@ module ipf_extract
     .b    (s3_value[1]),
     .less (pair_open)
   );
+
+  assign lane_open[0]         = pair_open;
+  assign lane_open[LANES-1]   = 1'b0;
+
+  for (genvar j = 1; j < LANES - 1; j++) begin : gen_lane_open
+    ipf_less_than #(
+      .WIDTH (64)
+    ) u_lane_open (
+      .a    (s3_value[j]),
+      .b    (s3_value[j+1]),
+      .less (lane_open[j])
+    );
+  end
 
   // The floor of a paged target lies one page below its bound. The top bit of each difference is set when
   // the bound lies within the first page, and then there is no floor.
@@ -1451,6 +1667,8 @@ module ipf_extract
     s4_ranged       <= s3_ranged;
     s4_straddle     <= s3_straddle;
     s4_first_only   <= s3_first_only;
+    s4_lines        <= s3_lines;
+    s4_lane_open    <= lane_open;
     s4_reserved     <= s3_reserved;
     s4_pair_open    <= pair_open;
     s4_target       <= s3_target;
@@ -1523,7 +1741,7 @@ module ipf_extract
   for (genvar j = 0; j < LANES; j++) begin : gen_lane_bound
     logic [47:0] address;
 
-    assign address = (s4_ranged && j == LANE2 && LANES > 2) ? {s4_sum[j][47:6], 6'd0} : s4_sum[j];
+    assign address = (s4_ranged && !s4_lines && j == LANE2 && LANES > 2) ? {s4_sum[j][47:6], 6'd0} : s4_sum[j];
 
     ipf_less_than #(
       .WIDTH (48)
@@ -1553,14 +1771,16 @@ module ipf_extract
       in_bounds[j]     = s4_target[j] && !carry_drop[j] && below_bound[j]
                          && !(s4_paged && !s4_floor_none && below_floor[j]);
     end
-    if (s4_ranged && !range_open) begin
+    if (s4_lines) begin
+      in_bounds = in_bounds & s4_lane_open;
+    end else if (s4_ranged && !range_open) begin
       in_bounds = '0;
     end
-    if (s4_ranged && LANES > 2 && range_one_line) begin
+    if (s4_ranged && !s4_lines && LANES > 2 && range_one_line) begin
       in_bounds[LANE2] = 1'b0;
     end
     keep = in_bounds;
-    if (!s4_ranged) begin
+    if (!s4_ranged || s4_lines) begin
       for (int j = 1; j < LANES; j++) begin
         for (int i = 0; i < j; i++) begin
           if (in_bounds[i] && s4_sum[i][47:6] == s4_sum[j][47:6]) begin

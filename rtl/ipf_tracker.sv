@@ -76,7 +76,8 @@ module ipf_tracker
   output logic [TRACKER_ENTRIES-1:0]         entry_work,
   output logic [TRACKER_ENTRIES-1:0][15:0]   entry_bitmap,
   output logic [TRACKER_ENTRIES-1:0]         entry_carry,    // a carried value waits for its pair
-  output logic [TRACKER_ENTRIES-1:0]         entry_first_done, // first line of the next pair already sent
+  output logic [TRACKER_ENTRIES-1:0]         entry_first_done, // first line of the carried pair already sent
+  output logic [TRACKER_ENTRIES-1:0][15:0]   entry_first_sent, // pairs whose first line is already sent
   output logic [TRACKER_ENTRIES-1:0]         entry_ranged,
   output logic [TRACKER_ENTRIES-1:0]         entry_elem64,
   output logic [TRACKER_ENTRIES-1:0]         entry_next,     // targets are index lines of the next level
@@ -95,6 +96,7 @@ module ipf_tracker
   input  logic                               wb_done,
   input  logic                               wb_hold,
   input  logic                               wb_first_done,
+  input  logic [15:0]                        wb_first_sent,
 
   // SLOT RELEASE
   output logic                               release_valid,
@@ -120,6 +122,7 @@ module ipf_tracker
   logic [N-1:0]        st_read;           // descriptor read still to be issued
   logic [N-1:0]        carry_flag;
   logic [N-1:0]        first_done;
+  logic [N-1:0][15:0]  first_sent;
   logic [N-1:0][9:0]   age;
   logic [N-1:0][15:0]  bitmap;
 
@@ -428,6 +431,7 @@ module ipf_tracker
       st_read    <= '0;
       carry_flag <= '0;
       first_done <= '0;
+      first_sent <= '0;
     end else begin
       for (int e = 0; e < N; e++) begin
         if (alloc[e]) begin
@@ -470,8 +474,10 @@ module ipf_tracker
 
         if (wb_hit[e]) begin
           first_done[e] <= wb_first_done;
+          first_sent[e] <= wb_first_sent;
         end else if (alloc[e]) begin
           first_done[e] <= 1'b0;
+          first_sent[e] <= '0;
         end
 
         if (wb_hit[e]) begin
@@ -650,6 +656,7 @@ module ipf_tracker
     assign entry_bitmap[e]     = bitmap[e];
     assign entry_carry[e]      = carry_flag[e];
     assign entry_first_done[e] = first_done[e];
+    assign entry_first_sent[e] = first_sent[e];
     assign entry_ranged[e]     = e_ranged[e];
     assign entry_elem64[e]     = e_elem64[e];
     assign entry_next[e]       = e_next_valid[e] && e_level[e] != 2'd2;

@@ -582,3 +582,29 @@ Not run
 The whole mutant check was not run again for this note. The bench check passed on the unchanged RTL
 (``--only bench``, 15 of 15 items, 1895 requests per 1,000 cycles). Mutant 8 is equivalent by the reasoning
 and the twelve runs, not by a proof, since the sign-off command left it a survivor.
+
+Mutant 105 of the first-line marks
+----------------------------------
+
+The RTL in which a ranged head group sends the first line of each of its pairs before any walk added a
+16-bit mark of sent first lines to each tracker entry, written beside ``first_done`` in one block. The mutant check on that RTL (``--only
+lock,design,bench,mutants,coverage``, 1,893 s) passed with 2 of 2 items, and kept the two survivors above
+(now numbered 8 and 22) and one more:
+
+::
+
+    note: survivor 105 (control): rtl/ipf_tracker.sv:478: u_tracker.alloc[2] stuck at 0 as the condition
+    of 'end else if (alloc[e]) begin', in the logic of u_tracker.first_done
+
+The mutant keeps entry 2's ``first_done`` and ``first_sent`` at an allocation instead of clearing them.
+Both are written only by the extraction's writeback, which reaches a served entry, and a served entry is
+freed only by a writeback with ``done``. That writeback writes ``first_sent`` as the marks left on the
+words that remain, and ``done`` means that no word remains. It writes ``first_done`` as the carried
+pair's mark, and ``done`` needs no carried value left, which is cleared by the carried pair's rest in the
+same writeback that clears its mark. A straddling pair, which holds its entry for the next line, goes only
+when it is the last word and no carried value is pending. So both are zero whenever an entry is freed,
+reset clears them too, and the clear at allocation never changes a value. We keep mutant 105 as equivalent.
+
+The mutant was put into a copy of the RTL and all twelve runs were built with the sign-off bench check's
+Verilator command and run with ``+trace``: every run passed, and every request trace was the same, line for
+line, as that of the unmutated copy.
