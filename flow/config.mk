@@ -32,9 +32,11 @@ PIN_LENGTH_UM = 0.2
 # MACROS
 MACRO_HALO_UM = 2.16
 MACRO_EDGE_MIN_UM = 14
-# The strip at the edge holds the fill input registers. At 16.2 um, with gaps between the SRAM rows, hold
-# repair could not legalize its bottom corner (run 18); run 19 at 21.6 um could (runs/line_buffer_gaps.rst).
-LINE_BUFFER_EDGE_UM = 21.6
+# The strip at the edge holds the fill input registers and the line buffer's slices. At 16.2 um, with gaps
+# between the SRAM rows, hold repair could not legalize its bottom corner (run 18); run 19 at 21.6 um could
+# (runs/line_buffer_gaps.rst). At 21.6 um the placer packed the strip beside banks 0 to 3 to 70 to 80%
+# before repair, and run 47's global route could not clear it (runs/eighth_flow_run.rst).
+LINE_BUFFER_EDGE_UM = 30.24
 LINE_BUFFER_CHANNEL_UM = 21.6
 LINE_BUFFER_ROW_GAP_UM = 4.32
 BASE_TABLE_CHANNEL_UM = 15.12
