@@ -192,6 +192,9 @@ and the tree left 1,571 transition misses to repair (run 46: 617). The corner, w
 slices, the head and drain registers and the SRAM pins' hold chains, is the open cause of this layout.
 No detailed route ran, so the pin edge cap's effect on the router is still unmeasured.
 
+``runs/layout_run47_tree.png`` draws run 47's ``4_cts.odb`` (``flow/layout_image.py``), with the eight line
+buffer banks at the bottom left.
+
 Not run or not measured: detailed route, the ECO stage, the final views, sign-off and the project's
 scripts on a routed database, and ``make check-floorplan`` (``make utilization`` was run on the
 macro-placed floorplan of each run).

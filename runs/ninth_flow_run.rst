@@ -125,3 +125,35 @@ The stage's final report reads setup -192.1 ps at SS (TNS -89.4 ns), met at FF (
 at both corners (+18.5 ps slow, +2.1 ps fast). The transition repair cost 54 ps of setup. Its worst paths
 were not read: the detailed route started at once and holds the machine's memory, so no second timing
 session ran beside it.
+
+Detailed route
+--------------
+
+The route started from ``5_1_grt.odb`` at 12 threads under jemalloc. Its first pass took 1 h 12 min, peaked
+at 47.0 GB (with 1.8 GB of swap), and left 73,320 violations (run 39's first pass: 63,118), mostly on M2
+and M3:
+
+::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0   1115      0    388      0     86      0    377      0
+    EOL                  0   3774      0   1609      0    699      0    120      0     68      0     29
+    Metal Spacing      225   1925      0   5822      0    695      0    306      0    460      0    416
+    Recheck             26   6142      0   4634      0   1551      0    312      0     56      0     24
+    Short                0   6605    358   3483     78    877     26    349      9    251     15    341
+    eolKeepOut           0  20685      0   5088      0   3328      0    605      0    255      0    103
+    Total wire length = 1480874 um.
+
+The second pass shared the machine with a CI run on a clean clone and reached 20% in 31 min, at 47.7 GB
+with 5.8 GB of swap. It would not have ended before these records had to be written, so it was stopped,
+and the router wrote no database and no violation report. Where the first pass's violations lie was
+therefore not read, and the ECO stage, the final views, the GDS and sign-off did not run on this RTL.
+``5_1_grt.odb`` is kept, and the next route starts from it.
+
+``runs/layout_run48_grt.png`` draws ``5_1_grt.odb`` (``flow/layout_image.py``): the line buffer's two
+columns at the bottom left stand 8.64 um further right than in run 47's picture, with the left column's
+slices (green) in the channel and contexts (teal) down the left edge.
+
+Not run or not measured: the second and later router passes, the location of the router's violations,
+the ECO stage, the final views, sign-off, and the project's scripts on a routed database. The worst paths
+after the global route's repair were not read.

@@ -619,3 +619,15 @@ six threads), and at global route setup read -358.4 and -356.8 ps and fast-corne
      - not measured
      - starting utilization 54.55%; 15,400 hold cells on the tree
      - eighth_flow_run.rst
+   * - 48
+     - ``87e0d65`` (the first lines of ranged head groups), flow of ``772106f`` (the line buffer's strip at
+       30.24 um)
+     - detailed route, stopped in its second pass at 20%
+     - 139,703
+     - -148.1 placed; -117.1 on the tree; -192.1 at global route after repair
+     - -88.6 placed; -30.3 on the tree; -89.4 at global route
+     - +15.6 ps slow, +8.4 ps fast on the tree; +18.5 and +2.1 at global route
+     - none (converged at the 13th extra iteration)
+     - 73,320 router violations after the first pass (not a sign-off figure)
+     - starting utilization 55.47%; 16,431 hold cells on the tree, 986 more at global route
+     - ninth_flow_run.rst

@@ -22,22 +22,22 @@ pin edge; the rest of the die holds 380, 290 of them in the line buffer's channe
 Figures are run 44's sign-off run unless the row says otherwise: the RTL of commit `8a99369` (the fault
 mends and the 24-entry leaf queues) through the flow of commit `b3eda4c` to GDS, including the ECO stage,
 judged by `signoff run` at commit `ba6550f` (runs/seventh_flow_run.rst). The RTL on main is that of
-run 47 (`269c5e2`), whose layout has not yet been signed off; rows marked run 47 come from it
-(runs/eighth_flow_run.rst).
+run 48 (`87e0d65`), whose layout has not yet been signed off; rows marked run 48 come from it
+(runs/ninth_flow_run.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | setup, SS 0.63 V 100 C, aged, OCV | no violation at 1.111 ns | -308.5 ps at SS with extracted parasitics (424 of 53,638 endpoints, TNS -28.71 ns), -74.7 ps at TT (2 endpoints), met at FF (+23.3 ps); the shift mode meets. The worst paths run through the routing patch at the pin edge: from the input `obs1_addr[34]` (45.3 fF on the port net, then five hold buffers) to its register, and into a context's `update` register and the detector's load registers, each through one wire stage of 250 to 270 ps | run 44 |
 | hold, FF fresh and SS aged | met | met in both modes at every corner: +19.5 ps at SS, +19.6 ps at TT and +9.1 ps at FF | run 44 |
 | SLVT share | at most 32% of cells | 9.46% of the routed cells (`make vt-share` on `final.odb`) | run 44 |
-| starting utilization | 53% | **54.55%** for the RTL on main, with its fault mends, 24-entry leaf queues and per-port head queue room (run 44: 54.08%), listed in `signoff/pending` (`start_utilization`), which `make check-floorplan` reports as open and `make utilization` fails. The die is the largest that the outline rules and the die-area goal allow (runs/leaf_queue_depth.rst). The frozen netlist read 52.98% (run 39) | run 47 |
+| starting utilization | 53% | **55.47%** for the RTL on main, with its fault mends, 24-entry leaf queues, per-port head queue room and the first lines of ranged head groups (run 47: 54.55%, run 44: 54.08%), listed in `signoff/pending` (`start_utilization`), which `make check-floorplan` reports as open and `make utilization` fails. The die is the largest that the outline rules and the die-area goal allow (runs/leaf_queue_depth.rst). The frozen netlist read 52.98% (run 39) | run 48 |
 | die | exactly 1.6:1, at most 48,400 um2 | 172.800 x 276.480 um, 47,775.7 um2 (`make check-floorplan`) | run 44 |
 | static IR drop | within 2% per rail | VDD 1.56% (10.9 mV), VSS 1.63% (11.4 mV), sign-off `ir` | run 44 |
 | clock wire above the leaf level | M6 and M7 only | 1,955.7 um off M6 and M7 on 462 of 2,026 trunk nets (`make clock-layers` on `final.odb`) | run 44 |
 | clock insertion delay, spread and gate offsets at SS (`make clock-budget`) | 320, 75 and 50 ps (specification) | 453.9 ps mean, 55.4 ps spread (met), a gate's clock pin up to 192.5 ps before its flops' mean, on the tree; 229 clock pins over 60 ps there. Gate copies among their flops (run 40) met every budget but the mean (350.9 ps) and lost 45 ps of setup, so they are not in the flow (runs/clock_budget.rst) | run 44's tree |
 | throughput (`FIGURE requests_per_kcycle`) | at least 1,800 | 1,895 with each pair's line on a port drawn at random (1,853 on average over eight other draws, the lowest 1,801; runs/leaf_queue_depth.rst) | sign-off's bench check in run 44's sign-off run |
-| fill to first prefetch (`FIGURE fill_to_prefetch_cycles`) | at most 10 cycles | 21 cycles in `+test=fills`, from a next-level head group followed on the next cycles by three leaf head groups on its port. Head groups led by window repeats and passed by later fills give up to 19, one head group alone behind three repeats 11, and every other run 8. Sign-off's goal `bench_max_fill_to_prefetch_cycles` fails on 21 and is listed in `signoff/pending`; three structures have missed it (design review F1 to F6) | sign-off's bench check in run 44's sign-off run |
-| size | about 50,000 cells (estimate) | 133,861 cells after synthesis at `LANES` = 4, which the sign-off size check passes against the planned 100,000 (at most 1.5 times); 162,299 placed, 14,997 hold cells on the tree. The RTL on main gives 135,826 at the flow's synthesis (run 47; run 44's read 133,846 there) | run 44 |
+| fill to first prefetch (`FIGURE fill_to_prefetch_cycles`) | at most 10 cycles | 21 cycles in `+test=fills`, from a next-level head group followed on the next cycles by three leaf head groups on its port. Head groups led by window repeats and passed by later fills give up to 19, one head group alone behind three repeats 11, `+test=ranged` 9 (a carried pair whose first line the window drops, so that its second line goes in the next group), and every other run 8. Sign-off's goal `bench_max_fill_to_prefetch_cycles` fails on 21 and is listed in `signoff/pending`; three structures have missed it (design review F1 to F6) | sign-off's bench check in run 44's sign-off run |
+| size | about 50,000 cells (estimate) | 133,861 cells after synthesis at `LANES` = 4, which the sign-off size check passes against the planned 100,000 (at most 1.5 times); 162,299 placed, 14,997 hold cells on the tree. The RTL on main gives 139,703 at the flow's synthesis (run 48; run 47's read 135,826 and run 44's 133,846 there) | run 44 |
 | detailed route | no violation, on the machine's 48 GB | 15,468 router violations after the ECO's route (five passes, 3 h 15 min, peak 46.9 GB), 19,474 after the first route's two passes (1 h 28 min, peak 47.4 GB) | run 44, runs/router_memory.rst |
 | routing, DRC and LVS | clean | no open net; sign-off's routing check counts 15,379 rule markers and 4,807 shorts, DRC fails 17 of its 20 items (1,167 markers) on rules that stock blocks do not break, and LVS finds 229 shorts (run 39: 870), all at the router's unresolved violations | run 44 |
 | clock pin transition | at most 60 ps | 129.1 ps at TT, 154 of 26,068 clock pins over, in both modes | run 44 |
@@ -45,13 +45,17 @@ run 47 (`269c5e2`), whose layout has not yet been signed off; rows marked run 47
 ## What is closed and open
 
 - RTL freeze: the RTL was frozen at commit `78c355a`. A later change needs a reason from a report, a
-  review or a failing test, and is recorded in the run table. The RTL on main (`269c5e2`, laid out by
-  run 47) has one change after run 44's `8a99369`, with bench phases that failed before it:
+  review or a failing test, and is recorded in the run table. The RTL on main (`87e0d65`, laid out by
+  run 48) has two changes after run 44's `8a99369`, each with bench phases that failed before it:
   - a head group waits only for the queues of the ports that its elements use, so that a port without
     credits and with a full head queue no longer holds back the other port's head words, and a ranged or
     next-level head group that meets a full queue or too few tracker entries keeps its head status, guard
     and port priority for what it owes (`fills` phases 26 to 31, `ranged` phases 6 to 11,
-    runs/eighth_flow_run.rst).
+    runs/eighth_flow_run.rst);
+  - a ranged head group holds the pairs of its first `LANES` asked elements and sends the first line of
+    each before any walk, so that a leading pair that gives no line no longer makes the group's first
+    request wait for another line's walk (`ranged` phases 12 and 13: edge 56 and 19 before, 8 after;
+    runs/ninth_flow_run.rst).
 
   The RTL of run 44 has these changes after run 42, each with a bench phase that failed before it:
   - a context's work register is cleared in reset, so a reset of one low edge stops it (`reset` phases
@@ -93,21 +97,26 @@ run 47 (`269c5e2`), whose layout has not yet been signed off; rows marked run 47
   Away from it the ECO's route left 380 violations on the whole die, and setup after the ECO's edits read
   -38.9 ps before the route. The fix is a density limit along the pin edge at global placement: a trial
   on run 44's netlist (run 45, placement only) takes the strip from 53 to 80% density to 28 to 42% and
-  placed setup from -98.1 to -69.6 ps (TNS -31.9 to -9.71 ns), and is in the flow from the next run
-  (`PIN_EDGE_REGION_UM`, runs/seventh_flow_run.rst). Whether the router clears the patch is not yet
-  known: runs 46 and 47 use the cap, and neither reached detailed route.
-- Runs 46 and 47 lay out the RTL on main (runs/eighth_flow_run.rst). Run 46 (`f79e248`) reached the
-  global route: placed setup -59.6 ps (TNS -5.98 ns), -64.9 ps on the tree (TNS -0.31 ns), hold met on
-  the tree, and no path at the pin edge. Its global route ended with an overflow of 116, all in the strip
-  beside line buffer bank 0, where the extraction drew the low bits of every word of the fill register
-  and the SRAM read. Run 47 (`269c5e2`) finds those ports in the slices instead: placed -62.4 ps (TNS
-  -13.6 ns), -65.4 ps on the tree (TNS -5.42 ns), with the mend's take path from `u_extract.head_port`
-  to the tracker's bitmap at -43.0 ps. Its global route did not converge: stopped after 1 h 25 min,
-  an ad-hoc global route read an overflow of 3,486, nearly all around line buffer banks 0 and 2. That
-  corner (fill inputs, slices, head and drain registers, the SRAM pins' hold chains) is the open cause of
-  the layout of the RTL on main, and no detailed route, ECO or sign-off has run on it. Run 47's tree
-  is drawn in runs/layout_run47_tree.png (`flow/layout_image.py` on its `4_cts.odb`), with the eight line
-  buffer banks at the bottom left.
+  placed setup from -98.1 to -69.6 ps (TNS -31.9 to -9.71 ns), and is in the flow from run 46 on
+  (`PIN_EDGE_REGION_UM`, runs/seventh_flow_run.rst).
+- Runs 46 and 47 laid out the head-group mend (runs/eighth_flow_run.rst). Run 46 (`f79e248`) reached
+  the global route with an overflow of 116 in the strip beside line buffer bank 0. Run 47 (`269c5e2`)
+  found the word ports in the slices, and its global route did not converge: an ad-hoc global route read
+  an overflow of 3,486, nearly all around line buffer banks 0 and 2, where the placer had packed the
+  strip between the die edge and the left column to 58% (83% in the densest 5 um tile).
+- Run 48 lays out the RTL on main (`87e0d65`) with the strip widened from 21.6 to 30.24 um
+  (runs/ninth_flow_run.rst). Its global route converged with no overflow (34.47% of the routing
+  resources used, 1.756 Mum of wire). Setup reads -148.1 ps placed (TNS -88.6 ns), -117.1 ps on the tree
+  (TNS -30.3 ns) and -192.1 ps after the global route's repair (TNS -89.4 ns), with hold met at both
+  corners. The worst paths run from the extraction's S5 registers through the request stage to the filter
+  SRAMs (run 47's worst family, now 544 um of path) and from the job register through the take to the
+  tracker's bitmaps and the new first-line marks, whose 256 flops deepened the take's buffer tree. The
+  clock spread on the tree is 112.9 ps (run 47: 88.1), since the wider strip drew part of contexts 0, 1
+  and 4 down the left edge. A density limit on the strip was tried at placement and made setup worse
+  (-166.0 ps), so it is not in the flow. The detailed route's first pass took 1 h 12 min, peaked at
+  47.0 GB and left 73,320 violations; the second pass was stopped at 20% to write these records, so no
+  routed database, ECO or sign-off exists for this RTL yet. `runs/layout_run48_grt.png` draws run 48's
+  global-routed database.
 - The tree stage's hold rounds now legalise with a search of 1000 by 200 um (`4f14fe7`): run 46's first
   try stopped with DPL-0036 on three slice flops in the strip beside bank 0, which the hold chains pack
   to about 75%.
@@ -132,13 +141,15 @@ run 47 (`269c5e2`), whose layout has not yet been signed off; rows marked run 47
   (doc/interface.rst) are written; the interface lists the meeting points that no bench phase shows and
   the weaknesses of the RTL found by reading and probes (packets on every cycle starve the tracker and
   the detector, a fill that serves an entry early does not cancel its request, a request taken in the
-  cycle of its refused descriptor read still leaves, a straddle merge overwrites a carried value, and a
-  ranged head group that sends its first line alone keeps its tracker entry until its second line's head
-  queue has room).
-- CI (`.ci/run` with an empty HOME) on a clean clone of `73ddbae` passed in 19 minutes: 3 passed,
-  0 failed (lock, design, bench, coverage, mutants, the flow through placement with the pin edge cap
-  and its checks, the starting utilization reported as open, the early sign-off and the four-state
-  reset check). Later commits change records and the README only.
+  cycle of its refused descriptor read still leaves, a straddle merge overwrites a carried value, the
+  rest of a ranged head group's pair holds its tracker entry until the walk slot and its second line's
+  head queue are free, a ranged head group whose first lines the window drops waits for the walk slot for
+  its next request, and at `LANES` = 6 the cut-short head groups of `fills` phase 23 miss the fill bound).
+- CI (`.ci/run` with an empty HOME) on a clean clone of `87e0d65` passed in 28 minutes: 3 passed,
+  0 failed (lock, design, bench, coverage, mutants in 1,693 s, the flow through placement with the pin
+  edge cap and its checks, the starting utilization reported as open, the early sign-off and the
+  four-state reset check). It ran beside run 48's tree stage, and its mutant check is past the 20 minutes
+  that CI aims at.
 - Open: timing closure, a route that ends clean within the machine's memory, the clock budget, the fill
   bound, the starting utilization and the release. The design is **not signed off**.
 
@@ -187,7 +198,9 @@ itself, with swap as a guard: run 39's first route was killed at 42.7 GB with ot
 synthesis to placement, 20 min for the tree, 1 h 13 min for global route (most of it in the transition
 repair at a 20% margin), 1 h 28 min for the first route's two passes, 22 min for the ECO's edits, 3 h
 20 min for the ECO's route (five passes), and 6 min for the final views and the GDS: about 7 h 5 min in
-all at six threads, the router at 12 (runs/seventh_flow_run.rst). Its sign-off run without `rtl` gave
+all at six threads, the router at 12 (runs/seventh_flow_run.rst). Run 48 took 22 min from synthesis to
+placement, 30 min for the tree, 1 h 34 min for the global route and 1 h 12 min for the router's first pass
+(runs/ninth_flow_run.rst). Run 44's sign-off run without `rtl` gave
 every layout and timing check but the audits within 26 minutes at 10 cores, and the function checks
 (mutants the longest) within 19 minutes at 6. The timing audits (clocks, sdc, constrained,
 exceptions) ended at 66 minutes and the routing check at 90 minutes.
