@@ -122,9 +122,12 @@ hold under the slow role's derates. The stage took 1 h 34 min, most of it in the
     after hold round 2: setup wns -192.1 ps, hold wns -6.3 ps (slow role), cells added 986
 
 The stage's final report reads setup -192.1 ps at SS (TNS -89.4 ns), met at FF (+309.0 ps), and hold met
-at both corners (+18.5 ps slow, +2.1 ps fast). The transition repair cost 54 ps of setup. Its worst paths
-were not read: the detailed route started at once and holds the machine's memory, so no second timing
-session ran beside it.
+at both corners (+18.5 ps slow, +2.1 ps fast). The transition repair cost 54 ps of setup. The stage's
+worst paths were not read while the router held the machine. After the route was stopped, an ad-hoc
+timing session on ``5_1_grt.odb`` with global-route parasitics ranked the take's writes into
+``u_tracker.first_sent`` first (25 of the 30 worst endpoints, from ``u_extract.job_bitmap``) and the
+filter's slot match registers next. That session timed ideal clocks, so its slacks (-113.7 ps at worst)
+are not the stage's, which times the built tree.
 
 Detailed route
 --------------
@@ -155,5 +158,8 @@ columns at the bottom left stand 8.64 um further right than in run 47's picture,
 slices (green) in the channel and contexts (teal) down the left edge.
 
 Not run or not measured: the second and later router passes, the location of the router's violations,
-the ECO stage, the final views, sign-off, and the project's scripts on a routed database. The worst paths
-after the global route's repair were not read.
+the ECO stage, the final views, sign-off, and the project's scripts on a routed database. The stage's own
+worst paths after the global route's repair (with the built tree) were not read.
+
+CI (``.ci/run`` with an empty HOME) on a clean clone of ``772106f``, the strip's commit, passed 3 of 3 in
+33 minutes while the router's second pass ran beside it (mutants 1,972 s).

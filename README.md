@@ -145,11 +145,12 @@ run 48 (`87e0d65`), whose layout has not yet been signed off; rows marked run 48
   rest of a ranged head group's pair holds its tracker entry until the walk slot and its second line's
   head queue are free, a ranged head group whose first lines the window drops waits for the walk slot for
   its next request, and at `LANES` = 6 the cut-short head groups of `fills` phase 23 miss the fill bound).
-- CI (`.ci/run` with an empty HOME) on a clean clone of `87e0d65` passed in 28 minutes: 3 passed,
-  0 failed (lock, design, bench, coverage, mutants in 1,693 s, the flow through placement with the pin
+- CI (`.ci/run` with an empty HOME) on a clean clone of `772106f` passed in 33 minutes: 3 passed,
+  0 failed (lock, design, bench, coverage, mutants in 1,972 s, the flow through placement with the pin
   edge cap and its checks, the starting utilization reported as open, the early sign-off and the
-  four-state reset check). It ran beside run 48's tree stage, and its mutant check is past the 20 minutes
-  that CI aims at.
+  four-state reset check). It ran beside run 48's detailed route (on `87e0d65` beside the tree stage it
+  took 28 minutes), so both are past the 20 minutes that CI aims at, the mutant check the longest. Later
+  commits change records and the README only.
 - Open: timing closure, a route that ends clean within the machine's memory, the clock budget, the fill
   bound, the starting utilization and the release. The design is **not signed off**.
 
